@@ -1,0 +1,165 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who worked concrete cases through it. A second set of cases was found
+later by reading the plan and the requirements. Each case below is entered with
+its fix and the test or run that covers it. A case marked open has no passing
+test or run yet, and stays listed in the README's open items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - A pixel without coarse peaks forms no job, so its buffer is never
+       released and the channel drops every later pixel. Unequal peak
+       counts, a fifth peak and descriptors of a dropped pixel are also
+       undefined.
+     - serious
+     - Descriptors carry pixel number and a last flag, and every pixel ends
+       with one. The dispatcher forms max(n_up, n_down) jobs, discards and
+       counts surplus and unknown descriptors, and releases a buffer on
+       closure with no open job.
+     - bench run ``test=descriptors``: empty pixels, 3 up and 2 down, five
+       peaks, a dropped pixel with its descriptors, an unknown pixel, counters
+       read back
+   * - R2
+     - With eight lanes the lanes without a bin in pass two are gated while
+       the next job's coefficients are loaded, so they start stale.
+     - serious
+     - Shadow coefficient registers run on the ungated clock.
+     - bench run ``test=workload`` checks every record of every job against
+       the reference model at the chosen ``LANES``
+   * - R3
+     - A core reset released in mid-pixel makes the ingest count samples
+       across the chirp turn for good.
+     - serious
+     - A pixel starts at the first valid sample after 16 idle cycles. After
+       a reset the ingest waits for such a start.
+     - bench run ``test=resets``: ``rst_n`` released at several points of a
+       pixel, then exact records for the next complete pixel
+   * - R4
+     - A unit that is gated and idle when the synchronous reset arrives keeps
+       stale state.
+     - serious
+     - Every clock gate's enable includes the synchronized reset. The minimum
+       reset length covers the synchronizer, the partition's reset register
+       and a gated edge.
+     - bench runs ``test=resets`` and ``test=both_resets`` at the minimum
+       length with units idle and holding state; gate-level runs of sign-off
+       from random start states
+   * - R5
+     - A descriptor is accepted in the first edges of a reset and lost.
+     - serious
+     - Handshake outputs are cleared one edge before the domain's logic, so
+       no port completes a transfer while its logic is in reset.
+     - bench assertions on ``cpk``, ``pts`` and APB with resets asserted at
+       random offsets in mid-transfer
+   * - R6
+     - Top M8 straps cannot reach the partitions' M6 supply pins, because M6
+       and M8 are both horizontal and the partition rows do not repeat on the
+       M8 pitch.
+     - serious
+     - Vertical M7 straps over each partition cross both the partition's M6
+       pins and the top's M8 straps.
+     - top grid, macros and ir checks of the sign-off run; layout picture
+   * - R7
+     - At full load with synchronous channels a coarse-peak latency above
+       about 1,400 cycles drops pixels, so the pair rate cannot be shown with
+       100 MS/s channels.
+     - serious
+     - Buffers are released at the last read, oldest pixel first. The
+       specification states the 1,400-cycle bound. The rate is measured with
+       the dispatch queue never empty.
+     - bench run ``test=workload`` prints ``FIGURE cycles_per_pair``
+   * - R8
+     - With one read every fourth cycle the up-chirp samples wait three
+       cycles for the down word and reach the lanes after 11 cycles.
+     - moderate
+     - A group reads its up and down words in consecutive cycles of one slot
+       pair in every eight cycles. Both chirps see 8 cycles.
+     - bench run ``test=latency`` prints the 8 x 8 table for each chirp and
+       ``FIGURE read_latency_cycles``, and fails on a pair not exercised
+   * - R9
+     - A job given only to a free group arrives several cycles after the last
+       one ends, and loses part of the 144 spare cycles of each pair.
+     - moderate
+     - Each group holds one queued job, accepted from the start of pass two,
+       with its coefficients loaded during the running pass.
+     - bench run ``test=workload``, cycles per pair
+   * - R10
+     - With ``pts_ready`` held low, reads for the next pass are in flight
+       while the fit unit has no room for their final states.
+     - moderate
+     - A group starts the first pass of a job only when no result waits at
+       its result port, and lowers ``job_ready`` while one waits.
+     - bench run ``test=backpressure``: ``pts_ready`` low for many pixels,
+       then every expected record delivered exactly once
+   * - R11
+     - Lanes beyond six add no throughput, since every ``LANES`` value from 6
+       to 11 takes two passes.
+     - moderate
+     - No change. Six to eight lanes are accepted after trial synthesis, and
+       ``LANES`` is set from the first synthesis.
+     - synthesis cell counts at 6, 7 and 8 lanes, in the run record of the
+       first synthesis
+   * - C1
+     - The ingest counts pixels itself, so after a core reset its numbers
+       never again match the descriptors' numbers, and every later pixel is
+       dropped.
+     - serious
+     - Fixed. The pixel number comes from the sample source on ``smp_pixel``,
+       sampled with each pixel's first sample.
+     - bench run ``test=resets``: ``rst_n`` alone with the upstream numbering
+       continuing, then exact records for the next pixel
+   * - C2
+     - Two pixels of one channel run in different groups and slot pairs, so
+       the later one can finish first and be paired as the earlier one.
+     - serious
+     - Fixed. Jobs and results carry the pixel number and buffer. A result of
+       a channel's next pixel is held at its group until the current pixel
+       has been sent.
+     - bench run ``test=two_pixels``: both buffers of one channel complete
+       with one job each, records checked in pixel order
+   * - C3
+     - Up-chirp descriptors that arrive before the pixel is fully written are
+       discarded as unknown.
+     - serious
+     - Fixed. The ingest announces the pixel number at its first sample.
+       Completion is signalled apart and only releases jobs.
+     - bench run ``test=descriptors``: early up-chirp descriptors refined
+   * - C4
+     - Handshake outputs cleared asynchronously fall inside a running
+       neighbour's setup window.
+     - serious
+     - Fixed. Each reset is synchronized for assertion as well as release.
+       The handshake outputs are cleared from a clock edge, and the reset is
+       specified to start there.
+     - bench assertion that ``cpk_ready``, ``pts_valid`` and ``apb_pready``
+       change only after rising edges of their clocks; crossings check of the
+       sign-off run
+   * - C5
+     - A core reset of the old minimum length passes before the APB side sees
+       it, so an acknowledged write is replayed after the reset.
+     - serious
+     - Fixed. The minimum ``rst_n`` length is five ``pclk`` periods. The APB
+       side ends a pending access with PSLVERR and withdraws its request
+       while it sees the core in reset, and raises a new request only with
+       the acknowledge low.
+     - bench run ``test=both_resets``: resets at minimum length in each phase
+       of an APB transfer crossing into ``clk``
+   * - C6
+     - The balanced clock tree uses up the points port's output budget.
+     - moderate
+     - Not a fault of this design's timing convention. Port budgets count
+       from the mean clock arrival at the block's registers, as the chip's
+       tree balances them with the neighbours' registers, so insertion delay
+       does not consume the budget. What remains is the skew of the port
+       registers against the mean, held to 30 ps.
+     - clocks and slack checks of the top's sign-off run

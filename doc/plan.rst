@@ -1,0 +1,314 @@
+Tremolite-ZPR design plan
+=========================
+
+Tremolite-ZPR refines the coarse beat-frequency peaks of eight FMCW receive
+channels on a fine grid and pairs up-chirp with down-chirp peaks into points.
+Eight copies of one hardened lane-group partition sit in two columns of four
+on either side of a central spine. Each partition holds one channel's sample
+bank and one group of Goertzel lanes. Any group can read any bank through the
+spine's crossbar, so the dispatcher can give a peak pair to whichever group is
+free. The behaviour at the ports and registers is specified in the interface
+document (Tremolite-ZPR interface and behaviour). This document covers the
+structure, the floorplan, the clocks, the power grid and test, and derives the
+main sizes and margins.
+
+The block is built in ASAP7 for 900 MHz (1.111 ns) at SS, 0.63 V, 100 C. The
+sample memories are the kit's ``fakeram_256x64`` (16.72 x 42 um, pins on one
+long edge on M4). Its timing view is typical only, so every figure that rests
+on it is an estimate, and the timing runs derate it by 10%.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+   * - top (spine and integration)
+     - ``zpr``
+     - 1
+     - ingest writer, dispatcher, crossbar, pairing unit, registers, the
+       eight partitions
+   * - lane-group partition
+     - ``zpr_group``
+     - ``u_group0`` to ``u_group7``
+     - sample bank with four SRAMs, fetch, coefficient generator, ``LANES``
+       lanes, fit unit, group control
+
+Group g holds the bank of channel g. The groups are instantiated one by one,
+so their instance names stay plain. ``LANES`` is set in the package only.
+
+Units
+-----
+
+.. list-table:: Partition ``zpr_group``
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - bank
+     - ``zpr_bank``
+     - four SRAMs behind ``zpr_sram_256x64`` (buffers A and B, each with an
+       up-chirp and a down-chirp memory), one write and one read each cycle to
+       different memories
+   * - fetch
+     - ``zpr_fetch``
+     - unpacks each returned word and drives the broadcast sample bus with one
+       sample each cycle, up and down chirp in turn
+   * - coefficient generator
+     - ``zpr_coef``
+     - iterative CORDIC that computes 2cos(w) for every lane, bin and chirp of
+       the next pass and loads the lanes' shadow registers over the broadcast
+       coefficient bus
+   * - lanes
+     - ``zpr_lane``
+     - the second-order recursion for both chirps, interleaved, with a product
+       stage and an add stage, so each recursion step gets exactly two cycles
+   * - fit unit
+     - ``zpr_fit``
+     - power of every bin with one sequential multiplier, peak search,
+       parabolic interpolation with a sequential divider, result register
+   * - group control
+     - ``zpr_group_ctrl``
+     - running and queued job, slot-pair read schedule, pass sequencing, read
+       latency measurement
+
+.. list-table:: Spine
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - ingest writer
+     - ``zpr_ingest``
+     - pixel framing of the eight streams, buffer claim, word packing and
+       bank writes
+   * - dispatcher
+     - ``zpr_dispatch``
+     - descriptor matching, job forming, slot pairs, dispatch and buffer
+       release
+   * - crossbar
+     - ``zpr_xbar``
+     - request and data registers at mid-spine, 8:1 selects both ways
+   * - pairing unit
+     - ``zpr_pair``
+     - per-channel pixel store, cost matrix, 24-assignment search, point
+       records
+   * - registers
+     - ``zpr_apb``, ``zpr_regs``
+     - APB slave in ``pclk``, registers and counters in ``clk``, joined by a
+       four-phase request and acknowledge handshake
+
+SRAMs, clock gates and synchronizers are used only through their wrappers
+``zpr_sram_256x64``, ``zpr_clock_gate`` and ``zpr_sync`` or
+``zpr_reset_sync``.
+
+Throughput
+----------
+
+A pass reads both chirps, one sample a cycle, so it takes 2,048 cycles, and a
+pair takes two passes, 4,096 cycles. Eight groups sustain one pair per 530
+cycles only if each group completes a pair within 8 x 530 = 4,240 cycles,
+which leaves 144 cycles a pair for everything that is not a sample.
+
+The group spends them as follows:
+
+* Between the two passes of a job there is no gap, because the reads for pass
+  two are issued one read latency ahead and use the same slot pair.
+* Between jobs the queued job's first read waits for its own slot pair at
+  least eight cycles after the last up-chirp read of the running job. The gap
+  in the sample stream is therefore 0 to 7 cycles.
+* The queued job is accepted from the start of pass two, and its pass-one
+  coefficients take 2 x ``LANES`` CORDIC runs of about 22 cycles, 264 cycles
+  at six lanes, well inside the 2,048 cycles of pass two.
+* The fit unit works on one job while the lanes run the next, so it adds no
+  time to the pair.
+
+So a group completes a pair every 4,096 to 4,103 cycles under full load, and
+the block one pair every 512 to 513 cycles, against the limit of 530.
+
+The double buffer sets a second bound. At 100 MS/s a pixel lasts
+2,048 x 9 = 18,432 cycles. Eight synchronous channels with four jobs each give
+32 jobs, or 32 x 530 = 16,960 cycles of work. A buffer is needed again one
+pixel after its own pixel ends, so all of a pixel's descriptors must arrive
+within 18,432 - 16,960 = 1,472 cycles of its last sample. The interface
+document states 1,400 cycles, which leaves the dispatch and release
+latencies as margin. The sustained rate is measured with the dispatch queue
+never empty, by driving samples faster than 100 MS/s.
+
+Bank read path
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Place
+     - Register
+   * - 0
+     - group g
+     - read request register, drives ``grp_rd_*``
+   * - 1
+     - mid-spine
+     - crossbar request register
+   * - 2
+     - bank b
+     - bank request register, drives the SRAM address
+   * - 3
+     - bank b
+     - SRAM output register, inside the macro
+   * - 4
+     - bank b
+     - read data register, drives ``bank_rd_data``
+   * - 5
+     - mid-spine
+     - crossbar data register, after the 8:1 select
+   * - 6
+     - group g
+     - word register on ``grp_word``
+   * - 7
+     - group g
+     - broadcast sample register
+   * - 8
+     - lanes
+     - lane input register
+
+A request reaches the lanes as data after 8 cycles, against the limit of 11.
+Every stage lies on every bank and group alike, so all 64 pairs have one
+latency. Each group reads its up-chirp and down-chirp words in consecutive
+cycles of its slot pair, so both chirps see the same 8 cycles. No path of the
+read pipeline has a multicycle exception. The three spare cycles are kept for
+a register that flat timing may call for on the longest crossbar wires; such a
+stage would be added for every bank and group alike.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 1.111 ns in ``func``, 10 ns in ``shift``
+     - everything except the APB slave
+   * - ``pclk``
+     - ``pclk``
+     - 10 ns
+     - APB slave, asynchronous to ``clk``
+
+The top's ``clk`` port is at the top end of the spine. A trunk runs to
+mid-spine, from which the tree reaches the spine's registers and the eight
+partition clock pins, counting each partition's own insertion delay from its
+timing view. Partition trees start at the middle of the port edge. Clock gates
+sit at each lane, the fit unit, the coefficient generator, each ingest channel
+and the pairing unit. The APB clock has its own small tree at the top end.
+
+Port budgets count from the mean arrival of the clock at the block's own
+registers, because the chip's tree balances them with the registers of the
+neighbouring blocks. The insertion delay therefore does not consume a port's
+budget. What remains is the skew of the port registers against that mean,
+which is held to 30 ps. For the point output this gives
+1,111 - 610 - 30 = 471 ps for clock-to-output, the port buffer and the wire,
+with no share for the tree.
+
+Each reset is synchronized in its own domain for assertion and release
+(``zpr_reset_sync``). The synchronizer's second stage clears the domain's
+handshake port registers and its third stage, registered once more in each
+partition, clears the logic one edge later. The interface document gives the
+edges and the minimum lengths. The minimum ``rst_n`` length of 50 ns is set by
+the APB side: it needs up to three ``pclk`` edges to see the core reset, one
+more to withdraw a pending request, and the request must be low before the
+core leaves reset, 4 x 10 ns plus margin.
+
+Every exception between the clocks is a ``set_max_delay`` with
+``-ignore_clock_latency`` and a hold false path, on synchronizer inputs only.
+
+Floorplan
+---------
+
+The partition is a 2:1 rectangle sized at 56% utilization, cells and SRAMs
+over the core. The plan's estimate was 3,300 um2 of cells and
+4 x 702 = 2,809 um2 of SRAM, so a core of 6,109 / 0.56 = 10,909 um2, or about
+148 x 74 um. The outline is set from the first synthesis, and the run records
+give the figures.
+
+Its east edge (in R0) faces the spine and carries every port, in one
+top-to-bottom order. The group read and job ports lie in the upper half, the
+bank ports in the lower half and the clock at the middle, so that the order
+also works mirrored. The edge carries about 385 pins. On M4 (48 nm pitch) and
+M6 (64 nm pitch) the 74 um edge has about 1,540 and 1,150 tracks, so two layers
+leave every pin at least three tracks of its own.
+
+The four SRAMs stand in one row along the bottom edge, flush with it, next to
+the port edge, in MY so that their pins face the ports, each with a channel of
+about 6 um for pin access and hold buffers. The row is
+4 x 16.72 + 3 x 6 = 85 um long and 42 um tall. The bank logic sits between the
+SRAMs and the ports. The fetch unit, group control and fit unit sit near the
+port edge above the SRAMs, and the lanes run along the long axis with the
+broadcast bus between them.
+
+The top places ``u_group0`` to ``u_group3`` bottom to top in the west column in
+R0, and ``u_group4`` to ``u_group7`` in the east column in MY, so groups r and
+r+4 form the mirrored pair of row r. Mirroring about the vertical axis keeps
+the pin order along the edge, so the spine meets both partitions of a row at
+the same heights. The plain channels between the partitions of a column are
+5 um and hold no cells. A column is 4 x 74 + 3 x 5 = 311 um tall. The spine
+starts at about 50 um wide and is set from the first global route, which puts
+the die at about 350 x 318 um.
+
+The sample ports and ingest writer lie at the bottom end of the spine, the
+crossbar at mid-height, and the coarse-peak, point and APB ports with the
+dispatcher, pairing unit and registers at the top end. The longest crossbar
+wire runs from a partition edge at the far end of a column to mid-spine, about
+160 um. At SS with repeaters this costs about 150 ps of the 1,111 ps, and each
+hop is a full register stage.
+
+Partitions route signals on M1 to M6 and keep their supply on M6 and below.
+The top routes signals on M2 to M7 and crosses the partitions only vertically
+on M7. Partition pins are on M4 and M6. Top ports are on M5 and M7 at the
+spine's two ends.
+
+Power
+-----
+
+The partition grid has M1 and M2 rails, M5 and M6 straps, and straps over the
+SRAMs that reach their M4 supply pins. Its supply pins are its M6 straps. M6
+and M8 are both horizontal, and the partition rows do not repeat on the M8
+pitch, so the top joins them through vertical M7 straps over each partition
+that cross both the partition's M6 pins and the top's M8 straps. The top adds
+M8 and M9 straps over the whole die and the usual M1, M2, M5 and M6 grid in
+the spine. The M7 straps over the partitions leave most of their M7 tracks to
+the top's signals.
+
+The top is fed at micro-bump sites on M9 at a 50 um pitch for each rail, VDD
+and VSS offset by 25 um, each modelled as source points along the M9 straps
+under the bump. Each SRAM is taken as 3 mW. The static drop limit of 3% per
+rail is shared out as 1% in the partition and 2% at the top, because the
+drops of the two levels add.
+
+Test
+----
+
+Every flip-flop is a scan flip-flop (SDFH). The synthesized netlist maps to
+plain flip-flops with a scan twin, and the layout flow swaps them after the
+floorplan and stitches the chains by location after a first global
+placement. A partition has six chains. The top brings every partition chain
+out on its own scan ports and adds six chains for the spine's ``clk`` domain
+and one for its ``pclk`` domain. No chain is longer than 1,000 flip-flops and
+no chain ends on a synchronizer's first stage. In ``shift`` mode every clock
+gate is open and both reset synchronizers are bypassed.
+
+Threshold voltages
+------------------
+
+Cells are mapped to LVT first, which gives the flip-flops and clock buffers.
+RVT serves area and leakage recovery. SLVT is used only where timing repair
+needs it, at most 32% of cells, measured by the project's own script.
