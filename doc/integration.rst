@@ -37,7 +37,7 @@ Neighbours
        PSLVERR
    * - ``scan_*``
      - test controller
-     - ``scan_mode`` and ``scan_en`` low in functional mode; 55 chains, none
+     - ``scan_mode`` and ``scan_en`` low in functional mode; 59 chains, none
        longer than 1,000 flip-flops
 
 Clocks and resets

@@ -38,7 +38,9 @@ the reset input low. Then:
 * every register of the domain is cleared at edge 4 and held cleared while the
   reset input is low (partitions one edge later, at edge 5);
 * after the reset input rises, counting as edge 1 the first edge that samples
-  it high, the domain runs again from edge 4 (partitions from edge 5).
+  it high, the domain runs again from edge 4 (partitions from edge 5), and
+  the handshake outputs can rise after edge 3, so the first transfer
+  completes at edge 4 at the earliest.
 
 A transfer that completed at edge 3 or earlier was accepted, and is then lost
 with the rest of the domain's state.
@@ -165,9 +167,9 @@ Every top port is registered next to its pin. ``smp_*``, ``cpk_*`` and
      - test controls, low in functional mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 55, 55
-     - chains 6g to 6g+5 belong to partition g, chains 48 to 53 to the spine's
-       ``clk`` domain and chain 54 to its ``pclk`` domain
+     - 59, 59
+     - chains 6g to 6g+5 belong to partition g, chains 48 to 57 to the spine's
+       ``clk`` domain and chain 58 to its ``pclk`` domain
 
 A transfer on a valid/ready port completes at each rising ``clk`` edge that
 samples valid and ready both high. The sender holds valid and data until the
@@ -192,8 +194,8 @@ being written. If both buffers are in use, the pixel is dropped: its samples
 are not stored and ``PIXELS_DROPPED`` counts it. A pixel start that interrupts
 a pixel with fewer than 2,048 samples aborts that pixel. Its buffer is freed,
 any descriptors already taken for it are discarded, and ``PIXELS_DROPPED``
-counts it too. A pixel is complete when its 2,048th sample is written, and
-``PIXELS_DONE`` counts it.
+counts it too, unless it was dropped already. A pixel is complete when its
+2,048th sample is written, and ``PIXELS_DONE`` counts it.
 
 Samples are packed four to a 64-bit word, sample 4i+k in bits 16k+15 to 16k of
 word i. Up-chirp words go to the buffer's up-chirp memory and down-chirp words
@@ -233,8 +235,10 @@ Coarse-peak descriptors
 Every pixel of every channel ends with exactly one descriptor that has
 ``last`` set, also when the pixel has no peak (``peak`` = 0). A descriptor may
 carry a peak and ``last`` together. Peaks of one chirp are numbered 0 to 3 in
-their order of arrival. Descriptors can arrive at any time after the pixel's
-first sample, in any order between chirps.
+their order of arrival. Descriptors can arrive at any time from the cycle after
+the one in which the pixel's first sample is at ``smp``, in any order between
+chirps. A descriptor that arrives in the same cycle as the first sample is
+treated as unknown.
 
 The dispatcher matches a descriptor to the buffer of its channel that holds a
 pixel with the same number and has not yet seen its last descriptor. If both
@@ -272,7 +276,8 @@ and its buffer is freed as soon as it is complete.
 
 A pixel becomes ready when it is both closed and complete. Ready pixels are
 served strictly in the order in which they became ready, and a pixel's jobs
-in index order. The dispatcher gives the head job to a group that raises
+in index order. Pixels that become ready in the same cycle are ordered by
+2 x channel + buffer, lowest first. The dispatcher gives the head job to a group that raises
 ``job_ready``, choosing round-robin from the group after the one that received
 the previous job, provided that the job's bank has a free slot pair. The job
 takes the bank's lowest free slot pair. Dispatching is enabled by
@@ -367,8 +372,12 @@ It then sends the records of the pixel one after another: first, for i = 0
 to 3, a pair record if up peak i and down peak sigma(i) exist, or an up-only
 record if only up peak i exists; then, for j = 0 to 3, a down-only record for
 each down peak j whose partner up peak does not exist. Records of one pixel
-are consecutive, and the pixels of one channel leave in pixel order. The order
-between channels is free.
+are consecutive, and the pixels of one channel leave in the order in which
+they became ready for dispatch. That is pixel order whenever the descriptors
+of a pixel end before those of the next pixel of the channel. A pixel whose
+last descriptor comes late is overtaken by the next one, which avoids holding
+results of a ready pixel behind a pixel that cannot yet run. The order between
+channels is free.
 
 .. list-table:: ``pts_data`` fields
    :header-rows: 1
@@ -421,9 +430,9 @@ between channels is free.
 
 Results of two pixels of one channel can finish out of order, because their
 jobs run in different groups with different slot pairs. A result of a
-channel's next pixel is held at its group (``res_ready`` low to that group)
-until the current pixel of that channel has been sent, without blocking
-results from other groups.
+channel's later pixel, in dispatch order, is held at its group (no
+``res_ready`` to that group) until the earlier pixel of that channel has been
+sent, without blocking results from other groups.
 
 Registers
 ---------
@@ -463,8 +472,9 @@ or while the core is in reset.
      - ``STATUS``
      - RO
      - 0
-     - bits 7:0 groups running a job, bits 15:8 channels with a pixel held,
-       bit 16 a point record waiting at ``pts``
+     - bit g (7:0): group g holds a dispatched job whose result is not yet
+       accepted; bit 8 + c: channel c has a dispatched pixel not yet fully
+       sent; bit 16: equals ``pts_valid``
    * - 0x010
      - ``PIXELS_DONE``
      - RW
@@ -509,7 +519,7 @@ or while the core is in reset.
        arrived, bits 31:16 results counted from group g
 
 Counters are 32 bits wide and wrap. A write to a counter clears it, whatever
-the data. ``CFG`` and ``CTRL.gate_en`` must change only while no job runs.
+the data, and wins over an increment in the same cycle. ``CFG`` and ``CTRL.gate_en`` must change only while no job runs.
 
 Partition ports
 ---------------
@@ -532,7 +542,7 @@ buffers between the pin and its flip-flop. All run on ``clk``.
      - read request from the crossbar
    * - ``bank_rd_data[63:0]``
      - out
-     - read word, four cycles after its request at the ports
+     - read word, three cycles after its request is at the ports
    * - ``grp_rd_valid``, ``grp_rd_bank[2:0]``, ``grp_rd_sel[1:0]``,
        ``grp_rd_addr[7:0]``, ``grp_rd_last``
      - out

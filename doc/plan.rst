@@ -301,8 +301,9 @@ Every flip-flop is a scan flip-flop (SDFH). The synthesized netlist maps to
 plain flip-flops with a scan twin, and the layout flow swaps them after the
 floorplan and stitches the chains by location after a first global
 placement. A partition has six chains. The top brings every partition chain
-out on its own scan ports and adds six chains for the spine's ``clk`` domain
-and one for its ``pclk`` domain. No chain is longer than 1,000 flip-flops and
+out on its own scan ports and adds ten chains for the spine's ``clk`` domain
+and one for its ``pclk`` domain. The spine's 8,350 ``clk`` flip-flops need at
+least nine chains of 1,000, and ten leave room for growth. No chain is longer than 1,000 flip-flops and
 no chain ends on a synchronizer's first stage. In ``shift`` mode every clock
 gate is open and both reset synchronizers are bypassed.
 

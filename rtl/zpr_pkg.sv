@@ -8,7 +8,7 @@ package zpr_pkg;
   localparam int GROUPS = 8;
   localparam int CHANNELS = 8;
   localparam int GROUP_CHAINS = 6;
-  localparam int SPINE_CHAINS = 6;
+  localparam int SPINE_CHAINS = 10;
   localparam int SCAN_CHAINS = GROUPS * GROUP_CHAINS + SPINE_CHAINS + 1;
 
   // sample memory

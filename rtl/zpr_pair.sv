@@ -1,0 +1,690 @@
+// Up/down pairing unit
+
+module zpr_pair
+  import zpr_pkg::*;
+(
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            port_rst_n,
+  input  logic                            scan_en,
+  input  logic                            gate_en,
+  input  logic [3:0]                      cost_shift,
+
+  // results from the groups
+  input  logic [GROUPS-1:0]               res_valid,
+  input  logic [GROUPS-1:0][RES_W-1:0]    res_data,
+  output logic [GROUPS-1:0]               res_ready,
+
+  // dispatched pixels
+  input  logic                            notify_valid,
+  input  logic [2:0]                      notify_channel,
+  input  logic                            notify_buffer,
+  input  logic [PIXEL_W-1:0]              notify_pixel,
+  input  logic [2:0]                      notify_jobs,
+  output logic [CHANNELS-1:0]             notify_full,
+
+  // point port
+  output logic [WORD_W-1:0]               pts_data,
+  output logic                            pts_valid,
+  input  logic                            pts_ready,
+
+  // status and counters
+  output logic                            accept_valid,
+  output logic [2:0]                      accept_group,
+  output logic [2:0]                      accept_bank,
+  output logic [LAT_W-1:0]                accept_latency_up,
+  output logic [LAT_W-1:0]                accept_latency_down,
+  output logic                            point_sent,
+  output logic [CHANNELS-1:0]             channels_held
+);
+
+  localparam int PEAKS = 4;
+  localparam int PEAK_W = POS_W + MAG_W + 1;
+  localparam int TERM_W = 20;
+  localparam int DOPPLER_W = 17;
+  localparam int PTS_MAG_W = 12;
+  localparam int ENTRY_W = 1 + PIXEL_W + 3;
+  localparam int PERMUTATIONS = 24;
+  localparam logic [1:0] PHASE_COST = 2'd0;
+  localparam logic [1:0] PHASE_SEARCH = 2'd1;
+  localparam logic [1:0] PHASE_EMIT = 2'd2;
+  localparam logic [1:0] PHASE_LOAD = 2'd3;
+  localparam logic [4:0] COST_LAST_STEP = 5'd18;
+  localparam logic [4:0] SEARCH_LAST_STEP = 5'd27;
+
+  // Down position of each up position, in lexicographic order
+  function automatic logic [7:0] permutation(input logic [4:0] index);
+    case (index)
+      5'd0: return {2'd3, 2'd2, 2'd1, 2'd0};
+      5'd1: return {2'd2, 2'd3, 2'd1, 2'd0};
+      5'd2: return {2'd3, 2'd1, 2'd2, 2'd0};
+      5'd3: return {2'd1, 2'd3, 2'd2, 2'd0};
+      5'd4: return {2'd2, 2'd1, 2'd3, 2'd0};
+      5'd5: return {2'd1, 2'd2, 2'd3, 2'd0};
+      5'd6: return {2'd3, 2'd2, 2'd0, 2'd1};
+      5'd7: return {2'd2, 2'd3, 2'd0, 2'd1};
+      5'd8: return {2'd3, 2'd0, 2'd2, 2'd1};
+      5'd9: return {2'd0, 2'd3, 2'd2, 2'd1};
+      5'd10: return {2'd2, 2'd0, 2'd3, 2'd1};
+      5'd11: return {2'd0, 2'd2, 2'd3, 2'd1};
+      5'd12: return {2'd3, 2'd1, 2'd0, 2'd2};
+      5'd13: return {2'd1, 2'd3, 2'd0, 2'd2};
+      5'd14: return {2'd3, 2'd0, 2'd1, 2'd2};
+      5'd15: return {2'd0, 2'd3, 2'd1, 2'd2};
+      5'd16: return {2'd1, 2'd0, 2'd3, 2'd2};
+      5'd17: return {2'd0, 2'd1, 2'd3, 2'd2};
+      5'd18: return {2'd2, 2'd1, 2'd0, 2'd3};
+      5'd19: return {2'd1, 2'd2, 2'd0, 2'd3};
+      5'd20: return {2'd2, 2'd0, 2'd1, 2'd3};
+      5'd21: return {2'd0, 2'd2, 2'd1, 2'd3};
+      5'd22: return {2'd1, 2'd0, 2'd2, 2'd3};
+      default: return {2'd0, 2'd1, 2'd2, 2'd3};
+    endcase
+  endfunction
+
+  function automatic logic [3:0] job_mask(input logic [2:0] count);
+    case (count)
+      3'd1: return 4'b0001;
+      3'd2: return 4'b0011;
+      3'd3: return 4'b0111;
+      3'd4: return 4'b1111;
+      default: return 4'b0000;
+    endcase
+  endfunction
+
+  // pixels waiting per channel, head first
+  logic [CHANNELS-1:0][1:0][ENTRY_W-1:0] pending;
+  logic [CHANNELS-1:0][1:0]              pending_count;
+  logic [CHANNELS-1:0]                   current;
+  logic [CHANNELS-1:0]                   full;
+  logic [CHANNELS-1:0]                   full_q;
+  logic [CHANNELS-1:0][PEAKS-1:0]        filled;
+
+  // result acceptance
+  logic [GROUPS-1:0]                     result_seen;
+  logic [GROUPS-1:0][2:0]                result_channel;
+  logic [GROUPS-1:0][PIXEL_W-1:0]        result_pixel;
+  logic [GROUPS-1:0]                     result_buffer;
+  logic [GROUPS-1:0][1:0]                result_index;
+  logic [GROUPS-1:0][2:0]                block;
+  logic [GROUPS-1:0]                     eligible;
+  logic [GROUPS-1:0]                     grant;
+  logic [GROUPS-1:0]                     eligible_q;
+  logic [1:0]                            accept_wait;
+  logic [RES_W-1:0]                      accept_word;
+  logic [2:0]                            accept_channel;
+  logic [1:0]                            accept_index;
+
+  // result store and search engine, on the gated clock
+  logic                                  gate_open;
+  logic                                  gated_clk;
+  logic [CHANNELS-1:0][PEAKS-1:0][PEAK_W-1:0] up_store;
+  logic [CHANNELS-1:0][PEAKS-1:0][PEAK_W-1:0] down_store;
+  logic                                  busy;
+  logic [1:0]                            phase;
+  logic [4:0]                            step;
+  logic [2:0]                            engine_channel;
+  logic [PIXEL_W-1:0]                    engine_pixel;
+  logic [PEAKS-1:0]                      up_exists;
+  logic [PEAKS-1:0]                      down_exists;
+  logic                                  start;
+  logic [2:0]                            start_channel;
+  logic                                  finish;
+  logic                                  finish_q;
+
+  // operand reads
+  logic [1:0]                            read_up;
+  logic [1:0]                            read_down;
+  logic [PEAK_W-1:0]                     operand_up;
+  logic [PEAK_W-1:0]                     operand_down;
+
+  // cost pipeline
+  logic                                  cost_valid1;
+  logic                                  cost_valid2;
+  logic                                  cost_valid3;
+  logic [3:0]                            cost_cell1;
+  logic [3:0]                            cost_cell2;
+  logic [3:0]                            cost_cell3;
+  logic [1:0]                            cost_exists1;
+  logic [1:0]                            cost_exists2;
+  logic [1:0]                            cost_exists3;
+  logic signed [POS_W:0]                 pos_difference;
+  logic signed [MAG_W:0]                 mag_difference;
+  logic [POS_W-1:0]                      pos_distance;
+  logic [MAG_W-1:0]                      mag_distance;
+  logic [PEAKS*PEAKS-1:0][TERM_W-1:0]    term;
+
+  // assignment search
+  logic                                  search_valid1;
+  logic                                  search_valid2;
+  logic                                  search_valid3;
+  logic [4:0]                            search_index1;
+  logic [4:0]                            search_index2;
+  logic [4:0]                            search_index3;
+  logic [PEAKS-1:0][TERM_W-1:0]          search_term;
+  logic [TERM_W:0]                       sum_low;
+  logic [TERM_W:0]                       sum_high;
+  logic [COST_W-1:0]                     total;
+  logic [COST_W-1:0]                     best_total;
+  logic [4:0]                            best_index;
+  logic [7:0]                            sigma;
+  logic [PEAKS-1:0]                      paired_down;
+
+  // record emission
+  logic                                  emit_has;
+  logic [1:0]                            emit_kind;
+  logic [1:0]                            emit_up_index;
+  logic [1:0]                            emit_down_index;
+  logic                                  emit_advance;
+  logic                                  record_valid;
+  logic [1:0]                            record_kind;
+  logic [1:0]                            record_up_index;
+  logic [1:0]                            record_down_index;
+  logic [2:0]                            record_channel;
+  logic [PIXEL_W-1:0]                    record_pixel;
+  logic [WORD_W-1:0]                     record;
+  logic signed [POS_W:0]                 pos_up;
+  logic signed [POS_W:0]                 pos_down;
+  logic signed [POS_W:0]                 range_sum;
+  logic signed [POS_W:0]                 doppler_difference;
+  logic [MAG_W-1:0]                      mag_up;
+  logic [MAG_W-1:0]                      mag_down;
+  logic [MAG_W-1:0]                      mag_peak;
+  logic [POS_W-1:0]                      range;
+  logic [DOPPLER_W-1:0]                  doppler;
+  logic                                  unused_record;
+
+  // point queue and port
+  logic [1:0][WORD_W-1:0]                queue;
+  logic [1:0]                            queue_count;
+  logic                                  port_load;
+  logic                                  queue_pop;
+
+  // Keep each channel's dispatched pixels in order
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_count <= '0;
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        logic push;
+        logic pop;
+        logic [ENTRY_W-1:0] entry;
+        push = notify_valid && notify_channel == 3'(c);
+        pop = finish_q && engine_channel == 3'(c);
+        entry = {notify_buffer, notify_pixel, notify_jobs};
+        if (push && pop) begin
+          if (pending_count[c] == 2'd2) begin
+            pending[c][0] <= pending[c][1];
+            pending[c][1] <= entry;
+          end else begin
+            pending[c][0] <= entry;
+          end
+        end else if (push) begin
+          if (pending_count[c] == 2'd0) begin
+            pending[c][0] <= entry;
+          end else begin
+            pending[c][1] <= entry;
+          end
+          pending_count[c] <= pending_count[c] + 2'd1;
+        end else if (pop) begin
+          pending[c][0] <= pending[c][1];
+          pending_count[c] <= pending_count[c] - 2'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      current[c] = pending_count[c] != 2'd0;
+      notify_full[c] = pending_count[c] == 2'd2;
+      full[c] = current[c] && filled[c] == job_mask(pending[c][0][2:0]);
+    end
+  end
+
+  assign channels_held = current;
+
+  // Register each group's valid and result tag at the spine
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_seen <= '0;
+    end else begin
+      result_seen <= res_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      result_channel[g] <= res_data[g][RES_CHANNEL_LSB +: 3];
+      result_pixel[g] <= res_data[g][RES_PIXEL_LSB +: PIXEL_W];
+      result_buffer[g] <= res_data[g][RES_BUFFER];
+      result_index[g] <= res_data[g][RES_INDEX_LSB +: 2];
+    end
+  end
+
+  // Find the results of each channel's current pixel a cycle ahead
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      logic [2:0] channel;
+      logic [ENTRY_W-1:0] head;
+      logic [PEAKS-1:0] expected;
+      channel = result_channel[g];
+      head = pending[channel][0];
+      expected = job_mask(head[2:0]);
+      eligible[g] = result_seen[g]
+                  && block[g] == 3'd0
+                  && current[channel]
+                  && head[ENTRY_W-1] == result_buffer[g]
+                  && head[3 +: PIXEL_W] == result_pixel[g]
+                  && expected[result_index[g]]
+                  && !filled[channel][result_index[g]];
+    end
+  end
+
+  // Grant one result per three cycles, so that the eligibility sees the last
+  // grant's block and filled flag
+  always_comb begin
+    logic taken;
+    taken = 1'b0;
+    for (int g = 0; g < GROUPS; g++) begin
+      grant[g] = eligible_q[g] && accept_wait == 2'd0 && !taken;
+      taken = taken | eligible_q[g];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eligible_q <= '0;
+      accept_wait <= '0;
+      res_ready <= '0;
+      accept_valid <= 1'b0;
+      block <= '0;
+    end else begin
+      eligible_q <= eligible;
+      res_ready <= grant;
+      accept_valid <= |grant;
+      if (|grant) begin
+        accept_wait <= 2'd2;
+      end else if (accept_wait != 2'd0) begin
+        accept_wait <= accept_wait - 2'd1;
+      end
+      for (int g = 0; g < GROUPS; g++) begin
+        if (grant[g]) begin
+          block[g] <= 3'd4;
+        end else if (block[g] != 3'd0) begin
+          block[g] <= block[g] - 3'd1;
+        end
+      end
+    end
+  end
+
+  // Capture the granted result from the group's port
+  always_ff @(posedge clk) begin
+    logic [RES_W-1:0] word;
+    logic [2:0] group;
+    word = '0;
+    group = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      word = word | ({RES_W{grant[g]}} & res_data[g]);
+      if (grant[g]) begin
+        group = 3'(g);
+      end
+    end
+    accept_word <= word;
+    accept_group <= group;
+  end
+
+  assign accept_channel = accept_word[RES_CHANNEL_LSB +: 3];
+  assign accept_index = accept_word[RES_INDEX_LSB +: 2];
+  assign accept_bank = accept_channel;
+  assign accept_latency_up = accept_word[RES_LAT_UP_LSB +: LAT_W];
+  assign accept_latency_down = accept_word[RES_LAT_DN_LSB +: LAT_W];
+
+  // Mark stored results, and clear a channel when its pixel leaves
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      filled <= '0;
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (finish_q && engine_channel == 3'(c)) begin
+          filled[c] <= '0;
+        end else if (accept_valid && accept_channel == 3'(c)) begin
+          filled[c][accept_index] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Gate the store and engine while idle
+  assign gate_open = accept_valid | busy | (|full_q) | record_valid | !rst_n | !gate_en;
+
+  zpr_clock_gate u_gate (
+    .clk        (clk),
+    .enable     (gate_open),
+    .test_enable(scan_en),
+    .gated_clk  (gated_clk)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    if (accept_valid) begin
+      up_store[accept_channel][accept_index] <= {
+        accept_word[RES_UP_VALID],
+        accept_word[RES_UP_MAG_LSB +: MAG_W],
+        accept_word[RES_UP_POS_LSB +: POS_W]
+      };
+      down_store[accept_channel][accept_index] <= {
+        accept_word[RES_DN_VALID],
+        accept_word[RES_DN_MAG_LSB +: MAG_W],
+        accept_word[RES_DN_POS_LSB +: POS_W]
+      };
+    end
+  end
+
+  // Register full channels, dropping the one released this cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      full_q <= '0;
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        full_q[c] <= full[c] && !(finish_q && engine_channel == 3'(c));
+      end
+    end
+  end
+
+  // Start on the lowest channel whose pixel has all its results
+  always_comb begin
+    start = 1'b0;
+    start_channel = '0;
+    for (int c = CHANNELS - 1; c >= 0; c--) begin
+      if (full_q[c]) begin
+        start = !busy && !finish_q;
+        start_channel = 3'(c);
+      end
+    end
+  end
+
+  // Step through cost, search and emission
+  assign finish = busy && phase == PHASE_EMIT && step == 5'd7 && emit_advance;
+
+  // Release the channel a cycle after the last record, from a register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      finish_q <= 1'b0;
+    end else begin
+      finish_q <= finish;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      phase <= PHASE_COST;
+      step <= '0;
+    end else if (start) begin
+      busy <= 1'b1;
+      phase <= PHASE_LOAD;
+      step <= '0;
+    end else if (busy) begin
+      if (phase == PHASE_LOAD) begin
+        phase <= PHASE_COST;
+      end else if (phase == PHASE_COST && step == COST_LAST_STEP) begin
+        phase <= PHASE_SEARCH;
+        step <= '0;
+      end else if (phase == PHASE_SEARCH && step == SEARCH_LAST_STEP) begin
+        phase <= PHASE_EMIT;
+        step <= '0;
+      end else if (finish) begin
+        busy <= 1'b0;
+      end else if (phase != PHASE_EMIT || emit_advance) begin
+        step <= step + 5'd1;
+      end
+    end
+  end
+
+  // Latch the channel, then which of its peaks exist
+  always_ff @(posedge gated_clk) begin
+    if (start) begin
+      engine_channel <= start_channel;
+      engine_pixel <= pending[start_channel][0][3 +: PIXEL_W];
+    end
+    if (busy && phase == PHASE_LOAD) begin
+      for (int i = 0; i < PEAKS; i++) begin
+        up_exists[i] <= filled[engine_channel][i] && up_store[engine_channel][i][PEAK_W-1];
+        down_exists[i] <= filled[engine_channel][i] && down_store[engine_channel][i][PEAK_W-1];
+      end
+    end
+  end
+
+  // Read one up and one down peak of the engine's channel
+  always_comb begin
+    if (phase == PHASE_EMIT) begin
+      read_up = emit_up_index;
+      read_down = emit_down_index;
+    end else begin
+      read_up = step[3:2];
+      read_down = step[1:0];
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    operand_up <= up_store[engine_channel][read_up];
+    operand_down <= down_store[engine_channel][read_down];
+  end
+
+  // Form each cost term in three stages
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      cost_valid1 <= 1'b0;
+      cost_valid2 <= 1'b0;
+      cost_valid3 <= 1'b0;
+    end else begin
+      cost_valid1 <= busy && phase == PHASE_COST && !step[4];
+      cost_valid2 <= cost_valid1;
+      cost_valid3 <= cost_valid2;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    cost_cell1 <= step[3:0];
+    cost_exists1 <= {up_exists[step[3:2]], down_exists[step[1:0]]};
+    cost_cell2 <= cost_cell1;
+    cost_exists2 <= cost_exists1;
+    pos_difference <= signed'({operand_up[POS_W-1], operand_up[POS_W-1:0]})
+                    - signed'({operand_down[POS_W-1], operand_down[POS_W-1:0]});
+    mag_difference <= signed'({1'b0, operand_up[POS_W +: MAG_W]})
+                    - signed'({1'b0, operand_down[POS_W +: MAG_W]});
+    cost_cell3 <= cost_cell2;
+    cost_exists3 <= cost_exists2;
+    pos_distance <= POS_W'(pos_difference[POS_W] ? -pos_difference : pos_difference);
+    mag_distance <= MAG_W'(mag_difference[MAG_W] ? -mag_difference : mag_difference) >> cost_shift;
+    if (cost_valid3) begin
+      if (cost_exists3 == 2'b11) begin
+        term[cost_cell3] <= TERM_W'(pos_distance) + TERM_W'(mag_distance);
+      end else if (cost_exists3 == 2'b00) begin
+        term[cost_cell3] <= '0;
+      end else begin
+        term[cost_cell3] <= TERM_W'(MISS_COST);
+      end
+    end
+  end
+
+  // Total one assignment per cycle, keeping the first lowest
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      search_valid1 <= 1'b0;
+      search_valid2 <= 1'b0;
+      search_valid3 <= 1'b0;
+    end else begin
+      search_valid1 <= busy && phase == PHASE_SEARCH && step < 5'(PERMUTATIONS);
+      search_valid2 <= search_valid1;
+      search_valid3 <= search_valid2;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    logic [7:0] candidate;
+    candidate = permutation(step);
+    search_index1 <= step;
+    for (int i = 0; i < PEAKS; i++) begin
+      search_term[i] <= term[4 * i + int'(candidate[2 * i +: 2])];
+    end
+    search_index2 <= search_index1;
+    sum_low <= (TERM_W + 1)'(search_term[0]) + (TERM_W + 1)'(search_term[1]);
+    sum_high <= (TERM_W + 1)'(search_term[2]) + (TERM_W + 1)'(search_term[3]);
+    search_index3 <= search_index2;
+    total <= COST_W'(sum_low) + COST_W'(sum_high);
+    if (search_valid3 && (search_index3 == 5'd0 || total < best_total)) begin
+      best_total <= total;
+      best_index <= search_index3;
+    end
+  end
+
+  // Register the chosen assignment and the down peaks that it pairs
+  always_ff @(posedge gated_clk) begin
+    logic [7:0] chosen;
+    chosen = permutation(best_index);
+    sigma <= chosen;
+    for (int j = 0; j < PEAKS; j++) begin
+      logic paired;
+      paired = 1'b0;
+      for (int i = 0; i < PEAKS; i++) begin
+        paired = paired | (up_exists[i] && chosen[2 * i +: 2] == 2'(j));
+      end
+      paired_down[j] <= paired;
+    end
+  end
+
+  // Walk the up positions, then the unpaired down peaks
+  always_comb begin
+    if (!step[2]) begin
+      emit_up_index = step[1:0];
+      emit_down_index = sigma[2 * step[1:0] +: 2];
+      emit_has = up_exists[step[1:0]];
+      emit_kind = down_exists[emit_down_index] ? KIND_PAIR : KIND_UP;
+    end else begin
+      emit_up_index = 2'd0;
+      emit_down_index = step[1:0];
+      emit_has = down_exists[step[1:0]] && !paired_down[step[1:0]];
+      emit_kind = KIND_DOWN;
+    end
+  end
+
+  // Issue a record only when the queue has room for it
+  assign emit_advance = !emit_has || (queue_count + {1'b0, record_valid}) < 2'd2;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      record_valid <= 1'b0;
+    end else begin
+      record_valid <= busy && phase == PHASE_EMIT && emit_has && emit_advance;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    record_kind <= emit_kind;
+    record_up_index <= emit_up_index;
+    record_down_index <= emit_down_index;
+    record_channel <= engine_channel;
+    record_pixel <= engine_pixel;
+  end
+
+  // Format the point record
+  assign pos_up = signed'({operand_up[POS_W-1], operand_up[POS_W-1:0]});
+  assign pos_down = signed'({operand_down[POS_W-1], operand_down[POS_W-1:0]});
+  assign mag_up = operand_up[POS_W +: MAG_W];
+  assign mag_down = operand_down[POS_W +: MAG_W];
+  assign range_sum = pos_up + pos_down;
+  assign doppler_difference = pos_down - pos_up;
+
+  always_comb begin
+    case (record_kind)
+      KIND_PAIR: begin
+        mag_peak = mag_up > mag_down ? mag_up : mag_down;
+        range = range_sum[POS_W:1];
+        doppler = doppler_difference[DOPPLER_W:1];
+      end
+      KIND_UP: begin
+        mag_peak = mag_up;
+        range = pos_up[POS_W-1:0];
+        doppler = '0;
+      end
+      default: begin
+        mag_peak = mag_down;
+        range = pos_down[POS_W-1:0];
+        doppler = '0;
+      end
+    endcase
+  end
+
+  assign record[PTS_MAG_LSB +: PTS_MAG_W] = mag_peak[MAG_W-1:MAG_W-PTS_MAG_W];
+  assign record[PTS_DOPPLER_LSB +: DOPPLER_W] = doppler;
+  assign record[PTS_RANGE_LSB +: POS_W] = range;
+  assign record[PTS_DN_INDEX_LSB +: 2] = record_kind == KIND_UP ? 2'd0 : record_down_index;
+  assign record[PTS_UP_INDEX_LSB +: 2] = record_up_index;
+  assign record[PTS_KIND_LSB +: 2] = record_kind;
+  assign record[PTS_PIXEL_LSB +: PIXEL_W] = record_pixel;
+  assign record[PTS_CHANNEL_LSB +: 3] = record_channel;
+
+  // Drop the bits that the shifts and the 17-bit field leave out
+  assign unused_record = ^{
+    range_sum[0],
+    doppler_difference[POS_W],
+    doppler_difference[0],
+    mag_peak[MAG_W-PTS_MAG_W-1:0]
+  };
+
+  // Queue records ahead of the port register
+  assign port_load = !pts_valid || pts_ready;
+  assign queue_pop = port_load && queue_count != 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+    end else begin
+      if (record_valid && !queue_pop) begin
+        queue_count <= queue_count + 2'd1;
+      end else if (queue_pop && !record_valid) begin
+        queue_count <= queue_count - 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      queue[0] <= queue[1];
+    end
+    if (record_valid) begin
+      if (queue_count == 2'd0 || (queue_count == 2'd1 && queue_pop)) begin
+        queue[0] <= record;
+      end else begin
+        queue[1] <= record;
+      end
+    end
+  end
+
+  // Drive the port registers, pts_ready enabling them directly
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      pts_valid <= 1'b0;
+    end else if (port_load) begin
+      pts_valid <= queue_count != 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pts_data <= '0;
+    end else if (queue_pop) begin
+      pts_data <= queue[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      point_sent <= 1'b0;
+    end else begin
+      point_sent <= pts_valid && pts_ready;
+    end
+  end
+
+endmodule
