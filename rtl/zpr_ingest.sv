@@ -158,7 +158,12 @@ module zpr_ingest
         claim_number <= pixel_in;
         abort_slot <= buffer;
       end else if (take) begin
-        write_data[SAMPLE_W*count[1:0] +: SAMPLE_W] <= sample_in;
+        case (count[1:0])
+          2'd0: write_data[SAMPLE_W-1:0] <= sample_in;
+          2'd1: write_data[2*SAMPLE_W-1:SAMPLE_W] <= sample_in;
+          2'd2: write_data[3*SAMPLE_W-1:2*SAMPLE_W] <= sample_in;
+          default: write_data[4*SAMPLE_W-1:3*SAMPLE_W] <= sample_in;
+        endcase
         write_addr <= count[9:2];
         write_sel <= {buffer, count[10]};
         complete_slot <= buffer;

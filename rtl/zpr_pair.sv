@@ -194,11 +194,12 @@ module zpr_pair
   logic [DOPPLER_W-1:0]                  doppler;
   logic                                  unused_record;
 
-  // point queue and port
-  logic [1:0][WORD_W-1:0]                queue;
-  logic [1:0]                            queue_count;
+  // point staging and port
+  logic [WORD_W-1:0]                     point_word;
+  logic                                  point_valid;
+  logic [WORD_W-1:0]                     skid;
+  logic                                  skid_valid;
   logic                                  port_load;
-  logic                                  queue_pop;
 
   // Keep each channel's dispatched pixels in order
   always_ff @(posedge clk) begin
@@ -569,8 +570,9 @@ module zpr_pair
     end
   end
 
-  // Issue a record only when the queue has room for it
-  assign emit_advance = !emit_has || (queue_count + {1'b0, record_valid}) < 2'd2;
+  // Issue a record only when no record is on its way and the skid register is
+  // free, so the port needs no look at pts_ready beyond its own registers
+  assign emit_advance = !emit_has || (!record_valid && !point_valid && !skid_valid);
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -633,32 +635,37 @@ module zpr_pair
     mag_peak[MAG_W-PTS_MAG_W-1:0]
   };
 
-  // Queue records ahead of the port register
-  assign port_load = !pts_valid || pts_ready;
-  assign queue_pop = port_load && queue_count != 2'd0;
-
+  // Register the record
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_count <= '0;
+      point_valid <= 1'b0;
     end else begin
-      if (record_valid && !queue_pop) begin
-        queue_count <= queue_count + 2'd1;
-      end else if (queue_pop && !record_valid) begin
-        queue_count <= queue_count - 2'd1;
-      end
+      point_valid <= record_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      queue[0] <= queue[1];
-    end
     if (record_valid) begin
-      if (queue_count == 2'd0 || (queue_count == 2'd1 && queue_pop)) begin
-        queue[0] <= record;
-      end else begin
-        queue[1] <= record;
-      end
+      point_word <= record;
+    end
+  end
+
+  // Park a record in the skid register while the port is held
+  assign port_load = !pts_valid || pts_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else if (port_load) begin
+      skid_valid <= skid_valid && point_valid;
+    end else if (point_valid) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (point_valid) begin
+      skid <= point_word;
     end
   end
 
@@ -667,15 +674,15 @@ module zpr_pair
     if (!port_rst_n) begin
       pts_valid <= 1'b0;
     end else if (port_load) begin
-      pts_valid <= queue_count != 2'd0;
+      pts_valid <= skid_valid || point_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pts_data <= '0;
-    end else if (queue_pop) begin
-      pts_data <= queue[0];
+    end else if (port_load) begin
+      pts_data <= skid_valid ? skid : point_word;
     end
   end
 
