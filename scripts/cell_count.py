@@ -1,0 +1,76 @@
+#!/usr/bin/env python3
+"""Cell counts by unit."""
+
+import argparse
+import collections
+import re
+import sys
+
+KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1"}
+INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\(", re.M)
+VT_SUFFIX = re.compile(r"_ASAP7_75t_(L|R|SL)$")
+VT_NAMES = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
+
+
+def unit_of(name):
+    # Instance names of a flat netlist begin with the path of their unit.
+    name = name.lstrip("\\")
+    match = re.match(r"([^./]+?)(?:[./])", name)
+    if not match:
+        return "(top)"
+    return match.group(1)
+
+
+def kind_of(master):
+    if master.startswith(("DFF", "SDF", "DHL", "DLL")):
+        return "registers"
+    if master.startswith("ICG"):
+        return "clock_gates"
+    if master.startswith(("BUF", "TIE", "HB")):
+        return "buffers_ties"
+    if VT_SUFFIX.search(master):
+        return "logic"
+    return "macros"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("--by-unit-only", action="store_true")
+    args = parser.parse_args()
+
+    with open(args.netlist) as handle:
+        text = handle.read()
+
+    # Count instances of library cells by unit.
+    modules = set(re.findall(r"^\s*module\s+(\w+)", text, re.M))
+    units = collections.defaultdict(collections.Counter)
+    vts = collections.Counter()
+    for master, name in INSTANCE.findall(text):
+        if master in KEYWORDS or master in modules:
+            continue
+        kind = kind_of(master)
+        unit = unit_of(name)
+        units[unit][kind] += 1
+        units[unit]["cells"] += 1
+        vt = VT_SUFFIX.search(master)
+        if vt:
+            vts[VT_NAMES[vt.group(1)]] += 1
+    if not units:
+        sys.exit(f"no cells found in {args.netlist}")
+
+    # Print one row per unit and the totals.
+    kinds = ["cells", "registers", "clock_gates", "buffers_ties", "macros"]
+    print(f"{'unit':32s}" + "".join(f"{kind:>14s}" for kind in kinds))
+    total = collections.Counter()
+    for unit in sorted(units):
+        total.update(units[unit])
+        print(f"{unit:32s}" + "".join(f"{units[unit][kind]:14d}" for kind in kinds))
+    print(f"{'total':32s}" + "".join(f"{total[kind]:14d}" for kind in kinds))
+    print(f"logic cells (buffers and ties aside): {total['cells'] - total['buffers_ties']}")
+    cells = sum(vts.values())
+    print("threshold shares: " + ", ".join(f"{vt} {100.0 * vts[vt] / cells:.1f}%" for vt in ("LVT", "RVT", "SLVT")))
+
+
+if __name__ == "__main__":
+    main()
