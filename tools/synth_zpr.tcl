@@ -1,0 +1,34 @@
+# Top level synthesis
+
+set tools [file dirname [info script]]
+source [file join $tools synth_setup.tcl]
+set out $::env(SYNTH_OUT)
+
+# The partition is hardened, so it stays an instance of its own name.
+set options [list -top zpr -blackbox zpr_group]
+foreach define $::env(SYNTH_DEFINES) {
+  lappend options -define $define
+}
+read_rtl {*}$options {*}$::env(SYNTH_RTL)
+
+# Group cells by unit for the counts, but optimise across the borders.
+set_keep_hierarchy -all -across
+
+# Keep the instantiated clock gates, also one that is always enabled.
+link_design
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# Build at high effort, which met the clock where medium missed it by a few ps.
+synthesize -effort high -stages $out/stages
+
+# reports
+report_results > $out/results.rpt
+report_cell_usage > $out/cells_by_unit.rpt
+report_cell_usage -flat > $out/cells.rpt
+report_worst_slack -max -digits 1 > $out/worst_slack.rpt
+report_checks -path_count 10 -group_path_count 10 -digits 1 > $out/paths.rpt
+report_checks -path_count 5000 -group_path_count 5000 -slack_max 0 -digits 1 > $out/late_paths.rpt
+
+write_netlist -flat -paths $out/zpr.v

@@ -1,0 +1,105 @@
+# Tool calls, synthesis and equivalence
+
+THREADS ?= 4
+
+# tool commands
+PNR = laypnr -no_init -no_splash -exit -threads $(THREADS)
+SIM = poppy sim --threads $(THREADS)
+SIM_VERILATE = poppy verilate
+SYNTH = gatesyn
+EQUIV = eqcheck
+
+# Liberty at SS, gunzipped under build: LVT first (flops and clock
+# buffers), then RVT and SLVT, and the memory last.
+KIT_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LIB_DIR = build/lib
+LIB_VTS = LVT RVT SLVT
+KIT_CELL_LIBS = $(foreach vt,$(LIB_VTS),$(sort $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*)))
+CELL_LIBS = $(patsubst %.gz,%,$(addprefix $(LIB_DIR)/,$(notdir $(KIT_CELL_LIBS))))
+MACRO_LIBS = $(LIB_DIR)/fakeram_256x64.lib
+SYNTH_LIBS = $(CELL_LIBS) $(MACRO_LIBS)
+
+$(LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib.gz
+	@mkdir -p $(dir $@)
+	gunzip -c $< > $@.part && mv $@.part $@
+
+$(LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+libs: $(SYNTH_LIBS)
+
+# sources
+RTL_DIR ?= rtl
+TOP_UNITS = zpr zpr_ingest zpr_dispatch zpr_xbar zpr_pair zpr_regs zpr_apb
+GROUP_UNITS = zpr_bank zpr_fetch zpr_coef zpr_lane zpr_fit zpr_group_ctrl
+PACKAGE_RTL = $(RTL_DIR)/zpr_pkg.sv
+ALL_RTL = $(PACKAGE_RTL) $(filter-out $(PACKAGE_RTL),$(sort $(wildcard $(RTL_DIR)/*.sv)))
+GROUP_RTL = $(filter-out $(patsubst %,$(RTL_DIR)/%.sv,$(TOP_UNITS)),$(ALL_RTL))
+TOP_RTL = $(filter-out $(patsubst %,$(RTL_DIR)/%.sv,$(GROUP_UNITS)),$(ALL_RTL))
+SDC_FILES = $(sort $(wildcard constraints/*.sdc))
+SYNTH_DEFINES ?=
+
+# Rewrite a stamp only when the hash of its inputs changes, so that a stage
+# reruns on a change of content, never on a touched file.
+# $(1): files, $(2): settings that change the result
+define content_stamp
+	@mkdir -p $(dir $@)
+	@{ md5sum $(1); echo "settings: $(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: inputs of $(dir $@) changed"; fi
+endef
+
+# Run one synthesis script into its folder, with a log.
+# $(1): script, $(2): top, $(3): folder, $(4): sources, $(5): constraints
+define run_synthesis
+	@echo "synthesis: $(2) in $(3)"
+	@rm -rf $(3)/stages
+	@{ env THREADS=$(THREADS) SYNTH_OUT=$(3) SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_RTL="$(4)" \
+	  SYNTH_SDC=$(5) SYNTH_DEFINES="$(SYNTH_DEFINES)" SIGNOFF_MODE=func \
+	  $(SYNTH) $(1); echo $$? > $(3)/synth.rc; } 2>&1 | tee $(3)/synth.log
+	@status=$$(cat $(3)/synth.rc); rm -f $(3)/synth.rc; \
+	  if [ "$$status" != 0 ]; then rm -f $@; echo "synthesis failed: see $(3)/synth.log"; exit 1; fi
+	@cp $(SDC_FILES) $(3)/
+	@python3 tools/path_summary.py $(3)/late_paths.rpt 10 > $(3)/paths_summary.rpt || echo "no late paths" > $(3)/paths_summary.rpt
+	@python3 scripts/cell_count.py $@ > $(3)/cell_count.rpt
+	@cat $(3)/worst_slack.rpt $(3)/paths_summary.rpt $(3)/cell_count.rpt
+endef
+
+tools-stamp-force:
+
+.PHONY: libs synth-zpr_group synth-zpr equiv-zpr_group tools-stamp-force
+
+# partition
+GROUP_SYNTH ?= build/zpr_group/synth
+GROUP_SYNTH_INPUTS = $(GROUP_RTL) $(SDC_FILES) tools/synth_setup.tcl tools/synth_zpr_group.tcl $(SYNTH_LIBS)
+
+$(GROUP_SYNTH)/inputs.md5: tools-stamp-force | $(SYNTH_LIBS)
+	$(call content_stamp,$(GROUP_SYNTH_INPUTS),$(SYNTH_DEFINES))
+
+$(GROUP_SYNTH)/zpr_group.v: $(GROUP_SYNTH)/inputs.md5
+	$(call run_synthesis,tools/synth_zpr_group.tcl,zpr_group,$(GROUP_SYNTH),$(GROUP_RTL),constraints/zpr_group.sdc)
+
+synth-zpr_group: $(GROUP_SYNTH)/zpr_group.v
+
+# top level, with the partition as a black box
+TOP_SYNTH ?= build/zpr/synth
+TOP_SYNTH_INPUTS = $(TOP_RTL) $(SDC_FILES) tools/synth_setup.tcl tools/synth_zpr.tcl $(SYNTH_LIBS)
+
+$(TOP_SYNTH)/inputs.md5: tools-stamp-force | $(SYNTH_LIBS)
+	$(call content_stamp,$(TOP_SYNTH_INPUTS),$(SYNTH_DEFINES))
+
+$(TOP_SYNTH)/zpr.v: $(TOP_SYNTH)/inputs.md5
+	$(call run_synthesis,tools/synth_zpr.tcl,zpr,$(TOP_SYNTH),$(TOP_RTL),constraints/zpr.sdc)
+
+synth-zpr: $(TOP_SYNTH)/zpr.v
+
+# Equivalence of the partition: the synthesized netlist by default, or any
+# later one (EQUIV_NETLIST=build/zpr_group/layout/placed.v); a netlist with
+# scan flops is compared in functional mode, without its scan outputs.
+EQUIV_NETLIST ?= $(GROUP_SYNTH)/zpr_group.v
+EQUIV_DIR ?= build/equiv/zpr_group
+
+equiv-zpr_group: $(GROUP_SYNTH)/zpr_group.v
+	env THREADS=$(THREADS) EQUIV_LIBS="$(SYNTH_LIBS)" EQUIV_RTL="$(GROUP_RTL)" \
+	  EQUIV_STAGES=$(GROUP_SYNTH)/stages EQUIV_NETLIST=$(EQUIV_NETLIST) EQUIV_DIR=$(EQUIV_DIR) \
+	  bash tools/equiv_zpr_group.sh
