@@ -1,0 +1,84 @@
+# Partition floorplan
+
+source $::env(FLOW_DIR)/load.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_height 0.27
+set site_width 0.054
+
+# sum the synthesized area
+set cell_area 0.0
+set sram_area 0.0
+set srams [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master getName] eq $sram_master} {
+    set sram_area [expr {$sram_area + $area}]
+    dict set srams [$inst getName] $inst
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+if {[dict size $srams] == 0} {
+  error "no instance of $sram_master in $design"
+}
+
+# size a 2:1 core at the target utilization
+set core_target [expr {($cell_area + $sram_area) / $core_utilization}]
+set core_height [expr {sqrt($core_target / $core_aspect)}]
+set core_height [expr {round($core_height / $row_height) * $row_height}]
+set core_width [expr {$core_target / $core_height}]
+set core_width [expr {round($core_width / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "floorplan: cells %.1f um2, memories %.1f um2, core %.2f x %.2f um (%.1f%%), die %.2f x %.2f um" \
+  $cell_area $sram_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $sram_area) / ($core_width * $core_height)}] $die_width $die_height]
+
+# make die, rows and tracks
+set core_right [expr {$core_margin + $core_width}]
+set core_top [expr {$core_margin + $core_height}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin $core_right $core_top]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# place the memories along the bottom edge, pins toward the ports
+set sram_x [expr {$core_right - $sram_port_gap}]
+foreach name [lsort -dictionary [dict keys $srams]] {
+  set inst [dict get $srams $name]
+  set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+  set sram_x [expr {$sram_x - $width}]
+  set x [expr {$core_margin + floor(($sram_x - $core_margin) / $site_width) * $site_width}]
+  place_macro -macro_name $name -location [list $x $core_margin] -orientation $sram_orientation -exact
+  $inst setPlacementStatus FIRM
+  set sram_x [expr {$x - $sram_channel}]
+}
+
+# check the memory placement
+check_macros [dict values $srams]
+set core [[ord::get_db_block] getCoreArea]
+foreach inst [dict values $srams] {
+  if {[[$inst getBBox] yMin] != [$core yMin]} {
+    error "memory [$inst getName] is not on the bottom edge"
+  }
+  if {[$inst getOrient] ne $sram_orientation} {
+    error "memory [$inst getName] is [$inst getOrient], not $sram_orientation"
+  }
+}
+
+# place the ports on the spine edge
+set pin_file $layout/pins.tcl
+exec python3 $::env(SCRIPTS_DIR)/pin_order.py --netlist $::env(NETLIST) --module $design \
+  --edge $port_edge --die [list 0 0 $die_width $die_height] --layers $pin_layers --output $pin_file
+source $pin_file
+
+# insert taps, keeping rows off the memory halos
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+report_design_area
+save_stage 1_floorplan

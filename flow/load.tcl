@@ -1,0 +1,100 @@
+# Design and libraries
+
+set platform $::env(PLATFORM_DIR)
+set layout $::env(LAYOUT)
+source $::env(SETTINGS)
+set_thread_count $::env(THREADS)
+
+# read technology and cells
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+
+# read the slow corner
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] 0]
+  }
+}
+foreach lib $macro_libs {
+  read_liberty $lib
+}
+
+# read the design
+if {[info exists ::env(STAGE_INPUT)]} {
+  read_db $::env(STAGE_INPUT)
+} else {
+  read_verilog $::env(NETLIST)
+  link_design $design
+}
+
+# read constraints
+# Stop on a constraint that matches nothing, since the reader only warns.
+tee -variable sdc_messages [list read_sdc $::env(SDC)]
+set unmatched [regexp -all -inline -line {^.*STA-\d+.*(?:not found|does nothing).*$} $sdc_messages]
+if {[llength $unmatched] > 0} {
+  error "constraints match nothing:\n[join $unmatched \n]"
+}
+source $platform/setRC.tcl
+if {[info exists ::env(STAGE_INPUT)]} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+proc connect_supplies {} {
+  add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+  global_connect
+}
+
+# Stop on a macro outside the core, off the grid or over another macro.
+proc check_macros {insts} {
+  set core [[ord::get_db_block] getCoreArea]
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set boxes {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "macro $name lies outside the core"
+    }
+    if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+      error "macro $name is off the manufacturing grid"
+    }
+    foreach other $boxes {
+      if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+        error "macro $name overlaps another macro"
+      }
+    }
+    lappend boxes $box
+  }
+  puts "macros: [llength $insts] placed legally"
+}
+
+# Stop on a supply pin without a net or a grid with a loose part.
+proc check_supplies {args} {
+  set unconnected 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        incr unconnected
+      }
+    }
+  }
+  if {$unconnected > 0} {
+    error "$unconnected supply pins are unconnected"
+  }
+  check_power_grid -net VDD {*}$args
+  check_power_grid -net VSS {*}$args
+}
+
+proc save_stage {name} {
+  write_db $::layout/$name.odb
+  write_def $::layout/$name.def
+  puts "saved $::layout/$name.odb and .def"
+}

@@ -1,0 +1,59 @@
+# Top level zpr settings
+
+set design zpr
+
+# floorplan
+set core_margin 1.08
+set port_edge spine
+set pin_layers {M5 M7}
+set partition_master zpr_group
+set partition_channel 5.0
+set spine_width 50.0
+set spine_halo 1.0
+set track_step 0.192
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# spine grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 0.3
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 0.513
+
+# die grid and partition joints
+set m7_width 0.544
+set m7_pitch 10.8
+set m8_width 1.6
+set m8_pitch 10.8
+set m9_width 1.6
+set bump_pitch 50.0
+set bump_pad 16.0
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+set supply_pin_layer M9
+
+# scan: clock, chains and first scan bit of each domain
+set scan_chain_max 1000
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+set scan_chain_plan {{clk 10 48} {pclk 1 58}}
+set sync_first_stages {*sync.stage1*}
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# placement
+set place_density 0.5
+
+# macro views
+set macro_lefs [list $::env(GROUP_LEF)]
+set macro_libs [list $::env(GROUP_LIB)]

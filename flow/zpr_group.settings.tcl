@@ -1,0 +1,55 @@
+# Partition zpr_group settings
+
+set design zpr_group
+
+# floorplan
+set core_utilization 0.56
+set core_aspect 2.0
+set core_margin 1.08
+set port_edge right
+set pin_layers {M4 M6}
+
+# sample memories
+set sram_master fakeram_256x64
+set sram_orientation MY
+set sram_channel 6.0
+# Leave room between the memories and the ports for the bank registers.
+set sram_port_gap 12.0
+set macro_halo 1.0
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 0.3
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 4.32
+set m6_offset 1.504
+set sram_strap_pitch 2.7
+set supply_pin_layer M6
+
+# scan: clock, chains and first scan bit of each domain
+set scan_chain_max 1000
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+set scan_chain_plan {{clk 6 0}}
+set sync_first_stages {*sync.stage1*}
+
+# routing
+# Keep signals off M1, which holds the cell pins and rails.
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# placement
+set place_density 0.62
+
+# macro views
+set macro_lefs [list $platform/lef/fakeram_256x64.lef]
+set macro_libs [list $platform/lib/NLDM/fakeram_256x64.lib]
