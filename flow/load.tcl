@@ -96,5 +96,6 @@ proc check_supplies {args} {
 proc save_stage {name} {
   write_db $::layout/$name.odb
   write_def $::layout/$name.def
-  puts "saved $::layout/$name.odb and .def"
+  write_verilog $::layout/$name.v
+  puts "saved $::layout/$name.odb, .def and .v"
 }

@@ -1,0 +1,45 @@
+# Tremolite-ZPR build and checks
+
+THREADS ?= 4
+SIGNOFF ?= signoff
+
+include tools/tools.mk
+include flow/flow.mk
+
+.PHONY: ci model-test cases bench mutants early equiv-placed check
+
+# reference model
+model-test:
+	python3 -m pytest -q tests
+
+cases:
+	python3 tests/gen_cases.py
+
+# bench, coverage and mutants, each level in its own report folder
+bench-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(THREADS) --out build/signoff-bench/$*
+
+mutants-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff-mutants/$*
+
+bench: bench-zpr_group bench-zpr
+mutants: mutants-zpr_group mutants-zpr
+
+# constraints and taps before routing: the placed partition, the synthesized top
+early-zpr_group: $(GROUP_LAYOUT)/4_place.odb
+	$(SIGNOFF) run signoff/zpr_group.toml --early $(GROUP_LAYOUT)/4_place.def -j $(THREADS) \
+	  --out build/signoff-early/zpr_group
+
+early-zpr: $(TOP_SYNTH)/zpr.v
+	$(SIGNOFF) run signoff/zpr.toml --early $(TOP_SYNTH)/zpr.v -j $(THREADS) --out build/signoff-early/zpr
+
+early: early-zpr_group early-zpr
+
+# the placed partition, with its scan flops, against the RTL
+equiv-placed: $(GROUP_LAYOUT)/4_place.odb
+	$(MAKE) equiv-zpr_group EQUIV_NETLIST=$(GROUP_LAYOUT)/4_place.v EQUIV_DIR=build/equiv/zpr_group_placed
+
+# everything that continuous integration runs
+check: model-test xcheck bench mutants place-zpr_group check-floorplan-zpr_group equiv-placed early
+
+ci: check

@@ -1,0 +1,42 @@
+# Lane-group partition zpr_group
+
+include = "signoff/zpr_group.limits.toml"
+design = "designs/zpr_group.json"
+
+[files]
+synth = "build/zpr_group/synth/zpr_group.v"
+def = "build/zpr_group/layout/final.def"
+gds = "build/zpr_group/layout/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/zpr_group.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/zpr_group.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are added in the layout"
+
+# Partition port budgets, set once from the worst of the eight placed contexts
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+input_pct = [0, 45]
+output_pct = [0, 45]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
