@@ -103,3 +103,14 @@ equiv-zpr_group: $(GROUP_SYNTH)/zpr_group.v
 	env THREADS=$(THREADS) EQUIV_LIBS="$(SYNTH_LIBS)" EQUIV_RTL="$(GROUP_RTL)" \
 	  EQUIV_STAGES=$(GROUP_SYNTH)/stages EQUIV_NETLIST=$(EQUIV_NETLIST) EQUIV_DIR=$(EQUIV_DIR) \
 	  bash tools/equiv_zpr_group.sh
+
+# Four-state check that no control output is unknown after reset
+XCHECK_SOURCES = $(ALL_RTL) tb/models/fakeram_256x64.sv tb/models/icg_asap7.sv tb/zpr_xcheck_tb.sv
+
+xcheck:
+	@mkdir -p build/xcheck
+	cd build/xcheck && poppy sim $(addprefix $(CURDIR)/,$(XCHECK_SOURCES)) --top zpr_xcheck_tb --seed 1 \
+	  2>&1 | tee run.log
+	grep -q "XCHECK PASS" build/xcheck/run.log
+
+.PHONY: xcheck
