@@ -43,3 +43,10 @@ equiv-placed: $(GROUP_LAYOUT)/4_place.odb
 check: model-test xcheck bench mutants place-zpr_group check-floorplan-zpr_group equiv-placed early
 
 ci: check
+
+# small layout pictures for the README, from the newest layout of each level
+doc-images: pictures
+	convert $(TOP_LAYOUT)/zpr_cells.png -resize 640x doc/images/zpr.png
+	convert $(GROUP_LAYOUT)/zpr_group_cells.png -resize 640x doc/images/zpr_group.png
+
+.PHONY: doc-images

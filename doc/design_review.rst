@@ -35,15 +35,18 @@ test or run yet, and stays listed in the README's open items.
      - serious
      - Shadow coefficient registers run on the ungated clock.
      - bench run ``test=workload`` checks every record of every job against
-       the reference model at the chosen ``LANES``
+       the reference model at the chosen ``LANES`` of 6, where no lane idles
+       in pass two; at 7 and 8 lanes only a unit harness outside the
+       repository was run
    * - R3
      - A core reset released in mid-pixel makes the ingest count samples
        across the chirp turn for good.
      - serious
      - A pixel starts at the first valid sample after 16 idle cycles. After
        a reset the ingest waits for such a start.
-     - bench run ``test=resets``: ``rst_n`` released at several points of a
-       pixel, then exact records for the next complete pixel
+     - bench run ``test=reset_core``: ``rst_n`` released at several points
+       of both chirps and of the gap, then exact records for the next complete
+       pixel
    * - R4
      - A unit that is gated and idle when the synchronous reset arrives keeps
        stale state.
@@ -51,16 +54,19 @@ test or run yet, and stays listed in the README's open items.
      - Every clock gate's enable includes the synchronized reset. The minimum
        reset length covers the synchronizer, the partition's reset register
        and a gated edge.
-     - bench runs ``test=resets`` and ``test=both_resets`` at the minimum
-       length with units idle and holding state; gate-level runs of sign-off
-       from random start states
+     - bench runs ``test=reset_core`` and ``test=reset_cross`` at the minimum
+       length with units idle and holding state; every run starts from an
+       unknown state with both resets; gate-level runs of sign-off from random
+       start states (not run yet)
    * - R5
      - A descriptor is accepted in the first edges of a reset and lost.
      - serious
      - Handshake outputs are cleared one edge before the domain's logic, so
        no port completes a transfer while its logic is in reset.
-     - bench assertions on ``cpk``, ``pts`` and APB with resets asserted at
-       random offsets in mid-transfer
+     - every bench run checks that ``cpk_ready``, ``pts_valid`` and
+       ``apb_pready`` are low from the fourth edge of each reset; runs
+       ``test=reset_core``, ``test=reset_apb`` and ``test=reset_cross`` assert
+       the resets at random offsets in mid-transfer
    * - R6
      - Top M8 straps cannot reach the partitions' M6 supply pins, because M6
        and M8 are both horizontal and the partition rows do not repeat on the
@@ -68,7 +74,8 @@ test or run yet, and stays listed in the README's open items.
      - serious
      - Vertical M7 straps over each partition cross both the partition's M6
        pins and the top's M8 straps.
-     - top grid, macros and ir checks of the sign-off run; layout picture
+     - top grid, macros and ir checks of the sign-off run (open: the top is
+       placed with its grid, not yet signed off); layout picture
    * - R7
      - At full load with synchronous channels a coarse-peak latency above
        about 1,400 cycles drops pixels, so the pair rate cannot be shown with
@@ -77,7 +84,8 @@ test or run yet, and stays listed in the README's open items.
      - Buffers are released at the last read, oldest pixel first. The
        specification states the 1,400-cycle bound. The rate is measured with
        the dispatch queue never empty.
-     - bench run ``test=workload`` prints ``FIGURE cycles_per_pair``
+     - bench run ``test=workload`` prints ``FIGURE cycles_per_pair``; a run
+       at 100 MS/s with descriptors at the 1,400-cycle bound is still open
    * - R8
      - With one read every fourth cycle the up-chirp samples wait three
        cycles for the down word and reach the lanes after 11 cycles.
@@ -116,8 +124,8 @@ test or run yet, and stays listed in the README's open items.
      - serious
      - Fixed. The pixel number comes from the sample source on ``smp_pixel``,
        sampled with each pixel's first sample.
-     - bench run ``test=resets``: ``rst_n`` alone with the upstream numbering
-       continuing, then exact records for the next pixel
+     - bench run ``test=reset_core``: ``rst_n`` alone with the upstream
+       numbering continuing, then exact records for the next pixel
    * - C2
      - Two pixels of one channel run in different groups and slot pairs, so
        the later one can finish first and be paired as the earlier one.
@@ -125,8 +133,8 @@ test or run yet, and stays listed in the README's open items.
      - Fixed. Jobs and results carry the pixel number and buffer. A result of
        a channel's next pixel is held at its group until the current pixel
        has been sent.
-     - bench run ``test=two_pixels``: both buffers of one channel complete
-       with one job each, records checked in pixel order
+     - bench run ``test=descriptors``: two pixels of one channel in flight,
+       records checked in the order in which the pixels became ready
    * - C3
      - Up-chirp descriptors that arrive before the pixel is fully written are
        discarded as unknown.
@@ -141,9 +149,9 @@ test or run yet, and stays listed in the README's open items.
      - Fixed. Each reset is synchronized for assertion as well as release.
        The handshake outputs are cleared from a clock edge, and the reset is
        specified to start there.
-     - bench assertion that ``cpk_ready``, ``pts_valid`` and ``apb_pready``
-       change only after rising edges of their clocks; crossings check of the
-       sign-off run
+     - every bench run checks the handshake outputs from the fourth edge of
+       each reset; the crossings check of the sign-off run holds each reset to
+       a synchronizer (not run yet)
    * - C5
      - A core reset of the old minimum length passes before the APB side sees
        it, so an acknowledged write is replayed after the reset.
@@ -152,8 +160,9 @@ test or run yet, and stays listed in the README's open items.
        side ends a pending access with PSLVERR and withdraws its request
        while it sees the core in reset, and raises a new request only with
        the acknowledge low.
-     - bench run ``test=both_resets``: resets at minimum length in each phase
-       of an APB transfer crossing into ``clk``
+     - bench run ``test=reset_cross``: each reset alone and both together at
+       minimum length in each of eight ``pclk`` cycles of a write and of a read
+       crossing into ``clk``, then an access in the first cycle after
    * - C6
      - The balanced clock tree uses up the points port's output budget.
      - moderate
