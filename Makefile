@@ -50,3 +50,14 @@ doc-images: pictures
 	convert $(GROUP_LAYOUT)/zpr_group_cells.png -resize 640x doc/images/zpr_group.png
 
 .PHONY: doc-images
+
+# SLVT share of the newest netlist of each level, against the specification's 32%
+newest_netlist = $(lastword $(wildcard build/$(1)/layout/4_place.v build/$(1)/layout/final.v))
+
+slvt-zpr_group:
+	python3 scripts/cell_count.py $(call newest_netlist,zpr_group) --max-slvt 32
+
+slvt-zpr:
+	python3 scripts/cell_count.py $(call newest_netlist,zpr) --max-slvt 32
+
+.PHONY: slvt-zpr_group slvt-zpr

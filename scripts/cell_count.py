@@ -37,6 +37,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--by-unit-only", action="store_true")
+    parser.add_argument("--max-slvt", type=float, help="fail when SLVT cells exceed this share, in percent")
     args = parser.parse_args()
 
     with open(args.netlist) as handle:
@@ -48,6 +49,9 @@ def main():
     vts = collections.Counter()
     for master, name in INSTANCE.findall(text):
         if master in KEYWORDS or master in modules:
+            continue
+        # Leave out taps, fill and decap, which carry no function.
+        if master.startswith(("TAPCELL", "FILLER", "DECAP")):
             continue
         kind = kind_of(master)
         unit = unit_of(name)
@@ -70,6 +74,14 @@ def main():
     print(f"logic cells (buffers and ties aside): {total['cells'] - total['buffers_ties']}")
     cells = sum(vts.values())
     print("threshold shares: " + ", ".join(f"{vt} {100.0 * vts[vt] / cells:.1f}%" for vt in ("LVT", "RVT", "SLVT")))
+
+    # Hold the SLVT share to its limit.
+    if args.max_slvt is not None:
+        share = 100.0 * vts["SLVT"] / cells
+        verdict = "PASS" if share <= args.max_slvt else "FAIL"
+        print(f"{verdict} SLVT share {share:.1f}% of {cells} cells, limit {args.max_slvt:.1f}%")
+        if verdict == "FAIL":
+            sys.exit(1)
 
 
 if __name__ == "__main__":
