@@ -93,6 +93,12 @@ Modes
      - 0
      - 0
      - normal operation
+   * - capture
+     - 1
+     - 0
+     - as ``func``, but with both reset synchronizers bypassed, so each
+       domain's reset follows its reset input directly; used by the tester
+       between shifts, and not a mode of the timing constraints
    * - ``shift``
      - 1
      - 1
