@@ -46,6 +46,27 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Raise the memories by less than one M4 pitch where needed, so that their
+# M4 pins lie on tracks: the rows fix the core edge, and the router finds no
+# way into a pin between tracks.
+set master [[ord::get_db] findMaster $sram_master]
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] track_origin track_count track_step
+set pin_center {}
+foreach mterm [$master getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq "M4" && $pin_center eq ""} {
+        set pin_center [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+}
+set core_bottom [[$block getCoreArea] yMin]
+set sram_lift [expr {($track_origin - $core_bottom - $pin_center) % $track_step}]
+set sram_y [expr {double($core_bottom + $sram_lift) / $dbu}]
+puts [format "floorplan: memories %.3f um above the core edge, pins on M4 tracks" [expr {double($sram_lift) / $dbu}]]
+
 # place the memories along the bottom edge, pins toward the ports
 set sram_x [expr {$core_right - $sram_port_gap}]
 foreach name [lsort -dictionary [dict keys $srams]] {
@@ -53,7 +74,7 @@ foreach name [lsort -dictionary [dict keys $srams]] {
   set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
   set sram_x [expr {$sram_x - $width}]
   set x [expr {$core_margin + floor(($sram_x - $core_margin) / $site_width) * $site_width}]
-  place_macro -macro_name $name -location [list $x $core_margin] -orientation $sram_orientation -exact
+  place_macro -macro_name $name -location [list $x $sram_y] -orientation $sram_orientation -exact
   $inst setPlacementStatus FIRM
   set sram_x [expr {$x - $sram_channel}]
 }
@@ -62,7 +83,7 @@ foreach name [lsort -dictionary [dict keys $srams]] {
 check_macros [dict values $srams]
 set core [[ord::get_db_block] getCoreArea]
 foreach inst [dict values $srams] {
-  if {[[$inst getBBox] yMin] != [$core yMin]} {
+  if {[[$inst getBBox] yMin] - [$core yMin] >= $track_step} {
     error "memory [$inst getName] is not on the bottom edge"
   }
   if {[$inst getOrient] ne $sram_orientation} {

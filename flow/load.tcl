@@ -14,14 +14,24 @@ foreach lef $macro_lefs {
   read_lef $lef
 }
 
-# read the slow corner
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] 0]
-  }
+# read the corners, the slow one alone unless CORNERS names others
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow"}]
+set corner_tags {slow SS typical TT fast FF}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-foreach lib $macro_libs {
-  read_liberty $lib
+foreach corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  set tag [dict get $corner_tags $corner]
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      read_liberty {*}$corner_option [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]] 0]
+    }
+  }
+  # The memory has a typical view only, which every corner takes.
+  foreach lib $macro_libs {
+    read_liberty {*}$corner_option $lib
+  }
 }
 
 # read the design
@@ -42,6 +52,17 @@ if {[llength $unmatched] > 0} {
 source $platform/setRC.tcl
 if {[info exists ::env(STAGE_INPUT)]} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Read the constraints again behind a built tree, so that port delays count
+# from the registers' mean clock arrival; parasitics must be estimated first.
+proc read_constraints_after_tree {} {
+  set ::clock_tree_built 1
+  tee -variable sdc_messages [list read_sdc $::env(SDC)]
+  set unmatched [regexp -all -inline -line {^.*STA-\d+.*(?:not found|does nothing).*$} $sdc_messages]
+  if {[llength $unmatched] > 0} {
+    error "constraints match nothing:\n[join $unmatched \n]"
+  }
 }
 
 proc connect_supplies {} {

@@ -53,3 +53,31 @@ set place_density 0.62
 # macro views
 set macro_lefs [list $platform/lef/fakeram_256x64.lef]
 set macro_libs [list $platform/lib/NLDM/fakeram_256x64.lib]
+
+# clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+set clock_max_skew 30
+set memories_on_register_tree 1
+set sram_clock_pin clk
+
+# timing repair, ps
+set setup_margin 10
+# Keep hold margin in the block, because flat timing across both levels read
+# hold inside a block some 5 ps worse than the block alone.
+set hold_margin 15
+set hold_buffer_percent 30
+
+# global route
+# Hold back more of the lower layers, which carry the pin access; with these
+# the routes use 23% of M2 to M6 and end without overflow.
+set route_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.25 M6 0.25}
+
+# finish
+# Fill each gap with the threshold flavour of its neighbours, since the filler
+# placer matches their implant layers.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set extraction_rules $platform/rcx_patterns.rules

@@ -140,8 +140,9 @@ def check_partition_floorplan(report, settings, floorplan, placed, sizes):
     report.check(all(component[4] == orient for _, component in memories),
                  f"every memory in {settings['sram_orientation']}, pins toward the port edge")
     report.check(all(component[1] in ("FIXED", "FIRM") for _, component in memories), "every memory fixed")
-    report.check(all(abs(component[3] - core[1]) < 0.001 for _, component in memories),
-                 "every memory flush with the bottom edge")
+    # Allow one M4 track, by which the memories are lifted to put their pins on tracks
+    report.check(all(-0.001 < component[3] - core[1] < 0.049 for _, component in memories),
+                 "every memory flush with the bottom edge, within one M4 track")
     boxes = [box_of(component, sizes) for _, component in memories]
     if boxes:
         gap = core[2] - boxes[0][2]

@@ -40,3 +40,8 @@ input_pct = [0, 45]
 output_pct = [0, 45]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition has no reset synchronizer to bypass and its clock gates open on scan_en, so scan_mode is read only at the top; the port keeps every partition's test interface the same as the top's scan controls"
