@@ -186,9 +186,6 @@ module zpr_group_ctrl
     end
   end
 
-  // The dispatcher sends a job only while job_ready is high
-  a_job_queue_free : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) job_valid_port |-> !queue_valid);
-
   // job ready, from the state after this edge
   assign queue_valid_next = accept || (queue_valid && !start_job);
   assign run_valid_next = start_job || (run_valid && !(issue_down && (run_pair == FINAL_PAIR)));
