@@ -5,6 +5,7 @@ SIGNOFF ?= signoff
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/top.mk
 
 .PHONY: ci model-test cases bench mutants early equiv-placed check
 

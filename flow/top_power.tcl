@@ -46,18 +46,26 @@ pdngen
 check_supplies -floorplanning
 
 # write the bump feed points for the drop analysis
+# Keep only points over the core, where the M9 straps run; a bump near the
+# die's edge would put some of its points past the straps' ends.
+set core [$block getCoreArea]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
 set sources [open $layout/power_sources.toml w]
 foreach {net first} [list VDD $bump_offset VSS $bump_pitch] {
   set points {}
   for {set x $first} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
     for {set y $first} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
       foreach step {-2 -1 0 1 2} {
-        lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $step * $bump_pad / 4}]]
+        set point_y [expr {$y + $step * $bump_pad / 4}]
+        if {$point_y >= $core_bottom && $point_y <= $core_top} {
+          lappend points [format {["M9", %.3f, %.3f]} $x $point_y]
+        }
       }
     }
   }
   puts $sources "sources.$net = \[[join $points {, }]\]"
-  puts "power: [expr {[llength $points] / 5}] $net bumps"
+  puts "power: [llength $points] $net feed points"
 }
 close $sources
 

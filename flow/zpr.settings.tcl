@@ -47,12 +47,32 @@ set scan_enable_port scan_en
 set scan_chain_plan {{clk 10 48} {pclk 1 58}}
 set sync_first_stages {*sync.stage1*}
 
+# placement
+set place_density 0.5
+set clock_ports {clk pclk}
+set port_buffer BUFx2_ASAP7_75t_L
+
+# clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+set clock_max_skew 30
+
+# timing repair, ps
+set setup_margin 10
+set hold_margin 10
+set hold_buffer_percent 30
+
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
+set route_adjustments {M2 0.4 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 
-# placement
-set place_density 0.5
+# finish
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set extraction_rules $platform/rcx_patterns.rules
 
 # macro views
 set macro_lefs [list $::env(GROUP_LEF)]

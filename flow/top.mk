@@ -1,0 +1,125 @@
+# Top level zpr: clock tree to GDS, sign-off runs and flat timing
+
+TOP_THREADS ?= 6
+GROUP_VIEWS := build/zpr_group/views
+FLAT_DIR := build/flat
+PYTHON_EXE ?= python3
+STA ?= sta
+
+# Lay out the top on the partition's routed views once they exist, and on
+# its placed abstract before that.
+TOP_GROUP_LEF := $(or $(wildcard $(GROUP_VIEWS)/zpr_group.lef),$(GROUP_LAYOUT)/zpr_group.lef)
+TOP_GROUP_LIB := $(or $(wildcard $(GROUP_VIEWS)/zpr_group_slow.lib),$(GROUP_LAYOUT)/zpr_group_ss.lib)
+TOP_ENV += GROUP_LEF=$(TOP_GROUP_LEF) GROUP_LIB=$(TOP_GROUP_LIB)
+PICTURE_ENV += GROUP_LEF=$(TOP_GROUP_LEF) GROUP_LIB=$(TOP_GROUP_LIB)
+TOP_STAGES = 1_floorplan 2_power 3_scan 4_place 4_ports 5_cts 6_groute final
+$(addprefix $(TOP_LAYOUT)/,$(addsuffix .md5,$(TOP_STAGES))): $(TOP_GROUP_LEF) $(TOP_GROUP_LIB)
+$(addprefix $(TOP_LAYOUT)/,$(addsuffix .odb,$(TOP_STAGES))): THREADS = $(TOP_THREADS)
+
+# Repair at both corners after the tree and on global routes. The
+# partition's slow view stands in at the fast corner too, since the stages
+# read one view of each macro.
+TOP_REPAIR_ENV = $(TOP_ENV) CORNERS="slow fast"
+
+.PHONY: ports-zpr cts-zpr groute-zpr route-zpr final-zpr gds-zpr spef-zpr flat-timing signoff-timing-zpr signoff-zpr \
+	power-sources-zpr picture-final-zpr
+
+# buffers at the inputs that placement left bare
+$(TOP_LAYOUT)/4_ports.md5: $(TOP_LAYOUT)/4_place.odb $(TOP_COMMON) $(FLOW_DIR)/top_ports.tcl layout-stamp-force
+	$(stamp)
+$(TOP_LAYOUT)/4_ports.odb: $(TOP_LAYOUT)/4_ports.md5
+	$(call run_stage,$(TOP_ENV),$(FLOW_DIR)/top_ports.tcl,$(TOP_LAYOUT)/4_place.odb)
+
+# clock tree, with setup and hold repair
+$(TOP_LAYOUT)/5_cts.md5: $(TOP_LAYOUT)/4_ports.odb $(TOP_COMMON) $(FLOW_DIR)/cts.tcl layout-stamp-force
+	$(stamp)
+$(TOP_LAYOUT)/5_cts.odb: $(TOP_LAYOUT)/5_cts.md5
+	$(call run_stage,$(TOP_REPAIR_ENV),$(FLOW_DIR)/cts.tcl,$(TOP_LAYOUT)/4_ports.odb)
+
+# global route, repair and antennas
+$(TOP_LAYOUT)/6_groute.md5: $(TOP_LAYOUT)/5_cts.odb $(TOP_COMMON) $(FLOW_DIR)/route.tcl layout-stamp-force
+	$(stamp)
+$(TOP_LAYOUT)/6_groute.odb: $(TOP_LAYOUT)/6_groute.md5
+	$(call run_stage,$(TOP_REPAIR_ENV),$(FLOW_DIR)/route.tcl,$(TOP_LAYOUT)/5_cts.odb)
+
+# detailed route, fill, final database, DEF and netlist
+$(TOP_LAYOUT)/final.md5: $(TOP_LAYOUT)/6_groute.odb $(TOP_COMMON) $(FLOW_DIR)/finish.tcl layout-stamp-force
+	$(stamp)
+$(TOP_LAYOUT)/final.odb: $(TOP_LAYOUT)/final.md5
+	$(call run_stage,$(TOP_ENV),$(FLOW_DIR)/finish.tcl,$(TOP_LAYOUT)/6_groute.odb)
+
+ports-zpr: $(TOP_LAYOUT)/4_ports.odb
+cts-zpr: $(TOP_LAYOUT)/5_cts.odb
+groute-zpr: $(TOP_LAYOUT)/6_groute.odb
+route-zpr final-zpr: $(TOP_LAYOUT)/final.odb
+
+# Parasitics of both levels for flat timing, one SPEF each from the kit's
+# single set of extraction rules.
+$(FLAT_DIR)/zpr.spef: $(TOP_LAYOUT)/final.odb $(FLOW_DIR)/flat_spef.tcl
+	@mkdir -p $(dir $@)
+	$(call run_stage,$(TOP_ENV) SPEF=$@,$(FLOW_DIR)/flat_spef.tcl,$(TOP_LAYOUT)/final.odb)
+$(FLAT_DIR)/zpr_group.spef: $(GROUP_LAYOUT)/final.odb $(FLOW_DIR)/flat_spef.tcl
+	@mkdir -p $(dir $@)
+	$(call run_stage,$(GROUP_ENV) SPEF=$@,$(FLOW_DIR)/flat_spef.tcl,$(GROUP_LAYOUT)/final.odb)
+$(FLAT_DIR)/%.spef: THREADS = $(TOP_THREADS)
+
+spef-zpr: $(FLAT_DIR)/zpr.spef $(FLAT_DIR)/zpr_group.spef
+
+# Flat timing of both levels in func and shift at SS and FF, the four runs
+# side by side; any failing run fails the target.
+FLAT_MODES = func shift
+FLAT_CORNERS = slow fast
+FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_NETLIST=$(TOP_LAYOUT)/final.v GROUP_NETLIST=$(GROUP_LAYOUT)/final.v \
+	TOP_SPEF=$(FLAT_DIR)/zpr.spef GROUP_SPEF=$(FLAT_DIR)/zpr_group.spef FLAT_SDC=$(TOP_SDC)
+
+flat-timing: $(FLAT_DIR)/zpr.spef $(FLAT_DIR)/zpr_group.spef $(SCRIPTS_DIR)/flat_timing.tcl $(TOP_SDC)
+	@echo "flat timing: $(foreach m,$(FLAT_MODES),$(foreach c,$(FLAT_CORNERS),$(m)/$(c)))"
+	@status=0; pids=""; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  mkdir -p $(FLAT_DIR)/$$mode/$$corner; \
+	  env $(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORTS=$(FLAT_DIR)/$$mode/$$corner \
+	    $(STA) -no_splash -exit $(SCRIPTS_DIR)/flat_timing.tcl > $(FLAT_DIR)/$$mode/$$corner/flat.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  if [ -s $(FLAT_DIR)/$$mode/$$corner/summary.rpt ]; then cat $(FLAT_DIR)/$$mode/$$corner/summary.rpt; \
+	  else echo "flat: $$mode $$corner did not finish, see $(FLAT_DIR)/$$mode/$$corner/flat.log"; status=1; fi; \
+	done; done; \
+	if [ $$status != 0 ]; then echo "flat timing: FAIL"; exit 1; fi; echo "flat timing: PASS"
+
+# bump feed points of the drop analysis into the sign-off configuration
+power-sources-zpr: $(TOP_LAYOUT)/2_power.odb flow/top_sources.py
+	python3 flow/top_sources.py --sources $(TOP_LAYOUT)/power_sources.toml --config signoff/zpr.toml
+
+# GDS: the routed top with the kit's cell layouts and each partition's GDS;
+# the memories inside the partitions have no layout and stay black boxes.
+$(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/final.odb $(GROUP_LAYOUT)/final.gds $(FLOW_DIR)/top_gds.py $(FLOW_DIR)/gds.py
+	@echo "stage: $@"
+	@env $(GDS_ENV) $(PYTHON_EXE) $(FLOW_DIR)/top_gds.py --def $(TOP_LAYOUT)/final.def \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  --lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	  --lef $(TOP_GROUP_LEF) \
+	  --cells $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds) \
+	  --blocks $(GROUP_LAYOUT)/final.gds \
+	  --black-box fakeram_256x64 --output $@ > $(TOP_LAYOUT)/final_gds.log 2>&1 \
+	  || { cat $(TOP_LAYOUT)/final_gds.log; rm -f $@; exit 1; }
+	@cat $(TOP_LAYOUT)/final_gds.log
+
+gds-zpr: $(TOP_LAYOUT)/final.gds
+
+# sign-off of the top: timing between layouts, then the whole run
+signoff-timing-zpr: $(TOP_LAYOUT)/final.odb
+	$(SIGNOFF) run signoff/zpr.toml --only slack,electrical,clocks,sdc,constrained,exceptions,corners,parasitics \
+	  -j $(TOP_THREADS) --out build/signoff-timing/zpr
+
+signoff-zpr: $(TOP_LAYOUT)/final.gds
+	$(SIGNOFF) run signoff/zpr.toml -j $(TOP_THREADS) --out build/signoff/zpr
+
+# picture of the routed top
+$(TOP_LAYOUT)/zpr_final.png: $(TOP_LAYOUT)/final.odb $(FLOW_DIR)/picture.tcl
+	env $(PICTURE_ENV) SETTINGS=$(TOP_SETTINGS) PICTURE_DEF=$(TOP_LAYOUT)/final.def \
+	  PICTURE=$@ PICTURE_RESOLUTION=0.25 $(OPENROAD) -exit -no_splash $(FLOW_DIR)/picture.tcl > $(TOP_LAYOUT)/picture_final.log 2>&1
+	@test -s $@ && echo "picture: $@"
+
+picture-final-zpr: $(TOP_LAYOUT)/zpr_final.png
