@@ -3,7 +3,7 @@
 THREADS ?= 4
 
 # tool commands
-PNR = laypnr -no_init -no_splash -exit -threads $(THREADS)
+PNR = env PNR_OPTIONS=tools/pnr_options.tcl laypnr -no_init -no_splash -exit -threads $(THREADS)
 SIM = poppy sim --threads $(THREADS)
 SIM_VERILATE = poppy verilate
 SYNTH = gatesyn
