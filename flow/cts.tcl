@@ -35,7 +35,7 @@ if {[info exists sram_master] && [info exists memories_on_register_tree] && $mem
 # build the tree from the clock port
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -max_skew $clock_max_skew
+  {*}[tree_skew_bound $clock_max_skew]
 
 # Return the nets below a clock net, through the tree's buffers, that drive registers.
 proc leaf_nets {net} {

@@ -30,7 +30,7 @@ check_placement -verbose
 check_supplies
 
 # count what the router's checker still finds
-detailed_route -check_only -output_drc $reports/7_final_drc.rpt -verbose 1
+check_routing $reports/7_final_drc.rpt
 set report [open $reports/7_final_drc.rpt]
 set violations [regexp -all -nocase {violation type} [read $report]]
 close $report

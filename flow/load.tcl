@@ -3,6 +3,18 @@
 set platform $::env(PLATFORM_DIR)
 set layout $::env(LAYOUT)
 source $::env(SETTINGS)
+
+# Options of the place-and-route tool beyond OpenROAD's, where it has them
+if {[info exists ::env(PNR_OPTIONS)]} {
+  source $::env(PNR_OPTIONS)
+} else {
+  proc tree_skew_bound {skew} {
+    return {}
+  }
+  proc check_routing {report} {
+    error "no routing checker is set up for this tool"
+  }
+}
 set_thread_count $::env(THREADS)
 
 # read technology and cells
