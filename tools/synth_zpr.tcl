@@ -14,6 +14,10 @@ read_rtl {*}$options {*}$::env(SYNTH_RTL)
 # Group cells by unit for the counts, but optimise across the borders.
 set_keep_hierarchy -all -across
 
+# Keep the reset synchronizers whole, so that their scan bypass stays one mux
+# that case analysis can close, and the raw reset reaches nothing else.
+set_keep_hierarchy -ports zpr_reset_sync
+
 # Keep the instantiated clock gates, also one that is always enabled.
 link_design
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
