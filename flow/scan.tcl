@@ -222,6 +222,36 @@ foreach plan $scan_chain_plan {
   }
 }
 close $chain_report
+
+# join each hardened block's chains to their top scan outputs, in place of the ties
+if {[info exists scan_block_master]} {
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $scan_block_master} {
+      continue
+    }
+    if {![regexp {(\d+)$} [$inst getName] -> block_index]} {
+      error "scan: no index in the name of [$inst getName]"
+    }
+    for {set chain 0} {$chain < $scan_block_chains} {incr chain} {
+      set bit [expr {$block_index * $scan_block_chains + $chain}]
+      set block_out [output_net $inst "$scan_out_port\[$chain\]"]
+      set out_net [port_net "$scan_out_port\[$bit\]"]
+      set driver [$out_net getFirstOutput]
+      if {$driver eq "NULL" || [[$driver getInst] getFirstInput] eq "NULL"} {
+        error "scan: $scan_out_port\[$bit\] has no buffer to take the chain of [$inst getName]"
+      }
+      set input [[$driver getInst] getFirstInput]
+      set tie_net [$input getNet]
+      $input disconnect
+      $input connect $block_out
+      remove_unloaded_ties $tie_net
+      incr joined
+    }
+  }
+  puts "scan: $joined block chains joined to their scan outputs"
+}
+
 if {[dict size $scan_set] > 0} {
   error "[dict size $scan_set] scan flops are on no chain, such as [lindex [dict keys $scan_set] 0]"
 }

@@ -45,6 +45,8 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_enable_port scan_en
 set scan_chain_plan {{clk 10 48} {pclk 1 58}}
+set scan_block_master zpr_group
+set scan_block_chains 6
 set sync_first_stages {*sync.stage1*}
 
 # placement

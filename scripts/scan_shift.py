@@ -1,0 +1,421 @@
+#!/usr/bin/env python3
+"""Scan shift simulation of a routed netlist."""
+
+import argparse
+import os
+import re
+import shlex
+import subprocess
+import sys
+import threading
+import time
+
+GROUPS = 8
+GROUP_CHAINS = 6
+KIT_MODEL_FILES = ["AO", "INVBUF", "OA", "SIMPLE"]
+CELL = re.compile(r"^(\s*)([A-Za-z]\w*)_ASAP7_75t_(?:L|R|SL)(\s)")
+NO_FUNCTION = re.compile(r"^\s*(?:FILLER|TAPCELL|DECAP)\w*\s+\S+\s*\(\s*\)\s*;\s*$")
+INSTANCE = re.compile(r"^\s*([A-Za-z]\w*)\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+PORT = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", re.M)
+RESULT = re.compile(r"^chain (\d+): listed (\d+), measured (-?\d+), inverting (\d+) of (\d+), mismatches (\d+) -> (PASS|FAIL)$", re.M)
+
+# Held ports in shift mode
+HELD_HIGH = ["scan_mode", "scan_en", "rst_n", "presetn"]
+CLOCKS = ["clk", "pclk"]
+
+
+def say(message):
+    print(f"scan-sim: {message}", flush=True)
+
+
+def fail(message):
+    say(f"FAIL {message}")
+    sys.exit(1)
+
+
+def need_file(path, what):
+    if not path or not os.path.isfile(path):
+        fail(f"{what} is missing: {path}")
+    return path
+
+
+def newest_netlist(layout):
+    final = os.path.join(layout, "final.v")
+    if os.path.isfile(final):
+        return final
+    staged = [name for name in os.listdir(layout) if re.match(r"\d+_.*\.v$", name)] if os.path.isdir(layout) else []
+    if not staged:
+        return final
+    staged.sort(key=lambda name: (int(name.split("_")[0]), os.path.getmtime(os.path.join(layout, name))))
+    return os.path.join(layout, staged[-1])
+
+
+def read_chains(path):
+    chains = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if not fields:
+                continue
+            if fields[0] != "chain" or len(fields) < 4:
+                fail(f"{path}: unreadable line: {line.strip()}")
+            index = int(fields[1])
+            if index in chains:
+                fail(f"{path}: chain {index} is listed twice")
+            chains[index] = {"clock": fields[2], "length": int(fields[3])}
+    if not chains:
+        fail(f"{path}: no chains")
+    return chains
+
+
+def module_ports(path, module):
+    with open(path) as handle:
+        text = handle.read()
+    match = re.search(rf"^module\s+{module}\s*\((.*?)^endmodule", text, re.M | re.S)
+    if not match:
+        fail(f"{path}: module {module} is missing")
+    body = match.group(1)
+    ports = {}
+    for direction, high, low, name in PORT.findall(body):
+        width = int(high) - int(low) + 1 if high else 1
+        ports[name] = (direction, width)
+    return ports, text
+
+
+def scan_flop_count(text, module):
+    match = re.search(rf"^module\s+{module}\b(.*?)^endmodule", text, re.M | re.S)
+    return sum(1 for master in INSTANCE.findall(match.group(1)) if master.startswith("SDFH"))
+
+
+def copy_netlist(source, target, masters):
+    # Map every Vt to the RVT models and drop cells without function.
+    dropped = 0
+    with open(source) as reader, open(target, "w") as writer:
+        for line in reader:
+            if NO_FUNCTION.match(line):
+                dropped += 1
+                continue
+            match = CELL.match(line)
+            if match:
+                masters.add(match.group(2))
+                line = f"{match.group(1)}{match.group(2)}_ASAP7_75t_R{match.group(3)}{line[match.end():]}"
+            writer.write(line)
+    return dropped
+
+
+def kit_models(kit_dir, out_dir):
+    # Strip the sequential primitives, which the simulator can't read and no
+    # combinational cell uses.
+    files = []
+    defined = set()
+    for kind in KIT_MODEL_FILES:
+        matches = sorted(name for name in os.listdir(kit_dir) if name.startswith(f"asap7sc7p5t_{kind}_RVT_TT") and name.endswith(".v"))
+        if not matches:
+            fail(f"no {kind} RVT model in {kit_dir}")
+        with open(os.path.join(kit_dir, matches[-1])) as handle:
+            text = handle.read()
+        text = re.sub(r"^primitive\b.*?^endprimitive\b", "", text, flags=re.M | re.S)
+        defined.update(re.findall(r"^module\s+(\w+)_ASAP7_75t_R\b", text, re.M))
+        target = os.path.join(out_dir, f"cells_{kind.lower()}.v")
+        with open(target, "w") as handle:
+            handle.write(text)
+        files.append(target)
+    return files, defined
+
+
+def sequential_models(masters, defined, target):
+    lines = ["// Scan flops and clock gates for simulation", "", "`timescale 1ns / 1ps", ""]
+    missing = []
+    for master in sorted(masters):
+        name = f"{master}_ASAP7_75t_R"
+        if master.startswith("SDFH"):
+            lines += [
+                f"module {name} (output reg QN, input D, input SE, input SI, input CLK);",
+                "  always @(posedge CLK) QN <= ~(SE ? SI : D);",
+                "endmodule",
+                "",
+            ]
+        elif master.startswith("ICG"):
+            lines += [
+                f"module {name} (output GCLK, input ENA, input SE, input CLK);",
+                "  ICGx2_ASAP7_75t_L gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));",
+                "endmodule",
+                "",
+            ]
+        elif master not in defined:
+            missing.append(master)
+    if missing:
+        fail(f"no model for {', '.join(missing)}")
+    with open(target, "w") as handle:
+        handle.write("\n".join(lines))
+
+
+def testbench(target, dut, ports, chains, parameters):
+    width = ports["scan_in"][1]
+    lengths = ", ".join(str(chains[index]["length"]) for index in range(width))
+    connections = []
+    for name, (direction, size) in sorted(ports.items()):
+        if name in CLOCKS:
+            connections.append(f".{name}(clock)")
+        elif name in HELD_HIGH:
+            connections.append(f".{name}(1'b1)")
+        elif name == "scan_in":
+            connections.append(".scan_in(scan_in)")
+        elif name == "scan_out":
+            connections.append(".scan_out(scan_out)")
+        elif direction == "input":
+            connections.append(f".{name}({size}'d0)")
+        else:
+            connections.append(f".{name}()")
+    port_list = ",\n    ".join(connections)
+    fill = parameters["fill"]
+    burst = parameters["burst"]
+    cycles = parameters["cycles"]
+    text = f"""// Scan shift testbench
+
+`timescale 1ns / 1ps
+
+module scan_tb;
+
+  localparam int CHAINS = {width};
+  localparam int FILL = {fill};
+  localparam int BURST = {burst};
+  localparam int CYCLES = {cycles};
+  localparam int LENGTHS [CHAINS] = '{{{lengths}}};
+
+  logic clock = 1'b0;
+  logic [CHAINS-1:0] scan_in = '0;
+  wire [CHAINS-1:0] scan_out;
+
+  {dut} dut (
+    {port_list}
+  );
+
+  // Zeros to fill, a marked burst, zeros again
+  function automatic bit pattern(int chain, int cycle);
+    int unsigned mix;
+    if (cycle < FILL || cycle >= FILL + BURST) return 1'b0;
+    if (cycle == FILL) return 1'b1;
+    mix = (cycle * 32'd2654435761) ^ (chain * 32'd40503) ^ 32'h5bd1e995;
+    mix = mix ^ (mix >> 15);
+    mix = mix * 32'd2246822519;
+    return mix[13];
+  endfunction
+
+  int mismatches [CHAINS];
+  int arrival [CHAINS];
+  bit settled [CHAINS];
+  int errors;
+
+  initial begin
+    foreach (mismatches[chain]) begin
+      mismatches[chain] = 0;
+      arrival[chain] = -1;
+    end
+    $display("shift: %0d chains, %0d cycles", CHAINS, CYCLES);
+
+    for (int cycle = 0; cycle < CYCLES; cycle++) begin
+      // drive this cycle's bits
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        scan_in[chain] = pattern(chain, cycle);
+      end
+      #4;
+
+      // compare what the previous edges shifted out
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        int length;
+        bit expected;
+        length = LENGTHS[chain];
+        if (cycle == FILL) begin
+          settled[chain] = scan_out[chain];
+        end
+        if (cycle > FILL && arrival[chain] < 0 && scan_out[chain] !== settled[chain]) begin
+          arrival[chain] = cycle - FILL;
+        end
+        if (cycle >= length) begin
+          expected = pattern(chain, cycle - length) ^ length[0];
+          if (scan_out[chain] !== expected) begin
+            mismatches[chain]++;
+          end
+        end
+      end
+      if (cycle % 500 == 0) begin
+        $display("shift: cycle %0d of %0d", cycle, CYCLES);
+      end
+
+      // clock edge
+      #1 clock = 1'b1;
+      #5 clock = 1'b0;
+    end
+
+    // report each chain
+    errors = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      bit good;
+      good = mismatches[chain] == 0 && arrival[chain] == LENGTHS[chain] && settled[chain] == LENGTHS[chain][0];
+      if (!good) errors++;
+      $display("chain %0d: listed %0d, measured %0d, inverting %0d of %0d, mismatches %0d -> %s",
+               chain, LENGTHS[chain], arrival[chain], settled[chain], LENGTHS[chain] % 2,
+               mismatches[chain], good ? "PASS" : "FAIL");
+    end
+    $display("shift: %0d of %0d chains failed", errors, CHAINS);
+    $finish;
+  end
+
+endmodule
+"""
+    with open(target, "w") as handle:
+        handle.write(text)
+
+
+def run(command, log_path, what, limit):
+    say(f"{what}: {' '.join(shlex.quote(part) for part in command)}")
+    start = time.time()
+    with open(log_path, "w") as log:
+        process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        # Kill a run that hangs, since a time-out must fail.
+        timer = threading.Timer(limit, process.kill)
+        timer.start()
+        for line in process.stdout:
+            log.write(line)
+            if line.startswith(("shift:", "%Error", "Error")):
+                print(f"  {line.rstrip()}", flush=True)
+        status = process.wait()
+        timer.cancel()
+    elapsed = time.time() - start
+    say(f"{what}: exit {status} after {elapsed:.0f} s, log {log_path}")
+    if elapsed >= limit:
+        fail(f"{what} timed out after {limit} s")
+    if status != 0:
+        fail(f"{what} exited with {status}")
+    return elapsed
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", choices=["zpr_group", "zpr"], required=True)
+    parser.add_argument("--netlist", help="netlist of the level, by default its newest layout netlist")
+    parser.add_argument("--chains", help="chain list of the level")
+    parser.add_argument("--group-netlist", default="build/zpr_group/layout/final.v")
+    parser.add_argument("--group-chains", default="build/zpr_group/layout/scan_chains.txt")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--compiler", default="verilator", help="command that compiles the simulation")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--compile-limit", type=int, default=1200, help="seconds")
+    parser.add_argument("--run-limit", type=int, default=600, help="seconds")
+    args = parser.parse_args()
+
+    started = time.time()
+    os.makedirs(args.out, exist_ok=True)
+    kit_dir = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/verilog/stdcell")
+    if not os.path.isdir(kit_dir):
+        fail(f"cell models are missing: {kit_dir}")
+    models_dir = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tb", "models")
+    icg_model = need_file(os.path.normpath(os.path.join(models_dir, "icg_asap7.sv")), "clock gate model")
+    ram_model = need_file(os.path.normpath(os.path.join(models_dir, "fakeram_256x64.sv")), "memory model")
+
+    # chain lists and netlists
+    partition_level = args.level == "zpr_group"
+    group_netlist = need_file(args.netlist if partition_level and args.netlist else args.group_netlist, "partition netlist")
+    group_chains = read_chains(need_file(args.chains if partition_level and args.chains else args.group_chains, "partition chain list"))
+    if sorted(group_chains) != list(range(GROUP_CHAINS)):
+        fail(f"partition chains are {sorted(group_chains)}, not 0 to {GROUP_CHAINS - 1}")
+    if partition_level:
+        netlist = group_netlist
+        chains = group_chains
+    else:
+        netlist = need_file(args.netlist or newest_netlist("build/zpr/layout"), "top netlist")
+        top_chains = read_chains(need_file(args.chains or os.path.join(os.path.dirname(netlist), "scan_chains.txt"), "top chain list"))
+        chains = dict(top_chains)
+        # Give partition g's chain k the top's bit 6g + k.
+        for group in range(GROUPS):
+            for index, chain in group_chains.items():
+                chains[GROUP_CHAINS * group + index] = chain
+    say(f"level {args.level}, netlist {netlist}")
+
+    # every port and chain present
+    ports, text = module_ports(netlist, args.level)
+    for name in ["scan_in", "scan_out", "scan_en", "scan_mode", "clk"]:
+        if name not in ports:
+            fail(f"{netlist}: port {name} is missing")
+    width = ports["scan_in"][1]
+    if ports["scan_out"][1] != width:
+        fail(f"scan_in has {width} bits, scan_out {ports['scan_out'][1]}")
+    if sorted(chains) != list(range(width)):
+        fail(f"chains listed are {sorted(chains)}, the netlist has {width}")
+
+    # every scan flop on a listed chain
+    if partition_level:
+        counts = [("partition", scan_flop_count(text, "zpr_group"), sum(chain["length"] for chain in group_chains.values()))]
+    else:
+        with open(group_netlist) as handle:
+            group_text = handle.read()
+        counts = [
+            ("top", scan_flop_count(text, "zpr"), sum(chain["length"] for chain in top_chains.values())),
+            ("partition", scan_flop_count(group_text, "zpr_group"), sum(chain["length"] for chain in group_chains.values())),
+        ]
+    del text
+    for where, flops, listed in counts:
+        say(f"{where}: {flops} scan flops, {listed} on the listed chains")
+        if flops != listed:
+            fail(f"{where}: {flops} scan flops but the chains list {listed}")
+
+    # netlist copies and models
+    masters = set()
+    copies = []
+    sources = {"zpr_group": netlist} if partition_level else {"zpr_group": group_netlist, "zpr": netlist}
+    for module, source in sources.items():
+        target = os.path.join(args.out, f"{module}_netlist.v")
+        dropped = copy_netlist(source, target, masters)
+        say(f"copied {source} to {target}, {dropped} fill and tap cells left out")
+        copies.append(target)
+    cell_files, defined = kit_models(kit_dir, args.out)
+    sequential = os.path.join(args.out, "cells_sequential.v")
+    sequential_models(masters, defined, sequential)
+
+    # testbench
+    longest = max(chain["length"] for chain in chains.values())
+    parameters = {"fill": longest + 16, "burst": 96}
+    parameters["cycles"] = parameters["fill"] + longest + parameters["burst"] + 16
+    bench = os.path.join(args.out, "scan_tb.sv")
+    testbench(bench, args.level, ports, chains, parameters)
+    say(f"{width} chains, longest {longest}, {parameters['cycles']} shift cycles")
+
+    # compile and run
+    binary_dir = os.path.join(args.out, "obj")
+    compile_command = shlex.split(args.compiler) + [
+        "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT",
+        "--x-assign", "unique", "--x-initial", "unique",
+        "--top-module", "scan_tb", "--Mdir", binary_dir, "-o", "scan_sim",
+        "--threads", "1", "--build-jobs", str(args.threads), "--verilate-jobs", str(args.threads),
+        "-CFLAGS", "-O1",
+        icg_model, ram_model, sequential, *cell_files, *copies, bench,
+    ]
+    compile_seconds = run(compile_command, os.path.join(args.out, "compile.log"), "compile", args.compile_limit)
+    sim_log = os.path.join(args.out, "sim.log")
+    sim_seconds = run([os.path.join(binary_dir, "scan_sim"), "+verilator+rand+reset+2", f"+verilator+seed+{args.seed}"], sim_log, "simulate", args.run_limit)
+
+    # judge every chain
+    with open(sim_log) as handle:
+        results = {int(match[0]): match for match in RESULT.findall(handle.read())}
+    failures = 0
+    for index in range(width):
+        if index not in results:
+            say(f"chain {index}: no result")
+            failures += 1
+            continue
+        _, listed, measured, inverting, expected, mismatches, verdict = results[index]
+        say(f"chain {index} ({chains[index]['clock']}): listed {listed}, measured {measured}, "
+            f"inverting {inverting} (expected {expected}), mismatches {mismatches}: {verdict}")
+        if verdict != "PASS":
+            failures += 1
+    say(f"compile {compile_seconds:.0f} s, simulation {sim_seconds:.0f} s, total {time.time() - started:.0f} s")
+    if failures:
+        say(f"FAIL {args.level}: {failures} of {width} chains failed")
+        sys.exit(1)
+    say(f"PASS {args.level}: {width} chains")
+
+
+if __name__ == "__main__":
+    main()
