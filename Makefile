@@ -6,6 +6,7 @@ SIGNOFF ?= signoff
 include tools/tools.mk
 include flow/flow.mk
 include flow/top.mk
+include flow/scan_sim.mk
 
 .PHONY: ci model-test cases bench mutants early equiv-placed check
 
