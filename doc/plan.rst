@@ -237,8 +237,10 @@ Floorplan
 The partition is a 2:1 rectangle sized at 56% utilization, cells and SRAMs
 over the core. The plan's estimate was 3,300 um2 of cells and
 4 x 702 = 2,809 um2 of SRAM, so a core of 6,109 / 0.56 = 10,909 um2, or about
-148 x 74 um. The outline is set from the first synthesis, and the run records
-give the figures.
+148 x 74 um. The outline is set from the synthesized netlist: 3,592 um2 of
+cells and 2,809 um2 of SRAM give a core of 151.20 x 75.60 um at 56.0%, and a
+die of 153.36 x 77.76 um. The SRAMs stand 24 nm above the core edge, so that
+their M4 pins lie on routing tracks.
 
 Its east edge (in R0) faces the spine and carries every port, in one
 top-to-bottom order. The group read and job ports lie in the upper half, the
@@ -260,9 +262,11 @@ R0, and ``u_group4`` to ``u_group7`` in the east column in MY, so groups r and
 r+4 form the mirrored pair of row r. Mirroring about the vertical axis keeps
 the pin order along the edge, so the spine meets both partitions of a row at
 the same heights. The plain channels between the partitions of a column are
-5 um and hold no cells. A column is 4 x 74 + 3 x 5 = 311 um tall. The spine
-starts at about 50 um wide and is set from the first global route, which puts
-the die at about 350 x 318 um.
+5.18 um and hold no cells. That width steps the rows by 82.56 um, a multiple
+of 0.192 um, so the partition pins of every row land on the top's M4 and M6
+tracks. The spine is 50 um wide, which the first global route confirmed with
+its rows 38% full and an overflow of 6 tracks, all with free tracks beside
+them. The die is 357.3 x 327.5 um.
 
 The sample ports and ingest writer lie at the bottom end of the spine, the
 crossbar at mid-height, and the coarse-peak, point and APB ports with the

@@ -114,7 +114,7 @@ signoff-timing-zpr: $(TOP_LAYOUT)/final.odb
 	  -j $(TOP_THREADS) --out build/signoff-timing/zpr
 
 signoff-zpr: $(TOP_LAYOUT)/final.gds
-	$(SIGNOFF) run signoff/zpr.toml -j $(TOP_THREADS) --out build/signoff/zpr
+	$(SIGNOFF) run signoff/zpr.toml -j $(TOP_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/zpr
 
 # picture of the routed top
 $(TOP_LAYOUT)/zpr_final.png: $(TOP_LAYOUT)/final.odb $(FLOW_DIR)/picture.tcl

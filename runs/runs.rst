@@ -58,3 +58,113 @@ this table.
      - not routed
      - 5,904
      - 03
+   * - memory pin access
+     - zpr_group
+     - global route; detailed route stopped on memory pin access
+     - met (flow)
+     - 0
+     - +15.0 (flow)
+     - 0
+     - not routed
+     - 4,209
+     - 10
+   * - routed timing
+     - zpr_group
+     - routed; timing groups of sign-off
+     - +45.2
+     - 0
+     - +12.9
+     - 0
+     - 0 (router)
+     - 4,231
+     - 11
+   * - first whole sign-off
+     - zpr_group
+     - sign-off FAIL (lvs: GDS unit; structure)
+     - +45.2
+     - 0
+     - +12.9
+     - 0
+     - void (bad GDS)
+     - 4,231
+     - 12
+   * - whole sign-off
+     - zpr_group
+     - sign-off FAIL (structure only)
+     - +45.2
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 4,231
+     - 13
+   * - memory clock trial
+     - zpr_group
+     - routed, flow estimate only
+     - +52.8
+     - 0
+     - +5.7
+     - 0
+     - 0 (router)
+     - 4,234
+     - 14
+   * - whole sign-off
+     - zpr_group
+     - SIGNOFF PASS
+     - +45.2
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 4,231
+     - 15
+   * - top on placed partition view
+     - zpr
+     - routed, flow estimate
+     - -541.5 (flow)
+     - -288,493
+     - -47.4
+     - 39 tracks on 38 edges
+     - 0 (router)
+     - 6,296 top cells
+     - 30
+   * - top on routed partition views
+     - zpr
+     - routed; timing groups of sign-off
+     - +115.3
+     - 0
+     - +7.3
+     - 8 on 8 edges
+     - 0 (router)
+     - 6,296 top cells
+     - 31
+   * - port buffers
+     - zpr
+     - routed; timing groups of sign-off
+     - +106.7
+     - 0
+     - +10.6
+     - 6 on 6 edges
+     - 0 (router)
+     - 6,296 top cells
+     - 32
+   * - flat timing
+     - both
+     - flat timing, both levels
+     - +40.7
+     - 0
+     - +10.3
+     - -
+     - -
+     - -
+     - 33
+   * - top whole run, drc left out
+     - zpr
+     - sign-off FAIL (lvs, crossings, gatesim, levels, record)
+     - +106.7
+     - 0
+     - +10.6
+     - 6 on 6 edges
+     - not run
+     - 6,296 top cells
+     - 34

@@ -47,11 +47,6 @@ what = "unread_input"
 names = ["cpk_data[24]", "cpk_data[25]", "cpk_data[26]", "cpk_data[27]", "cpk_data[28]", "cpk_data[29]", "cpk_data[30]", "cpk_data[31]"]
 reason = "descriptor bits 31 to 24 are reserved and ignored by the specification"
 
-[[allow]]
-what = "constant_output"
-names = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]", "scan_out[8]", "scan_out[9]", "scan_out[10]", "scan_out[11]", "scan_out[12]", "scan_out[13]", "scan_out[14]", "scan_out[15]", "scan_out[16]", "scan_out[17]", "scan_out[18]", "scan_out[19]", "scan_out[20]", "scan_out[21]", "scan_out[22]", "scan_out[23]", "scan_out[24]", "scan_out[25]", "scan_out[26]", "scan_out[27]", "scan_out[28]", "scan_out[29]", "scan_out[30]", "scan_out[31]", "scan_out[32]", "scan_out[33]", "scan_out[34]", "scan_out[35]", "scan_out[36]", "scan_out[37]", "scan_out[38]", "scan_out[39]", "scan_out[40]", "scan_out[41]", "scan_out[42]", "scan_out[43]", "scan_out[44]", "scan_out[45]", "scan_out[46]", "scan_out[47]"]
-reason = "the partitions' chains are stitched in their own layout, and the top sees each partition through its RTL, whose scan outputs are tied low"
-
 # Crossings between pclk and clk, and the resets
 [[crossing]]
 scheme = "synchroniser"
