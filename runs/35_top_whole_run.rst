@@ -67,6 +67,9 @@ Causes and next steps:
   straps over the partitions; neither their width nor their pitch has been
   studied yet.
 
+The mutant item passed (2,051 s). The DRC item had not finished when this
+record was written, and its result is unknown.
+
 Flat timing on this layout passed in both modes at SS and FF: worst setup
 +40.7 ps inside the partitions, hold +10.4 ps, and the read pipeline of all
 64 pairs at +51.9 ps. The scan shift simulation passed on all 59 chains.

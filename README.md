@@ -73,8 +73,8 @@ Open:
 - Gate-level runs of the top: the top simulates the partitions as RTL, and
   one of their assertions fires from random start states before reset acts.
 - IR drop of the top, above its 2% share at partition supply pins.
-- The top's DRC and mutant items of run 35 had not finished when these
-  figures were taken; the run record says what they gave.
+- DRC of the top: its item in run 35 had not finished when this README was
+  written, so the top's DRC is unknown. The top's mutant item passed.
 - A bench run at 100 MS/s with descriptors at the 1,400-cycle bound, which
   the review table asks for (finding R7).
 - The structure check of the top failed in run 35 on 48 allowed constant
