@@ -43,6 +43,15 @@ module zpr_bank
     read_address <= bank_rd_addr;
   end
 
+  // Simulation only: the check in each memory slot starts at this unit's
+  // first reset, since the state before it is arbitrary (synthesis ignores both).
+  logic checks_on;
+  initial begin
+    checks_on = 1'b0;
+    wait (reset_n === 1'b0);
+    checks_on = 1'b1;
+  end
+
   // memories, selected by {buffer, chirp}
   for (genvar m = 0; m < MEMORIES; m++) begin : g_memory
     logic write_hit;
@@ -61,7 +70,7 @@ module zpr_bank
     );
 
     // The crossbar never sends a read and a write to one memory in a cycle
-    a_one_access : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(write_hit && read_hit));
+    a_one_access : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_on) !(write_hit && read_hit));
   end
 
   // track the read through the memory stage

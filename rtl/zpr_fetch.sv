@@ -137,7 +137,16 @@ module zpr_fetch
     end
   end
 
+  // Simulation only: the checks below start at this unit's first reset,
+  // since the state before it is arbitrary (synthesis ignores both).
+  logic checks_on;
+  initial begin
+    checks_on = 1'b0;
+    wait (reset_n === 1'b0);
+    checks_on = 1'b1;
+  end
+
   // Words arrive only in up and down pairs, eight cycles apart
-  a_pair_spacing : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) up_arrival |-> !draining);
+  a_pair_spacing : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_on) up_arrival |-> !draining);
 
 endmodule

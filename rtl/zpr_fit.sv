@@ -175,10 +175,19 @@ module zpr_fit
     end
   end
 
+  // Simulation only: the checks below start at this unit's first reset,
+  // since the state before it is arbitrary (synthesis ignores both).
+  logic checks_on;
+  initial begin
+    checks_on = 1'b0;
+    wait (reset_n === 1'b0);
+    checks_on = 1'b1;
+  end
+
   // The group starts a job only with the result port free, so the previous
   // job's result has left before this snapshot arrives
-  a_snapshot_free : assert property (@(posedge unit_clk) disable iff (reset_n !== 1'b1) pass_end |-> !snapshot_full);
-  a_final_done : assert property (@(posedge unit_clk) disable iff (reset_n !== 1'b1)
+  a_snapshot_free : assert property (@(posedge unit_clk) disable iff (reset_n !== 1'b1 || !checks_on) pass_end |-> !snapshot_full);
+  a_final_done : assert property (@(posedge unit_clk) disable iff (reset_n !== 1'b1 || !checks_on)
                                   (pass_end && !pass_end_pass) |-> (state == FIT_IDLE));
 
   // job fields, taken at the end of its first pass
