@@ -26,9 +26,15 @@ def main():
     cell_files = [path for group in args.cells for path in group]
     block_files = [path for group in args.blocks for path in group]
 
+    # Take the kit's database unit from its cell layouts before the DEF is
+    # read, because merging a file of another unit rescales nothing.
+    kit = db.Layout()
+    kit.read(cell_files[0])
+
     # read the routed DEF with empty cells in place of the LEF views
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
+    config.dbu = kit.dbu
     config.lef_files = [os.path.abspath(path) for path in lefs]
     config.read_lef_with_def = False
     config.macro_resolution_mode = 2
@@ -44,7 +50,11 @@ def main():
     config.produce_cell_outlines = False
     config.produce_regions = False
     layout = db.Layout()
+    layout.dbu = kit.dbu
     layout.read(args.def_file, options)
+    if abs(layout.dbu - kit.dbu) > 1e-12:
+        print(f"gds: the DEF was read at {layout.dbu} um, not the kit's {kit.dbu} um", file=sys.stderr)
+        return 1
     top = layout.top_cell()
     print(f"gds: read {args.def_file}, top cell {top.name}, {layout.cells()} cells")
 
@@ -58,6 +68,11 @@ def main():
     keep = db.LoadLayoutOptions()
     keep.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
     for path in block_files:
+        block = db.Layout()
+        block.read(path)
+        if abs(block.dbu - kit.dbu) > 1e-12:
+            print(f"gds: {path} has the unit {block.dbu} um, not the kit's {kit.dbu} um", file=sys.stderr)
+            return 1
         layout.read(path, keep)
         print(f"gds: merged {path}")
 
