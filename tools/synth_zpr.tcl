@@ -18,9 +18,11 @@ set_keep_hierarchy -all -across
 # that case analysis can close, and the raw reset reaches nothing else.
 set_keep_hierarchy -ports zpr_reset_sync
 
-# Keep the instantiated clock gates, also one that is always enabled.
+# Keep the instantiated clock gates, also one that is always enabled, and
+# the reset synchronizers' instantiated scan selects.
 link_design
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+set_dont_touch [get_cells -hierarchical {*u_rst_sync.u_* *u_preset_sync.u_*}]
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 

@@ -105,7 +105,7 @@ equiv-zpr_group: $(GROUP_SYNTH)/zpr_group.v
 	  bash tools/equiv_zpr_group.sh
 
 # Four-state check that no control output is unknown after reset
-XCHECK_SOURCES = $(ALL_RTL) tb/models/fakeram_256x64.sv tb/models/icg_asap7.sv tb/zpr_xcheck_tb.sv
+XCHECK_SOURCES = $(ALL_RTL) tb/models/fakeram_256x64.sv tb/models/icg_asap7.sv tb/models/logic_asap7.sv tb/zpr_xcheck_tb.sv
 
 xcheck:
 	@mkdir -p build/xcheck
