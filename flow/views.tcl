@@ -16,8 +16,49 @@ tee -file $layout/${design}_$corner.rpt -append {report_clock_latency -digits 1}
 write_timing_model -library_name ${design}_$corner $layout/${design}_$corner.lib
 puts "views: wrote $layout/${design}_$corner.lib"
 
+# Draw each supply stripe of the abstract as abutting pieces of at most
+# supply_pin_piece um. The metal is the same; a drop analysis at the top, which
+# feeds a block's current in at the middle of each pin shape, then spreads it
+# along the stripe as the partition's own grid draws it, and not at one point.
+proc split_supply_pins {path piece} {
+  set in [open $path]
+  set lines [split [read $in] "\n"]
+  close $in
+  set out {}
+  set supply 0
+  set split 0
+  foreach line $lines {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+      set supply [expr {$pin in {VDD VSS}}]
+    } elseif {[regexp {^\s*END\s+(VDD|VSS)\s*$} $line]} {
+      set supply 0
+    }
+    if {$supply && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} $line -> indent x0 y0 x1 y1]
+        && [expr {$x1 - $x0}] > $piece && [expr {$x1 - $x0}] > [expr {$y1 - $y0}]} {
+      set count [expr {int(ceil(($x1 - $x0) / $piece))}]
+      set step [expr {($x1 - $x0) / $count}]
+      for {set index 0} {$index < $count} {incr index} {
+        set left [expr {$x0 + $index * $step}]
+        set right [expr {$index == $count - 1 ? $x1 : $x0 + ($index + 1) * $step}]
+        lappend out [format "%sRECT  %.3f %s %.3f %s ;" $indent $left $y0 $right $y1]
+      }
+      incr split
+    } else {
+      lappend out $line
+    }
+  }
+  if {$split == 0} {
+    error "views: no supply stripe longer than $piece um in $path"
+  }
+  set handle [open $path w]
+  puts -nonewline $handle [join $out "\n"]
+  close $handle
+  puts "views: drew $split supply stripes in pieces of at most $piece um"
+}
+
 # write the outline, pins and obstructions once, with the slow view
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $layout/$design.lef
+  split_supply_pins $layout/$design.lef $supply_pin_piece
   puts "views: wrote $layout/$design.lef"
 }

@@ -81,3 +81,8 @@ set route_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.25 M6 0.25}
 # placer matches their implant layers.
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set extraction_rules $platform/rcx_patterns.rules
+
+# views
+# Longest piece of a supply stripe in the abstract: the top's M7 strap pitch,
+# so that each piece lies within half a pitch of a strap of its net.
+set supply_pin_piece 10.8
