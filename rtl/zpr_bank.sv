@@ -43,14 +43,29 @@ module zpr_bank
     read_address <= bank_rd_addr;
   end
 
-  // Simulation only: the check in each memory slot starts at this unit's
-  // first reset, since the state before it is arbitrary (synthesis ignores both).
+  // Simulation only: the checks below start after a reset of at least eight
+  // edges, which a random start state of the reset chain cannot mimic, since
+  // before it this unit and the units that feed it hold arbitrary state.
+`ifndef SYNTHESIS
   logic checks_on;
+  logic [3:0] reset_edges;
+
   initial begin
     checks_on = 1'b0;
-    wait (reset_n === 1'b0);
-    checks_on = 1'b1;
+    reset_edges = '0;
   end
+
+  always @(posedge clk) begin
+    if (reset_n !== 1'b0) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 4'd8) begin
+      reset_edges <= reset_edges + 4'd1;
+    end
+    if (reset_edges == 4'd8) begin
+      checks_on <= 1'b1;
+    end
+  end
+`endif
 
   // memories, selected by {buffer, chirp}
   for (genvar m = 0; m < MEMORIES; m++) begin : g_memory
@@ -70,7 +85,9 @@ module zpr_bank
     );
 
     // The crossbar never sends a read and a write to one memory in a cycle
+`ifndef SYNTHESIS
     a_one_access : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_on) !(write_hit && read_hit));
+`endif
   end
 
   // track the read through the memory stage

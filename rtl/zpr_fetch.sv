@@ -137,16 +137,31 @@ module zpr_fetch
     end
   end
 
-  // Simulation only: the checks below start at this unit's first reset,
-  // since the state before it is arbitrary (synthesis ignores both).
+  // Simulation only: the checks below start after a reset of at least eight
+  // edges, which a random start state of the reset chain cannot mimic, since
+  // before it this unit and the units that feed it hold arbitrary state.
+`ifndef SYNTHESIS
   logic checks_on;
+  logic [3:0] reset_edges;
+
   initial begin
     checks_on = 1'b0;
-    wait (reset_n === 1'b0);
-    checks_on = 1'b1;
+    reset_edges = '0;
+  end
+
+  always @(posedge clk) begin
+    if (reset_n !== 1'b0) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 4'd8) begin
+      reset_edges <= reset_edges + 4'd1;
+    end
+    if (reset_edges == 4'd8) begin
+      checks_on <= 1'b1;
+    end
   end
 
   // Words arrive only in up and down pairs, eight cycles apart
   a_pair_spacing : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_on) up_arrival |-> !draining);
+`endif
 
 endmodule

@@ -175,13 +175,27 @@ module zpr_fit
     end
   end
 
-  // Simulation only: the checks below start at this unit's first reset,
-  // since the state before it is arbitrary (synthesis ignores both).
+  // Simulation only: the checks below start after a reset of at least eight
+  // edges, which a random start state of the reset chain cannot mimic, since
+  // before it this unit and the units that feed it hold arbitrary state.
+`ifndef SYNTHESIS
   logic checks_on;
+  logic [3:0] reset_edges;
+
   initial begin
     checks_on = 1'b0;
-    wait (reset_n === 1'b0);
-    checks_on = 1'b1;
+    reset_edges = '0;
+  end
+
+  always @(posedge unit_clk) begin
+    if (reset_n !== 1'b0) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 4'd8) begin
+      reset_edges <= reset_edges + 4'd1;
+    end
+    if (reset_edges == 4'd8) begin
+      checks_on <= 1'b1;
+    end
   end
 
   // The group starts a job only with the result port free, so the previous
@@ -189,6 +203,7 @@ module zpr_fit
   a_snapshot_free : assert property (@(posedge unit_clk) disable iff (reset_n !== 1'b1 || !checks_on) pass_end |-> !snapshot_full);
   a_final_done : assert property (@(posedge unit_clk) disable iff (reset_n !== 1'b1 || !checks_on)
                                   (pass_end && !pass_end_pass) |-> (state == FIT_IDLE));
+`endif
 
   // job fields, taken at the end of its first pass
   always_ff @(posedge unit_clk) begin
