@@ -46,10 +46,10 @@ check: model-test xcheck bench mutants place-zpr_group check-floorplan-zpr_group
 
 ci: check
 
-# small layout pictures for the README, from the newest layout of each level
-doc-images: pictures
-	convert $(TOP_LAYOUT)/zpr_cells.png -resize 640x doc/images/zpr.png
-	convert $(GROUP_LAYOUT)/zpr_group_cells.png -resize 640x doc/images/zpr_group.png
+# small layout pictures for the README, from the routed layout of each level
+doc-images: picture-routed-zpr_group picture-final-zpr
+	convert $(TOP_LAYOUT)/zpr_final_cells.png -resize 640x doc/images/zpr.png
+	convert $(GROUP_LAYOUT)/zpr_group_routed_cells.png -resize 640x doc/images/zpr_group.png
 
 .PHONY: doc-images
 
@@ -63,3 +63,32 @@ slvt-zpr:
 	python3 scripts/cell_count.py $(call newest_netlist,zpr) --max-slvt 32
 
 .PHONY: slvt-zpr_group slvt-zpr
+
+# Views for the chip: each level's GDS, abstract, Liberty view of each corner,
+# netlist, parasitics and constraints, with a manifest of their hashes.
+HANDOFF_DIR ?= build/handoff
+handoff: gds-zpr_group views-zpr_group gds-zpr views-zpr spef-zpr
+	python3 scripts/handoff.py --out $(HANDOFF_DIR) \
+	  --level zpr_group gds=$(GROUP_LAYOUT)/final.gds lef=$(GROUP_VIEWS)/zpr_group.lef \
+	    $(foreach corner,$(VIEW_CORNERS),lib=$(GROUP_VIEWS)/zpr_group_$(corner).lib) \
+	    netlist=$(GROUP_LAYOUT)/final.v spef=$(FLAT_DIR)/zpr_group.spef $(foreach file,$(SDC_FILES),sdc=$(file)) \
+	  --level zpr gds=$(TOP_LAYOUT)/final.gds lef=$(TOP_VIEWS)/zpr.lef \
+	    $(foreach corner,$(VIEW_CORNERS),lib=$(TOP_VIEWS)/zpr_$(corner).lib) \
+	    netlist=$(TOP_LAYOUT)/final.v spef=$(FLAT_DIR)/zpr.spef $(foreach file,$(SDC_FILES),sdc=$(file))
+
+# Every level from a clean checkout to GDS, both whole sign-off runs and the
+# project's own checks. Each step is a make of its own, so that the top is laid
+# out on the partition's routed views; every step runs, and any failure fails
+# the target at the end.
+SIGNOFF_STEPS = "gds-zpr_group views-zpr_group" signoff-zpr_group "gds-zpr views-zpr" signoff-zpr \
+	flat-timing scan-sim "slvt-zpr_group slvt-zpr" handoff
+
+signoff:
+	@status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff step: $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "signoff step failed: $$step"; status=1; }; \
+	done; \
+	if [ $$status != 0 ]; then echo "make signoff: FAIL"; exit 1; fi; echo "make signoff: done"
+
+.PHONY: handoff signoff

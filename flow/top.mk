@@ -21,7 +21,7 @@ $(addprefix $(TOP_LAYOUT)/,$(addsuffix .odb,$(TOP_STAGES))): THREADS = $(TOP_THR
 # read one view of each macro.
 TOP_REPAIR_ENV = $(TOP_ENV) CORNERS="slow fast"
 
-.PHONY: ports-zpr cts-zpr groute-zpr route-zpr final-zpr gds-zpr spef-zpr flat-timing signoff-timing-zpr signoff-zpr \
+.PHONY: ports-zpr cts-zpr groute-zpr route-zpr final-zpr gds-zpr views-zpr spef-zpr flat-timing signoff-timing-zpr signoff-zpr \
 	power-sources-zpr picture-final-zpr
 
 # buffers at the inputs that placement left bare
@@ -107,6 +107,20 @@ $(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/final.odb $(GROUP_LAYOUT)/final.gds $(FLO
 	@cat $(TOP_LAYOUT)/final_gds.log
 
 gds-zpr: $(TOP_LAYOUT)/final.gds
+
+# Timing views and abstract of the top for the chip, one session a corner,
+# each with the partitions' view of that corner.
+TOP_VIEWS := build/zpr/views
+$(TOP_VIEWS)/views.md5: $(TOP_LAYOUT)/final.odb $(TOP_COMMON) $(FLOW_DIR)/views.tcl \
+		$(foreach corner,$(VIEW_CORNERS),$(GROUP_VIEWS)/zpr_group_$(corner).lib) layout-stamp-force
+	$(stamp)
+$(TOP_VIEWS)/zpr_%.lib: $(TOP_VIEWS)/views.md5
+	$(call run_stage,$(TOP_ENV) LAYOUT=$(TOP_VIEWS) GROUP_LIB=$(GROUP_VIEWS)/zpr_group_$*.lib PORT_DRIVERS=0 \
+	  CORNERS=$* VIEW_CORNER=$*,$(FLOW_DIR)/views.tcl,$(TOP_LAYOUT)/final.odb)
+$(TOP_VIEWS)/zpr.lef: $(TOP_VIEWS)/zpr_slow.lib
+$(TOP_VIEWS)/%.lib: THREADS = $(TOP_THREADS)
+
+views-zpr: $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/zpr_$(corner).lib) $(TOP_VIEWS)/zpr.lef
 
 # sign-off of the top: timing between layouts, then the whole run
 signoff-timing-zpr: $(TOP_LAYOUT)/final.odb

@@ -12,6 +12,35 @@ tee -file $layout/${design}_$corner.rpt {report_worst_slack -max -digits 1}
 tee -file $layout/${design}_$corner.rpt -append {report_worst_slack -min -digits 1}
 tee -file $layout/${design}_$corner.rpt -append {report_clock_latency -digits 1}
 
+# report the utilization once, with the slow view
+if {$corner eq "slow"} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller]} {
+      continue
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set line [format "utilization: %.1f%% of the core, %.1f%% of the area outside macros (%.0f um2 cells, %.0f um2 macros, %.0f um2 core)" \
+    [expr {100.0 * ($cell_area + $macro_area) / $core_area}] [expr {100.0 * $cell_area / ($core_area - $macro_area)}] \
+    $cell_area $macro_area $core_area]
+  puts $line
+  set report [open $layout/${design}_utilization.rpt w]
+  puts $report $line
+  close $report
+}
+
 # write this corner's Liberty view
 write_timing_model -library_name ${design}_$corner $layout/${design}_$corner.lib
 puts "views: wrote $layout/${design}_$corner.lib"
@@ -59,6 +88,8 @@ proc split_supply_pins {path piece} {
 # write the outline, pins and obstructions once, with the slow view
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $layout/$design.lef
-  split_supply_pins $layout/$design.lef $supply_pin_piece
+  if {[info exists supply_pin_piece]} {
+    split_supply_pins $layout/$design.lef $supply_pin_piece
+  }
   puts "views: wrote $layout/$design.lef"
 }

@@ -84,6 +84,18 @@ if {$setup_wns < 0 || $hold_wns < 0} {
   incr failures
 }
 
+# skew and insertion delay of each clock, both levels flat
+report_clock_latency -digits 1 > $reports/clock_latency.rpt
+set channel [open $reports/clock_latency.rpt]
+set latency_text [read $channel]
+close $channel
+if {![regexp {latency} $latency_text]} {
+  incr failures
+  note "flat: $mode $corner no clock latency report"
+}
+note "flat: $mode $corner clock latency and skew, every register and memory of both levels:"
+note [string trimright $latency_text]
+
 # endpoints without a constraint
 check_setup -verbose -unconstrained_endpoints > $reports/unconstrained.rpt
 set unconstrained [regexp -all -line {^\s+\S} [read [open $reports/unconstrained.rpt]]]
