@@ -65,6 +65,10 @@ module zpr_bank
       checks_on <= 1'b1;
     end
   end
+
+  // The crossbar never sends a read and a write to one memory in a cycle
+  a_one_access : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_on)
+                                  !(write_valid && read_valid && write_select == read_select));
 `endif
 
   // memories, selected by {buffer, chirp}
@@ -83,11 +87,6 @@ module zpr_bank
       .write_data(write_data),
       .read_data (memory_data[m])
     );
-
-    // The crossbar never sends a read and a write to one memory in a cycle
-`ifndef SYNTHESIS
-    a_one_access : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_on) !(write_hit && read_hit));
-`endif
   end
 
   // track the read through the memory stage
