@@ -65,7 +65,8 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_cross",
-      "+test=registers"
+      "+test=registers",
+      "+test=rate"
     ]
   },
   "spec": "doc/interface.rst",
