@@ -84,8 +84,10 @@ test or run yet, and stays listed in the README's open items.
      - Buffers are released at the last read, oldest pixel first. The
        specification states the 1,400-cycle bound. The rate is measured with
        the dispatch queue never empty.
-     - bench run ``test=workload`` prints ``FIGURE cycles_per_pair``; a run
-       at 100 MS/s with descriptors at the 1,400-cycle bound is still open
+     - bench run ``test=workload`` prints ``FIGURE cycles_per_pair``; bench
+       run ``test=rate`` drives eight synchronous channels at 100 MS/s with
+       every pixel's last descriptor at the 1,400-cycle bound and checks that
+       no pixel is dropped
    * - R8
      - With one read every fourth cycle the up-chirp samples wait three
        cycles for the down word and reach the lanes after 11 cycles.
@@ -150,8 +152,8 @@ test or run yet, and stays listed in the README's open items.
        The handshake outputs are cleared from a clock edge, and the reset is
        specified to start there.
      - every bench run checks the handshake outputs from the fourth edge of
-       each reset; the crossings check of the sign-off run holds each reset to
-       a synchronizer (not run yet)
+       each reset; the crossings check of the top's sign-off run holds each
+       reset to its synchronizer, with each scan bypass as one kit cell
    * - C5
      - A core reset of the old minimum length passes before the APB side sees
        it, so an acknowledged write is replayed after the reset.

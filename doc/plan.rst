@@ -309,7 +309,10 @@ out on its own scan ports and adds ten chains for the spine's ``clk`` domain
 and one for its ``pclk`` domain. The spine's 8,350 ``clk`` flip-flops need at
 least nine chains of 1,000, and ten leave room for growth. No chain is longer than 1,000 flip-flops and
 no chain ends on a synchronizer's first stage. In ``shift`` mode every clock
-gate is open and both reset synchronizers are bypassed.
+gate is open and both reset synchronizers are bypassed. Each bypass select is
+an instantiated AO22 cell of the kit with an inverter on ``scan_mode``, kept
+through synthesis. Merged into other gates it kept a redundant term through
+which the raw reset still reached registers with ``scan_mode`` held at 0.
 
 Threshold voltages
 ------------------
