@@ -186,6 +186,34 @@ module zpr_group_ctrl
     end
   end
 
+  // Simulation only: the check below starts after a reset of at least eight
+  // edges, which a random start state of the reset chain cannot mimic, since
+  // before it this unit and the units that feed it hold arbitrary state.
+`ifndef SYNTHESIS
+  logic checks_on;
+  logic [3:0] reset_edges;
+
+  initial begin
+    checks_on = 1'b0;
+    reset_edges = '0;
+  end
+
+  always @(posedge clk) begin
+    if (reset_n !== 1'b0) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 4'd8) begin
+      reset_edges <= reset_edges + 4'd1;
+    end
+    if (reset_edges == 4'd8) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  // The dispatcher sends a job only while job_ready is high
+  a_job_queue_free : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_on)
+                                      job_valid_port |-> !queue_valid);
+`endif
+
   // job ready, from the state after this edge
   assign queue_valid_next = accept || (queue_valid && !start_job);
   assign run_valid_next = start_job || (run_valid && !(issue_down && (run_pair == FINAL_PAIR)));
