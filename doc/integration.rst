@@ -67,8 +67,12 @@ it.
 Hand-off views
 --------------
 
-``make handoff`` writes the views under ``build/handoff/``: the merged GDS of
-the top and the partitions, the LEF abstract, Liberty at the slow, typical and
-fast corners, the final netlist, SPEF for each corner and the SDC of each
-mode. The SRAM timing view is typical only, so the Liberty figures that
+``make handoff`` writes the views of each level under ``build/handoff/``, in a
+folder for ``zpr`` and one for ``zpr_group``. Each holds the GDS (the top's is
+merged with the partitions'), the LEF abstract, Liberty at the slow, typical
+and fast corners, the final netlist, the SPEF and the constraint files. The kit
+has one set of extraction rules, so one SPEF serves every corner. The
+constraints select their mode from ``SIGNOFF_MODE`` (``func`` or ``shift``).
+``MANIFEST`` lists every file with its SHA-256 hash and the commit it was
+built from. The SRAM timing view is typical only, so the Liberty figures that
 include SRAM paths are estimates.

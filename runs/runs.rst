@@ -168,3 +168,43 @@ this table.
      - not run
      - 6,296 top cells
      - 34
+   * - top whole run
+     - zpr
+     - sign-off FAIL (structure, crossings, gatesim, lvs, ir)
+     - +176.0
+     - 0
+     - +10.2
+     - 6 on 6 edges
+     - unknown (unfinished)
+     - 6,296 top cells
+     - 35
+   * - top open items, limited runs
+     - zpr
+     - lvs, crossings, gatesim, ir passed one by one
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 36
+   * - partition whole run
+     - zpr_group
+     - SIGNOFF PASS
+     - +45.2
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 4,230.5
+     - 37
+   * - top whole run
+     - zpr
+     - sign-off FAIL (mutants 80%)
+     - +105.8
+     - 0
+     - +9.9
+     - 1 on 1 edge
+     - 0
+     - 6,162.1 top cells
+     - 38
