@@ -79,4 +79,6 @@ nine runs pass on the unmutated RTL at seeds 1 to 3.
        simulation). The latency is taken a fixed number of cycles after its
        count ends, so the value read is always the same, 8.
 
-@RESULT39@
+With the APB reset check the top's full draw stands at 25 of 30 in the whole
+run 41, one short of the bar. The item is pending with its reason in the
+project's pending list, and the README lists it as open.

@@ -208,3 +208,33 @@ this table.
      - 0
      - 6,162.1 top cells
      - 38
+   * - mutant survivors
+     - zpr
+     - bench and mutant runs only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 39
+   * - partition whole run
+     - zpr_group
+     - SIGNOFF PASS
+     - +45.2
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 4,230.5
+     - 40_41
+   * - top whole run
+     - zpr
+     - SIGNOFF OPEN (mutants, tool row)
+     - +105.8
+     - 0
+     - +9.9
+     - 1 on 1 edge
+     - 0
+     - 6,162.1 top cells
+     - 40_41

@@ -11,95 +11,114 @@ mirrored pairs around a spine (`zpr`) that holds the ingest writer, the
 dispatcher, an 8x8 crossbar of 64-bit read words, the pairing unit and the
 registers.
 
-![Placed top level](doc/images/zpr.png)
+![Routed top level](doc/images/zpr.png)
 
-The picture shows the top level after placement, with the eight partitions
-as abstracts and the spine's cells between the columns (run 03). The placed
-partition is in `doc/images/zpr_group.png`.
+The picture shows the routed top level without its power grid, with the
+eight partitions drawn as their abstracts and the spine's cells and wiring
+between the columns (layout of run 36). The routed partition is in
+`doc/images/zpr_group.png`.
 
 **Status: not signed off.** The partition `zpr_group` is signed off: its
-whole sign-off run gives SIGNOFF PASS (run 15). The top level `zpr` is routed
-to GDS and meets timing in every mode and corner, and flat timing across both
-levels passes, but its whole sign-off run fails on LVS of the merged GDS, the
-reset crossings, gate-level simulation and IR drop (run 35). Those items
-stand in `signoff/pending`. The figures below come from the runs named in the
-table, on the RTL of commit 29476c9 and the flow of commit c58b62f. A rebuild
-of the partition from these commits gave its signed-off layout and GDS to the
-byte.
+whole sign-off run gives SIGNOFF PASS (run 40). The top level `zpr` passes 28
+checks of its whole run and ends SIGNOFF OPEN (run 41). Its one open item is
+the mutant check of the full draw, 25 of 30 caught against 26, which stands
+in `signoff/pending` with a reason that starts with 'tool:'. One survivor is
+equivalent, and the project's own proof (`make mutant-proofs`, with the
+equivalence tool) stands in for the check's proof, which stops at a fixed CPU
+limit at the top's size. The other four survivors cannot be shown at the
+top's ports (record 39). Flat timing across both levels, the scan shift
+simulation of all 59 chains and the SLVT share pass.
 
 ## Targets and results
 
+Figures come from the runs named in the table, on the RTL frozen at commit
+5578c20 and the layouts of run 36, built by the flow of commit 592d3ad. Run
+records are in `runs/`.
+
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, partition | 1.111 ns | setup +45.2 ps, hold +12.9 ps (FF), extracted, 5% OCV | 15 | met, signed off |
-| Core clock, top | 1.111 ns | setup +176.0 ps, hold +10.2 ps (FF) | 35 | met, top not signed off |
-| Flat timing across both levels | closed at 900 MHz | func setup +40.7 ps, hold +10.4 ps; read pipeline of all 64 pairs +51.9 ps at SS, no exception | 35, `make flat-timing` | met |
-| APB clock, asynchronous | 10 ns | met in the top's timing sign-off; crossings bounded by maximum delays | 35 | met |
-| Scan shift | 10 ns | shift setup +264 ps (top), +5.2 ns (partition); every one of the 59 chains flushed in simulation | 15, 35, `make scan-sim` | met |
-| Setup / hold uncertainty | 30 / 8 ps | in the constraints of both modes; sdc check passes | 15, 35 | met |
-| Port budgets (smp 400, cpk 500, pts 610, APB 4 ns) | specification | sdc and clocks checks pass; port registers within 11.5 ps (partition) of their mean clock | 15, 35 | met |
-| Bank read latency, every bank and group | at most 11 cycles | 8 cycles for all 64 pairs and both chirps | bench `test=latency` | met |
+| Core clock, SS 0.63 V 100 C, partition | 1.111 ns | setup +45.2 ps, hold +12.9 ps (FF), extracted, 5% OCV | 40 | met |
+| Core clock, top | 1.111 ns | setup +105.8 ps, hold +9.9 ps (FF) | 41 | met |
+| Flat timing across both levels | closed at 900 MHz | func setup +40.7 ps (SS), hold +9.6 ps (FF); read pipeline of all 64 pairs +47.3 ps (SS) and +24.4 ps (FF), no exception | 36, `make flat-timing` | met |
+| APB clock, asynchronous | 10 ns | met in both whole runs; crossings bounded by maximum delays | 40, 41 | met |
+| Scan shift | 10 ns | shift setup +227.1 ps (top), +5.2 ns (partition); all 59 chains flushed in simulation | 40, 41, 36 (`make scan-sim`) | met |
+| Setup / hold uncertainty | 30 / 8 ps | in the constraints of both modes; sdc check passes | 40, 41 | met |
+| Port budgets (smp 400, cpk 500, pts 610, APB 4 ns) | specification | sdc and clocks checks pass; port registers within 10.3 ps (top) and 11.5 ps (partition) of their mean clock | 40, 41 | met |
+| Bank read latency, every bank and group | at most 11 cycles, all equal | 8 cycles for all 64 pairs and both chirps | bench `test=latency` | met |
 | Sustained rate | at most 530 cycles a pair | 513 | bench `test=workload` | met |
-| SLVT share | at most 32% of cells | 4.3% partition, 3.6% top, final netlists | `make slvt-zpr_group`, `slvt-zpr` | met |
-| Static IR drop, partition | 1% | 0.41% | 15 | met |
-| Static IR drop, top | 2% | VDD 2.25%, VSS 3.26% | 35 | open |
-| Size | about 214,000 cells, 32 SRAMs | 228,083 cells at synthesis (8 x 24,368 + 33,139), 32 SRAMs | 01 | - |
+| 100 MS/s channels, descriptors at the 1,400-cycle bound | no pixel dropped | none dropped, a pair every 576 cycles (the samples' pace); drops begin at about 1,748 cycles | bench `test=rate` | met |
+| SLVT share | at most 32% of cells | 4.3% partition, 2.6% top, final netlists | 36 (`make slvt-zpr_group`, `slvt-zpr`) | met |
+| Static IR drop, partition | 1% | 0.41% | 40 | met |
+| Static IR drop, top | 2% | 0.94% | 41 | met |
+| DRC, LVS | clean | both levels clean (LVS traces metal and vias to the cells' pins; ASAP7 has no device-level deck) | 40, 41 | met |
+| Coverage | 90% of lines and branches | 99.0% / 98.0% (top), 99.4% / 98.0% (partition) | 40, 41 | met |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top 25 of 30 and 17 of 20, partition 28 of 30 and 19 of 20 | 41 | open at the top (pending, 'tool:'), met in the partition |
+| Utilization | 56% at the floorplan | partition 62.2% of its core at the end (cells and SRAMs), spine cells 29.6% of the area outside the partitions | 36 (views stage) | - |
+| Clock latency and skew | reported | flat, `clk`: 311 to 425 ps at SS, 114 ps across both levels including the SRAM clock pins; `pclk` 20 ps | 36 (`make flat-timing`) | - |
+| Size | about 214,000 cells, 32 SRAMs | 225,987 cells at synthesis over all levels, 32 SRAMs | 41 | - |
 
 The SRAM timing view is typical only, so the figures of paths through it are
-estimates, derated by 10%.
+estimates, derated by 10%. The constraints set no slew limit on clock paths,
+so no own measurement of clock-pin slew is made; the sign-off command reports
+the worst clock slew (22.9 ps at the top, 38.3 ps in the partition).
 
 ## What is closed and what is open
 
 Closed:
 
 - The specification, the reference model and the RTL of both levels, with
-  the review table of every finding. The bench passes every run at both
-  levels. Its runs reach 99% of lines and 98% of branches, and catch 26 of 30
-  mutants at the top and 28 of 30 in the partition (run 04 lists the
-  survivors that no legal stimulus can show).
-- The partition, signed off (run 15). The placed partition with scan is also
-  proved equal to its RTL by the project's own equivalence job in CI.
-- The top's clock tree, routing, timing sign-off in both modes at SS and FF,
-  flat timing, the scan shift simulation of all 59 chains, and the SLVT share.
+  the review table of every finding of the plan's review and the later
+  cases. The bench passes every run at both levels, including the 100 MS/s
+  run at the descriptor bound (finding R7).
+- The partition, signed off (run 40).
+- At the top: LVS of the GDS merged with the partitions', the reset
+  crossings, the gate-level runs from random starts, IR drop, DRC, timing in
+  both modes at SS and FF, and the level check against the partition's run
+  (runs 36 and 41).
+- Flat timing across both levels with extracted parasitics, including the
+  read pipeline of all 64 group and bank pairs, the scan shift simulation of
+  all 59 chains, the SLVT share, and the hand-off views of both levels
+  (`make handoff`, with a manifest of hashes).
 
 Open:
 
-- LVS of the top: the merged GDS misses the database's shapes and draws the
-  partition unlike its library. The merge script of the top is at fault; the
-  partition's own GDS passes LVS.
-- Crossings of the top: synthesis maps the reset synchronizers' scan bypass
-  into complex gates, through which the crossing search still sees the raw
-  resets reach the registers in functional mode.
-- Gate-level runs of the top: the top simulates the partitions as RTL, and
-  one of their assertions fires from random start states before reset acts.
-- IR drop of the top, above its 2% share at partition supply pins.
-- DRC of the top: its item in run 35 had not finished when this README was
-  written, so the top's DRC is unknown. The top's mutant item passed.
-- A bench run at 100 MS/s with descriptors at the 1,400-cycle bound, which
-  the review table asks for (finding R7).
-- The structure check of the top failed in run 35 on 48 allowed constant
-  scan outputs that no longer exist, since the partitions' chains now reach
-  the top's scan outputs; the entry is removed and the check was not run
-  again.
-- The hand-off target that gathers GDS, LEF, Liberty, netlist, SPEF and SDC
-  into one folder is not written yet; the views themselves are built under
-  `build/` by the layout targets.
+- The top's mutant check of the full draw: 25 of 30 against 26 (run 41).
+  Survivor 5 is equivalent, proved after reset by `make mutant-proofs`
+  (with the equivalence tool, not by the sign-off command, whose proof stops
+  at a fixed CPU limit at this size). Survivors 6, 9, 14 and 21 change nothing
+  at the top's ports that the specification fixes (record 39). A bench check
+  of the partition outputs in reset catches 21, but sign-off's design check
+  rejects a bench that reaches inside the design.
+- The partition timing view at the fast corner is not used for repair at
+  the top: the top's flow repairs hold at FF with the partition's slow view.
+  Sign-off reads each corner's view and passes hold at +9.9 ps.
+- A clean `make signoff` from a fresh checkout has not been run end to end in
+  one go; each of its steps has run on its own (runs 36 to 41).
+
+## RTL freeze
+
+The RTL is frozen at commit 5578c20, after the last changes that the runs
+called for (records 36 to 39). Later changes to `rtl/` go in as ECOs
+on the frozen database.
 
 ## Using the repository
 
 The design needs the tools of this machine kind: the synthesis, place and
-route, simulation and equivalence tools described in the README of `tools/`,
+route, simulation and equivalence tools described in `tools/README.rst`,
 OpenROAD and OpenSTA, Yosys, Verilator, KLayout, the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`, and the `signoff` command, which is the
 project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, four-state check, bench and mutants at both levels, the partition's flow through placement with its floorplan check and equivalence, and the early sign-off run of both levels |
+| `make ci` | the test command: model tests, four-state check, bench and mutants at both levels, the mutant equivalence proofs, the partition's flow through placement with its floorplan check and equivalence, and the early sign-off run of both levels |
+| `make signoff` | every level from a clean checkout to GDS and views, both whole sign-off runs, flat timing, the scan shift simulation, the SLVT share and the hand-off views |
 | `make synth-zpr_group`, `make synth-zpr` | synthesis |
-| `make gds-zpr_group`, `make views-zpr_group`, `make gds-zpr` | every layout stage to GDS and the partition's timing views |
+| `make gds-zpr_group`, `make gds-zpr` | every layout stage of a level to GDS |
+| `make views-zpr_group`, `make views-zpr` | abstract and Liberty views, one session a corner |
 | `make signoff-zpr_group`, `make signoff-zpr` | the whole sign-off run of a level |
-| `make flat-timing`, `make scan-sim`, `make slvt-zpr_group`, `make slvt-zpr` | the project's own checks |
+| `make flat-timing`, `make scan-sim`, `make slvt-zpr_group`, `make slvt-zpr`, `make mutant-proofs` | the project's own checks |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/`, with a manifest |
 | `make doc-images` | the README's pictures |
 
 Build products go to `build/`. The documents in `doc/` are the design plan,
