@@ -647,3 +647,9 @@ during the pass before it, or before the first pass of a job when the group
 was idle. A group issues the first read of a queued job in the first cycle of
 its slot pair that lies at least eight cycles after the last up-chirp read of
 the running job, so the sample streams of the two jobs never overlap.
+
+RTL freeze
+----------
+
+The RTL that this document describes is frozen at commit 5578c20. A later
+change to it is made as an ECO on the frozen layout, with its own sign-off.
