@@ -298,6 +298,13 @@ under the bump. Each SRAM is taken as 3 mW. The static drop limit of 3% per
 rail is shared out as 1% in the partition and 2% at the top, because the
 drops of the two levels add.
 
+The partition's abstract draws each M6 supply stripe as abutting pieces no
+longer than the M7 strap pitch (10.8 um). The drop analysis at the top feeds
+a block's current in at the middle of each pin shape, and a stripe drawn as
+one shape put a whole row's current into the single strap over the middle of
+the partition (3.3% at the partition pins). In pieces, the current enters
+along the stripe as the partition's own grid draws it.
+
 Test
 ----
 
