@@ -238,3 +238,13 @@ this table.
      - 0
      - 6,162.1 top cells
      - 40_41
+   * - clean make signoff, CI
+     - both
+     - SIGNOFF PASS (zpr_group), SIGNOFF OPEN (zpr); CI passed
+     - +105.8
+     - 0
+     - +9.9
+     - 1 on 1 edge
+     - 0
+     - as runs 40 and 41
+     - 42

@@ -79,6 +79,8 @@ Closed:
   read pipeline of all 64 group and bank pairs, the scan shift simulation of
   all 59 chains, the SLVT share, and the hand-off views of both levels
   (`make handoff`, with a manifest of hashes).
+- `make signoff` from a fresh checkout (69 minutes) and `.ci/run` with an
+  empty HOME (17 minutes, exit 0), both run 42.
 
 Open:
 
@@ -92,8 +94,9 @@ Open:
 - The partition timing view at the fast corner is not used for repair at
   the top: the top's flow repairs hold at FF with the partition's slow view.
   Sign-off reads each corner's view and passes hold at +9.9 ps.
-- A clean `make signoff` from a fresh checkout has not been run end to end in
-  one go; each of its steps has run on its own (runs 36 to 41).
+- The top's merged GDS carries the date of the run in its records, so a
+  rebuild reproduces its geometry but not its bytes. Every other view of a
+  clean `make signoff` equals the committed runs' byte for byte (run 42).
 
 ## RTL freeze
 
