@@ -40,8 +40,14 @@ foreach corner $corners {
       read_liberty {*}$corner_option [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]] 0]
     }
   }
-  # The memory has a typical view only, which every corner takes.
-  foreach lib $macro_libs {
+  # The memory has a typical view only, which every corner takes. A
+  # partition has a view for each corner, which the settings may name in
+  # macro_corner_libs; a corner that they leave out takes macro_libs.
+  set corner_macro_libs $macro_libs
+  if {[info exists macro_corner_libs] && [dict exists $macro_corner_libs $corner]} {
+    set corner_macro_libs [dict get $macro_corner_libs $corner]
+  }
+  foreach lib $corner_macro_libs {
     read_liberty {*}$corner_option $lib
   }
 }

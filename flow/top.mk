@@ -10,16 +10,17 @@ STA ?= sta
 # its placed abstract before that.
 TOP_GROUP_LEF := $(or $(wildcard $(GROUP_VIEWS)/zpr_group.lef),$(GROUP_LAYOUT)/zpr_group.lef)
 TOP_GROUP_LIB := $(or $(wildcard $(GROUP_VIEWS)/zpr_group_slow.lib),$(GROUP_LAYOUT)/zpr_group_ss.lib)
+TOP_GROUP_LIB_FAST := $(or $(wildcard $(GROUP_VIEWS)/zpr_group_fast.lib),$(TOP_GROUP_LIB))
 TOP_ENV += GROUP_LEF=$(TOP_GROUP_LEF) GROUP_LIB=$(TOP_GROUP_LIB)
 PICTURE_ENV += GROUP_LEF=$(TOP_GROUP_LEF) GROUP_LIB=$(TOP_GROUP_LIB)
 TOP_STAGES = 1_floorplan 2_power 3_scan 4_place 4_ports 5_cts 6_groute final
-$(addprefix $(TOP_LAYOUT)/,$(addsuffix .md5,$(TOP_STAGES))): $(TOP_GROUP_LEF) $(TOP_GROUP_LIB)
+$(addprefix $(TOP_LAYOUT)/,$(addsuffix .md5,$(TOP_STAGES))): $(TOP_GROUP_LEF) $(TOP_GROUP_LIB) $(TOP_GROUP_LIB_FAST)
 $(addprefix $(TOP_LAYOUT)/,$(addsuffix .odb,$(TOP_STAGES))): THREADS = $(TOP_THREADS)
 
-# Repair at both corners after the tree and on global routes. The
-# partition's slow view stands in at the fast corner too, since the stages
-# read one view of each macro.
-TOP_REPAIR_ENV = $(TOP_ENV) CORNERS="slow fast"
+# Repair at both corners after the tree and on global routes, each corner
+# with the partition's view of that corner (its placed abstract's slow view
+# at both, until the routed views exist).
+TOP_REPAIR_ENV = $(TOP_ENV) GROUP_LIB_FAST=$(TOP_GROUP_LIB_FAST) CORNERS="slow fast"
 
 .PHONY: ports-zpr cts-zpr groute-zpr route-zpr final-zpr gds-zpr views-zpr spef-zpr flat-timing signoff-timing-zpr signoff-zpr \
 	power-sources-zpr picture-final-zpr

@@ -116,6 +116,7 @@ def main():
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
     save.gds2_write_cell_properties = False
+    save.gds2_write_timestamps = False
     layout.write(args.output, save)
     print(f"gds: wrote {args.output}")
     return 0

@@ -79,3 +79,7 @@ set extraction_rules $platform/rcx_patterns.rules
 # macro views
 set macro_lefs [list $::env(GROUP_LEF)]
 set macro_libs [list $::env(GROUP_LIB)]
+# the partition's fast view for the fast corner, where the stage loads both
+if {[info exists ::env(GROUP_LIB_FAST)]} {
+  set macro_corner_libs [dict create fast [list $::env(GROUP_LIB_FAST)]]
+}
