@@ -248,3 +248,13 @@ this table.
      - 0
      - as runs 40 and 41
      - 42
+   * - top repair with the fast view, version 1.6d
+     - both
+     - SIGNOFF PASS (zpr_group), SIGNOFF OPEN (zpr, mutants, tool row)
+     - +103.7
+     - 0
+     - +10.4
+     - 1 on 1 edge
+     - 0
+     - 6,083.1 top cells
+     - 43
