@@ -258,3 +258,13 @@ this table.
      - 0
      - 6,083.1 top cells
      - 43
+   * - clean make signoff, CI
+     - both
+     - SIGNOFF PASS (zpr_group), SIGNOFF OPEN (zpr); CI passed
+     - +103.7
+     - 0
+     - +10.4
+     - 1 on 1 edge
+     - 0
+     - as run 43
+     - 44

@@ -83,8 +83,9 @@ Closed:
   read pipeline of all 64 group and bank pairs, the scan shift simulation of
   all 59 chains, the SLVT share, and the hand-off views of both levels
   (`make handoff`, with a manifest of hashes).
-- `make signoff` from a fresh checkout (69 minutes) and `.ci/run` with an
-  empty HOME (17 minutes, exit 0), both run 42.
+- `make signoff` from a fresh checkout (79 minutes), which rebuilds every
+  hand-off file, the top's merged GDS included, byte for byte as in run 43,
+  and `.ci/run` with an empty HOME (18 minutes, exit 0), both run 44.
 
 Open:
 
@@ -93,12 +94,8 @@ Open:
   (with the equivalence tool, not by the sign-off command, whose proof stops
   at a fixed CPU limit of 20 s at this size). Survivors 6, 9, 14 and 21
   change nothing at the top's ports that the specification fixes (record
-  39). A bench check
-  of the partition outputs in reset catches 21, but sign-off's design check
-  rejects a bench that reaches inside the design.
-- The top's merged GDS carries the date of the run in its records, so a
-  rebuild reproduces its geometry but not its bytes. Every other view of a
-  clean `make signoff` equals the committed runs' byte for byte (run 42).
+  39). A bench check of the partition outputs in reset catches 21, but
+  sign-off's design check rejects a bench that reaches inside the design.
 
 ## RTL freeze
 
