@@ -128,3 +128,17 @@ mutant-proofs: $(SYNTH_LIBS)
 	  --out build/mutant_proofs/group_ctrl_106_different
 
 .PHONY: mutant-proofs
+
+# Bank read latency table, from the bench's latency run under the simulator
+LATENCY_DIR ?= build/latency
+LATENCY_SOURCES = $(ALL_RTL) tb/models/fakeram_256x64.sv tb/models/icg_asap7.sv tb/models/logic_asap7.sv tb/zpr_tb.sv
+LATENCY_MAX_CYCLES = 11
+
+latency-table:
+	@mkdir -p $(LATENCY_DIR)
+	$(SIM) $(LATENCY_SOURCES) --top zpr_tb --timescale 1ns/1ps +test=latency +period_ns=1.111 \
+	  > $(LATENCY_DIR)/run.log 2>&1 || { tail -20 $(LATENCY_DIR)/run.log; exit 1; }
+	python3 scripts/latency_table.py --log $(LATENCY_DIR)/run.log --out $(LATENCY_DIR)/latency_table.rpt \
+	  --max $(LATENCY_MAX_CYCLES)
+
+.PHONY: latency-table
