@@ -65,16 +65,24 @@ slvt-zpr:
 .PHONY: slvt-zpr_group slvt-zpr
 
 # Views for the chip: each level's GDS, abstract, Liberty view of each corner,
-# netlist, parasitics and constraints, with a manifest of their hashes.
+# netlist, parasitics and constraints, and the top's flat timing reports and
+# latency table, with a manifest of their hashes. The flat reports are taken
+# as the last make flat-timing left them, and refused if older than the
+# netlist or parasitics.
 HANDOFF_DIR ?= build/handoff
-handoff: gds-zpr_group views-zpr_group gds-zpr views-zpr spef-zpr
+FLAT_REPORTS = summary read_pipeline setup hold
+HANDOFF_REPORTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(foreach report,$(FLAT_REPORTS),\
+	report:flat_$(mode)_$(corner)_$(report).rpt=$(FLAT_DIR)/$(mode)/$(corner)/$(report).rpt))) \
+	report:latency_table.rpt=$(LATENCY_DIR)/latency_table.rpt
+handoff: gds-zpr_group views-zpr_group gds-zpr views-zpr spef-zpr latency-table
 	python3 scripts/handoff.py --out $(HANDOFF_DIR) \
 	  --level zpr_group gds=$(GROUP_LAYOUT)/final.gds lef=$(GROUP_VIEWS)/zpr_group.lef \
 	    $(foreach corner,$(VIEW_CORNERS),lib=$(GROUP_VIEWS)/zpr_group_$(corner).lib) \
 	    netlist=$(GROUP_LAYOUT)/final.v spef=$(FLAT_DIR)/zpr_group.spef $(foreach file,$(SDC_FILES),sdc=$(file)) \
 	  --level zpr gds=$(TOP_LAYOUT)/final.gds lef=$(TOP_VIEWS)/zpr.lef \
 	    $(foreach corner,$(VIEW_CORNERS),lib=$(TOP_VIEWS)/zpr_$(corner).lib) \
-	    netlist=$(TOP_LAYOUT)/final.v spef=$(FLAT_DIR)/zpr.spef $(foreach file,$(SDC_FILES),sdc=$(file))
+	    netlist=$(TOP_LAYOUT)/final.v spef=$(FLAT_DIR)/zpr.spef $(foreach file,$(SDC_FILES),sdc=$(file)) \
+	    $(HANDOFF_REPORTS)
 
 # Every level from a clean checkout to GDS, both whole sign-off runs and the
 # project's own checks. Each step is a make of its own, so that the top is laid

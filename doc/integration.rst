@@ -73,6 +73,16 @@ merged with the partitions'), the LEF abstract, Liberty at the slow, typical
 and fast corners, the final netlist, the SPEF and the constraint files. The kit
 has one set of extraction rules, so one SPEF serves every corner. The
 constraints select their mode from ``SIGNOFF_MODE`` (``func`` or ``shift``).
+The port budgets are the input and output delays of the top's and the
+partition's port constraints.
+
+The top's folder also holds ``reports/``: the flat timing reports of both
+levels for each mode at SS and FF (summary with clock latency and skew, the
+read pipeline of every group and bank pair, and the worst setup and hold
+paths), and the bank read latency table from the bench's latency run. The
+flat reports are the last ones that ``make flat-timing`` wrote, and
+``make handoff`` refuses any that is older than the top's netlist or
+parasitics.
 ``MANIFEST`` lists every file with its SHA-256 hash and the commit it was
 built from. The SRAM timing view is typical only, so the Liberty figures that
 include SRAM paths are estimates.

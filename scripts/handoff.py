@@ -9,6 +9,7 @@ import subprocess
 import sys
 
 KINDS = ("gds", "lef", "lib", "netlist", "spef", "sdc")
+REPORT = "report"
 
 
 def sha256(path):
@@ -34,7 +35,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
     parser.add_argument("--level", action="append", nargs="+", required=True,
-                        help="LEVEL KIND=PATH ...")
+                        help="LEVEL KIND=PATH ... or report:NAME=PATH")
     args = parser.parse_args()
 
     head = commit()
@@ -49,17 +50,30 @@ def main():
         files = []
         for pair in pairs:
             kind, _, path = pair.partition("=")
-            if kind not in KINDS or not path:
+            kind, _, title = kind.partition(":")
+            if kind not in KINDS + (REPORT,) or not path or (kind == REPORT) != bool(title):
                 print(f"handoff: unreadable view {pair} of {name}", file=sys.stderr)
                 return 1
             if not os.path.isfile(path) or os.path.getsize(path) == 0:
                 missing.append(f"{name} {kind} {path}")
-            files.append((kind, path))
-        absent = set(KINDS) - {kind for kind, _ in files}
+            files.append((kind, path, title))
+        absent = set(KINDS) - {kind for kind, _, _ in files}
         missing.extend(f"{name} {kind} (not given)" for kind in sorted(absent))
         levels.append((name, files))
     if missing:
         print("handoff: missing views:\n  " + "\n  ".join(missing), file=sys.stderr)
+        return 1
+
+    # refuse a report older than the netlist or parasitics it was made from
+    stale = []
+    for name, files in levels:
+        layout = [path for kind, path, _ in files if kind in ("netlist", "spef")]
+        newest = max(os.path.getmtime(path) for path in layout)
+        stale.extend(f"{name} {path}" for kind, path, _ in files
+                     if kind == REPORT and os.path.getmtime(path) < newest)
+    if stale:
+        print("handoff: reports older than their level's netlist or SPEF:\n  " + "\n  ".join(stale),
+              file=sys.stderr)
         return 1
 
     # copy each level's views and list them with their hashes
@@ -69,10 +83,14 @@ def main():
     for name, files in levels:
         folder = os.path.join(args.out, name)
         os.makedirs(folder, exist_ok=True)
-        for kind, path in files:
+        for kind, path, title in files:
             renamed = {"gds": ".gds", "netlist": ".v", "spef": ".spef"}
-            base = name + renamed[kind] if kind in renamed else os.path.basename(path)
+            if kind == REPORT:
+                base = os.path.join("reports", title)
+            else:
+                base = name + renamed[kind] if kind in renamed else os.path.basename(path)
             target = os.path.join(folder, base)
+            os.makedirs(os.path.dirname(target), exist_ok=True)
             if os.path.exists(target):
                 print(f"handoff: two views of {name} are named {base}", file=sys.stderr)
                 return 1

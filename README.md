@@ -46,7 +46,7 @@ the flow of commit e6224b9. Run records are in `runs/`.
 | Scan shift | 10 ns | shift setup +192.8 ps (top), +5.2 ns (partition); all 59 chains flushed in simulation | 43, `make scan-sim` | met |
 | Setup / hold uncertainty | 30 / 8 ps | in the constraints of both modes; sdc check passes | 43 | met |
 | Port budgets (smp 400, cpk 500, pts 610, APB 4 ns) | specification | sdc and clocks checks pass; port registers within 9.1 ps (top) and 11.5 ps (partition) of their mean clock | 43 | met |
-| Bank read latency, every bank and group | at most 11 cycles, all equal | 8 cycles for all 64 pairs and both chirps | bench `test=latency` | met |
+| Bank read latency, every bank and group | at most 11 cycles, all equal | 8 cycles for all 64 pairs and both chirps | bench `test=latency`, `make latency-table` | met |
 | Sustained rate | at most 530 cycles a pair | 513 | bench `test=workload` | met |
 | 100 MS/s channels, descriptors at the 1,400-cycle bound | no pixel dropped | none dropped, a pair every 576 cycles (the samples' pace); drops begin at about 1,748 cycles | bench `test=rate` | met |
 | SLVT share | at most 32% of cells | 4.3% partition, 2.5% top, final netlists | 43 (`make slvt-zpr_group`, `slvt-zpr`) | met |
@@ -119,8 +119,8 @@ project's sign-off.
 | `make gds-zpr_group`, `make gds-zpr` | every layout stage of a level to GDS |
 | `make views-zpr_group`, `make views-zpr` | abstract and Liberty views, one session a corner |
 | `make signoff-zpr_group`, `make signoff-zpr` | the whole sign-off run of a level |
-| `make flat-timing`, `make scan-sim`, `make slvt-zpr_group`, `make slvt-zpr`, `make mutant-proofs` | the project's own checks |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/`, with a manifest |
+| `make flat-timing`, `make scan-sim`, `make slvt-zpr_group`, `make slvt-zpr`, `make latency-table`, `make mutant-proofs` | the project's own checks |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, the flat timing reports and the latency table in `build/handoff/`, with a manifest |
 | `make doc-images` | the README's pictures |
 
 Build products go to `build/`. The documents in `doc/` are the design plan,
