@@ -31,3 +31,9 @@ The flat timing figures equal run 43's: func setup +40.7 ps at SS, hold
 ``.ci/run`` ran in another fresh clone at commit f4c0fca, with an empty HOME
 and only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set, and passed in 18
 minutes (exit 0).
+
+After commit 899befe added the flat timing reports and the latency table to
+the hand-off, ``make handoff`` was run again in the ``make signoff`` clone,
+updated to that commit. It rebuilt no layout stage, and its manifest of 55
+files equals that of the working folder's layout of run 43 byte for byte,
+flat reports and latency table included.

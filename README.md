@@ -56,7 +56,7 @@ the flow of commit e6224b9. Run records are in `runs/`.
 | Coverage | 90% of lines and branches | 99.0% / 98.0% (top), 99.4% / 98.0% (partition) | 43 | met |
 | Mutants | 26 of 30, and 14 of 20 in control logic | top 25 of 30 and 17 of 20, partition 28 of 30 and 19 of 20 | 43 | open at the top (pending, 'tool:'), met in the partition |
 | Utilization | 56% at the floorplan | partition 62.2% of its core at the end (cells and SRAMs), spine cells 29.2% of the area outside the partitions | 36 (partition), 43 (top), views stage | - |
-| Clock latency and skew | reported | flat, `clk`: 310 to 424 ps at SS, 115 ps across both levels including the SRAM clock pins; `pclk` 20 ps | 43 (`make flat-timing`) | - |
+| Clock latency and skew | reported | `clk` at SS: partition 165 to 217 ps (53 ps skew, SRAM clock pins included); top 116 ps at the partitions' clock pins, which the tree balances with their own insertion, to 374 ps at the spine's registers; flat across both levels 310 to 424 ps, 115 ps skew. `pclk` 20 ps flat | 36 (partition), 43 (top and flat; views stage, `make flat-timing`) | - |
 | Size | about 214,000 cells, 32 SRAMs | 225,987 cells at synthesis over all levels, 32 SRAMs | 43 | - |
 
 The SRAM timing view is typical only, so the figures of paths through it are
