@@ -42,7 +42,7 @@ equiv-placed: $(GROUP_LAYOUT)/4_place.odb
 	$(MAKE) equiv-zpr_group EQUIV_NETLIST=$(GROUP_LAYOUT)/4_place.v EQUIV_DIR=build/equiv/zpr_group_placed
 
 # everything that continuous integration runs
-check: model-test xcheck bench mutants mutant-proofs place-zpr_group check-floorplan-zpr_group equiv-placed early
+check: model-test xcheck latency-table bench mutants mutant-proofs place-zpr_group check-floorplan-zpr_group equiv-placed early
 
 ci: check
 

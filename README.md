@@ -113,7 +113,7 @@ project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, four-state check, bench and mutants at both levels, the mutant equivalence proofs, the partition's flow through placement with its floorplan check and equivalence, and the early sign-off run of both levels |
+| `make ci` | the test command: model tests, four-state check, latency table, bench and mutants at both levels, the mutant equivalence proofs, the partition's flow through placement with its floorplan check and equivalence, and the early sign-off run of both levels |
 | `make signoff` | every level from a clean checkout to GDS and views, both whole sign-off runs, flat timing, the scan shift simulation, the SLVT share and the hand-off views |
 | `make synth-zpr_group`, `make synth-zpr` | synthesis |
 | `make gds-zpr_group`, `make gds-zpr` | every layout stage of a level to GDS |
