@@ -37,3 +37,7 @@ the hand-off, ``make handoff`` was run again in the ``make signoff`` clone,
 updated to that commit. It rebuilt no layout stage, and its manifest of 55
 files equals that of the working folder's layout of run 43 byte for byte,
 flat reports and latency table included.
+
+Once the latency table joined the test command, ``.ci/run`` ran again in a
+fresh clone at commit fefcf2f, in the same way, and passed in 17 minutes
+(exit 0).

@@ -85,7 +85,8 @@ Closed:
   (`make handoff`, with a manifest of hashes).
 - `make signoff` from a fresh checkout (79 minutes), which rebuilds every
   hand-off file, the top's merged GDS included, byte for byte as in run 43,
-  and `.ci/run` with an empty HOME (18 minutes, exit 0), both run 44.
+  and `.ci/run` with an empty HOME (17 minutes at commit fefcf2f, exit 0),
+  both run 44.
 
 Open:
 
