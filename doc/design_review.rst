@@ -56,8 +56,8 @@ test or run yet, and stays listed in the README's open items.
        and a gated edge.
      - bench runs ``test=reset_core`` and ``test=reset_cross`` at the minimum
        length with units idle and holding state; every run starts from an
-       unknown state with both resets; gate-level runs of sign-off from random
-       start states (not run yet)
+       unknown state with both resets; the gate-level runs of both levels'
+       sign-off, from three random starts and from all ones (run 43)
    * - R5
      - A descriptor is accepted in the first edges of a reset and lost.
      - serious
@@ -74,8 +74,8 @@ test or run yet, and stays listed in the README's open items.
      - serious
      - Vertical M7 straps over each partition cross both the partition's M6
        pins and the top's M8 straps.
-     - top grid, macros and ir checks of the sign-off run (open: the top is
-       placed with its grid, not yet signed off); layout picture
+     - top grid, macros and ir checks of the sign-off run, with a drop of
+       0.94% (run 43); layout picture
    * - R7
      - At full load with synchronous channels a coarse-peak latency above
        about 1,400 cycles drops pixels, so the pair rate cannot be shown with
