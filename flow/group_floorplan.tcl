@@ -4,7 +4,6 @@ source $::env(FLOW_DIR)/load.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set row_height 0.27
 set site_width 0.054
 
 # sum the synthesized area
@@ -25,17 +24,13 @@ if {[dict size $srams] == 0} {
   error "no instance of $sram_master in $design"
 }
 
-# size a 2:1 core at the target utilization
-set core_target [expr {($cell_area + $sram_area) / $core_utilization}]
-set core_height [expr {sqrt($core_target / $core_aspect)}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width [expr {$core_target / $core_height}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.1f um2, memories %.1f um2, core %.2f x %.2f um (%.1f%%), die %.2f x %.2f um" \
-  $cell_area $sram_area $core_width $core_height \
-  [expr {100.0 * ($cell_area + $sram_area) / ($core_width * $core_height)}] $die_width $die_height]
+# report the utilization of the frozen outline
+if {abs($core_width + 2 * $core_margin - $die_width) > 0.0005 || abs($core_height + 2 * $core_margin - $die_height) > 0.0005} {
+  error "frozen core $core_width x $core_height um and margin $core_margin um do not give the die $die_width x $die_height um"
+}
+puts [format "floorplan: cells %.1f um2, memories %.1f um2, frozen core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $sram_area $core_width $core_height $die_width $die_height \
+  [expr {100.0 * ($cell_area + $sram_area) / ($core_width * $core_height)}]]
 
 # make die, rows and tracks
 set core_right [expr {$core_margin + $core_width}]

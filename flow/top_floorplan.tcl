@@ -6,7 +6,6 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_height 0.27
-set site_width 0.054
 
 # find the partitions and their size
 set partitions [dict create]
@@ -25,21 +24,26 @@ set master [$db findMaster $partition_master]
 set partition_width [expr {double([$master getWidth]) / $dbu}]
 set partition_height [expr {double([$master getHeight]) / $dbu}]
 
-# Step the rows of partitions on a multiple of the M4 and M6 track pitches,
-# so that the pins of every copy land on the top's tracks.
-set row_step [expr {ceil(($partition_height + $partition_channel) / $track_step) * $track_step}]
+# Check the frozen outline against the partition: rows must step on the M4
+# and M6 track pitch, so that the pins of every copy land on the top's tracks.
+set row_step [expr {$partition_height + $partition_channel}]
+if {abs($row_step / $track_step - round($row_step / $track_step)) > 0.001} {
+  error "partition rows step $row_step um, not a multiple of the $track_step um track pitch"
+}
 set row_base [expr {ceil($core_margin / $track_step) * $track_step}]
-set core_width [expr {2 * $partition_width + $spine_width}]
-set core_height [expr {$row_base - $core_margin + 3 * $row_step + $partition_height}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+if {abs(2 * $partition_width + $spine_width - $core_width) > 0.0005} {
+  error "two partitions of $partition_width um and a $spine_width um spine do not fill the $core_width um core"
+}
+set rows_top [expr {$row_base - $core_margin + 3 * $row_step + $partition_height}]
+if {$rows_top > $core_height || $core_height - $rows_top >= $row_height} {
+  error "four partition rows reach $rows_top um of the $core_height um core"
+}
 set core_right [expr {$core_margin + $core_width}]
 set core_top [expr {$core_margin + $core_height}]
-puts [format "floorplan: partitions %.2f x %.2f um, channel %.3f um, spine %.2f um, die %.2f x %.2f um" \
-  $partition_width $partition_height [expr {$row_step - $partition_height}] \
-  [expr {$core_width - 2 * $partition_width}] $die_width $die_height]
+puts [format "floorplan: partitions %.3f x %.3f um, channel %.3f um, spine %.3f um, frozen die %.3f x %.3f um" \
+  $partition_width $partition_height $partition_channel $spine_width $die_width $die_height]
 
 # make die, rows and tracks
 initialize_floorplan -site asap7sc7p5t \

@@ -3,12 +3,17 @@
 set design zpr
 
 # floorplan
+# Keep the outline frozen at RTL freeze: the partition rows step by a whole
+# number of M4 and M6 track pitches (0.192 um), which gives 5.184 um channels,
+# and the spine is 50 um rounded up to a site.
 set core_margin 1.08
+set die_width 358.884
+set die_height 328.860
 set port_edge spine
 set pin_layers {M5 M7}
 set partition_master zpr_group
-set partition_channel 5.0
-set spine_width 50.0
+set partition_channel 5.184
+set spine_width 50.004
 set spine_halo 1.0
 set track_step 0.192
 

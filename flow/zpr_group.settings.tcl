@@ -3,9 +3,16 @@
 set design zpr_group
 
 # floorplan
+# Keep the outline frozen at RTL freeze, so that a later netlist moves neither
+# the partition's pins nor the top: a 2:1 core holding the synthesized cells
+# and memories at 56%, rounded to rows and sites.
 set core_utilization 0.56
 set core_aspect 2.0
 set core_margin 1.08
+set core_width 151.200
+set core_height 75.600
+set die_width 153.360
+set die_height 77.760
 set port_edge right
 set pin_layers {M4 M6}
 

@@ -114,7 +114,21 @@ def core_box(layout, margin):
     return (x0 + margin, y0 + margin, x1 - margin, y1 - margin)
 
 
+def check_outline(report, settings, layout, figures):
+    x0, y0, x1, y1 = layout.die
+    frozen = [float(settings[name]) for name in figures]
+    measured = [x1 - x0, y1 - y0]
+    if len(figures) == 4:
+        rows = [min(row[0] for row in layout.rows), min(row[1] for row in layout.rows),
+                max(row[2] for row in layout.rows), max(row[3] for row in layout.rows)] if layout.rows else [0, 0, 0, 0]
+        measured += [rows[2] - rows[0], rows[3] - rows[1]]
+    report.check(all(abs(value - target) < 0.0005 for value, target in zip(measured, frozen)),
+                 "outline " + ", ".join(f"{name} {value:.3f}" for name, value in zip(figures, measured))
+                 + " um, frozen " + ", ".join(f"{target:.3f}" for target in frozen))
+
+
 def check_partition_floorplan(report, settings, floorplan, placed, sizes):
+    check_outline(report, settings, floorplan, ["die_width", "die_height", "core_width", "core_height"])
     margin = float(settings["core_margin"])
     core = core_box(floorplan, margin)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
@@ -163,6 +177,7 @@ def check_partition_floorplan(report, settings, floorplan, placed, sizes):
 
 
 def check_top_floorplan(report, settings, placed, sizes):
+    check_outline(report, settings, placed, ["die_width", "die_height"])
     core = core_box(placed, float(settings["core_margin"]))
     master = settings["partition_master"]
     partitions = {int(re.search(r"(\d+)$", name).group(1)): component
@@ -180,11 +195,11 @@ def check_top_floorplan(report, settings, placed, sizes):
     report.check(all(boxes[row][1] < boxes[row + 1][1] for row in range(3)), "rows from bottom to top")
     gaps = [boxes[row + 1][1] - boxes[row][3] for row in range(3)]
     limit = float(settings["partition_channel"])
-    report.check(all(limit <= gap <= 10.0 and gap < limit + 0.2 for gap in gaps),
-                 "channels " + ", ".join(f"{gap:.3f}" for gap in gaps) + " um")
+    report.check(all(abs(gap - limit) < 0.0005 and gap <= 10.0 for gap in gaps),
+                 "channels " + ", ".join(f"{gap:.3f}" for gap in gaps) + f" um, frozen {limit:.3f}")
     spine = (boxes[0][2], boxes[4][0])
-    report.check(abs(spine[1] - spine[0] - float(settings["spine_width"])) < 0.1,
-                 f"spine {spine[1] - spine[0]:.2f} um wide")
+    report.check(abs(spine[1] - spine[0] - float(settings["spine_width"])) < 0.0005,
+                 f"spine {spine[1] - spine[0]:.3f} um wide, frozen {float(settings['spine_width']):.3f}")
     columns = [(core[0], core[1], spine[0], core[3]), (spine[1], core[1], core[2], core[3])]
     intruders = [name for name, component in placed.components.items()
                  if component[0] != master and component[1] != "UNPLACED"
