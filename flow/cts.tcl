@@ -106,13 +106,21 @@ tee -file $tree_report -append {report_clock_latency -digits 1}
 tee -file $tree_report -append {report_wns -digits 1}
 tee -file $tree_report -append {report_tns -digits 1}
 tee -file $tree_report -append {report_worst_slack -min -digits 1}
+report_hold_kinds "after the tree" $hold_margin
+
+# reorder the chains along the tree
+source $::env(FLOW_DIR)/scan_reorder.tcl
+estimate_parasitics -placement
+report_hold_kinds "after reordering" $hold_margin
 
 # repair setup, then hold with a margin at every corner
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold_by_mode
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+report_hold_kinds "after repair" $hold_margin
 
 # report the repaired tree
 estimate_parasitics -placement

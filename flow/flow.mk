@@ -91,7 +91,7 @@ $(GROUP_LAYOUT)/zpr_group.lef: $(GROUP_LAYOUT)/5_abstract.md5
 REPAIR_CORNERS = slow fast
 
 $(GROUP_LAYOUT)/5_cts.md5: $(GROUP_LAYOUT)/4_place.odb $(GROUP_COMMON) $(FLOW_DIR)/cts.tcl \
-		layout-stamp-force
+		$(FLOW_DIR)/scan_reorder.tcl layout-stamp-force
 	$(stamp)
 $(GROUP_LAYOUT)/5_cts.odb: $(GROUP_LAYOUT)/5_cts.md5
 	$(call run_stage,$(GROUP_ENV) CORNERS="$(REPAIR_CORNERS)",$(FLOW_DIR)/cts.tcl,$(GROUP_LAYOUT)/4_place.odb)

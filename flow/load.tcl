@@ -138,3 +138,63 @@ proc save_stage {name} {
   write_verilog $::layout/$name.v
   puts "saved $::layout/$name.odb, .def and .v"
 }
+
+# Report hold slack at each kind of register input: the worst, the count
+# under the margin and the count under zero.
+proc report_hold_kinds {title margin} {
+  set kinds [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^SDF} $master]} {
+        if {$pin ni {D SI SE}} {
+          continue
+        }
+        set kind "flop $pin"
+      } elseif {[$inst isBlock]} {
+        set kind "macro input"
+      } else {
+        continue
+      }
+      set slack [get_property [sta::db_to_sta_pin $iterm] slack_min]
+      if {$slack eq "" || $slack eq "INF" || $slack > 1e20} {
+        continue
+      }
+      if {![dict exists $kinds $kind]} {
+        dict set kinds $kind [list 0 0 0 $slack]
+      }
+      lassign [dict get $kinds $kind] count under_margin under_zero worst
+      incr count
+      if {$slack < $margin} {
+        incr under_margin
+      }
+      if {$slack < 0} {
+        incr under_zero
+      }
+      dict set kinds $kind [list $count $under_margin $under_zero [expr {min($worst, $slack)}]]
+    }
+  }
+  puts [format "hold %s: %-12s %8s %8s %8s %9s" $title kind pins "<$margin" "<0" worst]
+  dict for {kind row} $kinds {
+    lassign $row count under_margin under_zero worst
+    puts [format "hold %s: %-12s %8d %8d %8d %9.1f" $title $kind $count $under_margin $under_zero $worst]
+  }
+}
+
+# Repair hold in two passes: functional paths with their margin, then the
+# shift paths into the scan inputs with theirs.
+proc repair_hold_by_mode {} {
+  set scan_inputs [get_pins -quiet -hierarchical */SI]
+  if {[llength $scan_inputs] > 0} {
+    set_false_path -hold -to $scan_inputs
+  }
+  repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent
+  if {[llength $scan_inputs] > 0} {
+    unset_path_exceptions -hold -to $scan_inputs
+    repair_timing -hold -hold_margin $::shift_hold_margin -max_buffer_percent $::hold_buffer_percent
+  }
+}

@@ -18,12 +18,13 @@ set timing_report $reports/6_groute_timing.rpt
 tee -file $timing_report {report_wns -digits 1}
 tee -file $timing_report -append {report_tns -digits 1}
 tee -file $timing_report -append {report_worst_slack -min -digits 1}
+report_hold_kinds "on global routes" $hold_margin
 
 # repair on the global routes, and route the changed nets again
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold_by_mode
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/6_congestion_repaired.rpt
@@ -39,6 +40,7 @@ if {$antennas > 0} {
 
 # report the routed estimate
 estimate_parasitics -global_routing
+report_hold_kinds "after repair on global routes" $hold_margin
 tee -file $timing_report -append {report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1}
 tee -file $timing_report -append {report_checks -path_delay min -group_path_count 5 -digits 1}
 tee -file $timing_report -append {report_clock_skew -digits 1}

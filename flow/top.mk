@@ -32,7 +32,8 @@ $(TOP_LAYOUT)/4_ports.odb: $(TOP_LAYOUT)/4_ports.md5
 	$(call run_stage,$(TOP_ENV),$(FLOW_DIR)/top_ports.tcl,$(TOP_LAYOUT)/4_place.odb)
 
 # clock tree, with setup and hold repair
-$(TOP_LAYOUT)/5_cts.md5: $(TOP_LAYOUT)/4_ports.odb $(TOP_COMMON) $(FLOW_DIR)/cts.tcl layout-stamp-force
+$(TOP_LAYOUT)/5_cts.md5: $(TOP_LAYOUT)/4_ports.odb $(TOP_COMMON) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_reorder.tcl \
+		layout-stamp-force
 	$(stamp)
 $(TOP_LAYOUT)/5_cts.odb: $(TOP_LAYOUT)/5_cts.md5
 	$(call run_stage,$(TOP_REPAIR_ENV),$(FLOW_DIR)/cts.tcl,$(TOP_LAYOUT)/4_ports.odb)

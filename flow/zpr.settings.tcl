@@ -70,6 +70,11 @@ set clock_max_skew 30
 # timing repair, ps
 set setup_margin 10
 set hold_margin 10
+# Give the shift paths into the scan inputs half the functional margin: once
+# the chains follow the tree they are hops between neighbours on one clock
+# leaf, or from a later leaf to an earlier one, and their slack barely moves
+# from estimate to extraction.
+set shift_hold_margin 5
 set hold_buffer_percent 30
 
 # routing

@@ -76,6 +76,11 @@ set setup_margin 10
 # Keep hold margin in the block, because flat timing across both levels read
 # hold inside a block some 5 ps worse than the block alone.
 set hold_margin 15
+# Give the shift paths into the scan inputs 3 ps over the 5 ps by which flat
+# timing reads block hold worse. They are hops between neighbours on one
+# clock leaf, or from a later leaf to an earlier one, once the chains follow
+# the tree, and their slack barely moves from estimate to extraction.
+set shift_hold_margin 8
 set hold_buffer_percent 30
 
 # global route

@@ -10,6 +10,8 @@ KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign",
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\(", re.M)
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 VT_NAMES = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
+CONNECTION = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)")
+HOLD_CELL = re.compile(r"^hold\d+$")
 
 
 def unit_of(name):
@@ -33,11 +35,41 @@ def kind_of(master):
     return "macros"
 
 
+def hold_cells(text):
+    """Count the hold repair's delay cells, and those on the way to a scan input."""
+    pins = {}
+    loads = collections.defaultdict(list)
+    for match in re.finditer(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\((.*?)\);", text, re.M | re.S):
+        master, name, body = match.groups()
+        connections = {pin: net.strip() for pin, net in CONNECTION.findall(body)}
+        pins[name] = (master, connections)
+        for pin, net in connections.items():
+            if pin not in ("Y", "QN", "Q"):
+                loads[net].append((name, pin))
+    holds = [name for name in pins if HOLD_CELL.match(name.lstrip("\\"))]
+
+    def reaches_scan_input(name, seen):
+        output = pins[name][1].get("Y")
+        for load, pin in loads.get(output, []):
+            if pin == "SI":
+                return True
+            if load in holds_set and load not in seen:
+                seen.add(load)
+                if reaches_scan_input(load, seen):
+                    return True
+        return False
+
+    holds_set = set(holds)
+    scan = sum(1 for name in holds if reaches_scan_input(name, {name}))
+    return len(holds), scan
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--by-unit-only", action="store_true")
     parser.add_argument("--max-slvt", type=float, help="fail when SLVT cells exceed this share, in percent")
+    parser.add_argument("--hold-cells", action="store_true", help="count the hold repair's delay cells")
     args = parser.parse_args()
 
     with open(args.netlist) as handle:
@@ -74,6 +106,11 @@ def main():
     print(f"logic cells (buffers and ties aside): {total['cells'] - total['buffers_ties']}")
     cells = sum(vts.values())
     print("threshold shares: " + ", ".join(f"{vt} {100.0 * vts[vt] / cells:.1f}%" for vt in ("LVT", "RVT", "SLVT")))
+
+    # Count hold delay cells, and those that feed scan inputs.
+    if args.hold_cells:
+        count, scan = hold_cells(text)
+        print(f"hold delay cells: {count}, {scan} of them on the way to a scan input")
 
     # Hold the SLVT share to its limit.
     if args.max_slvt is not None:
