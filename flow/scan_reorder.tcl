@@ -98,34 +98,14 @@ proc trace_chain {bit} {
     error "scan: chain $bit reaches no scan flop"
   }
 
-  # find the pin on the way to scan out that the last flop drives
-  set tail NULL
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]] && [reaches_net [$iterm getInst] $out_net]} {
-      set tail $iterm
-    }
+  # Take the input of the buffer that drives scan out as the tail, since the
+  # repeaters before it may also serve functional loads, inverted.
+  set driver [$out_net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+    error "scan: $scan_out_port\[$bit\] is not driven by a buffer"
   }
-  if {$tail eq "NULL"} {
-    error "scan: chain $bit does not reach $scan_out_port\[$bit\] through a buffer"
-  }
+  set tail [[$driver getInst] getFirstInput]
   return [list $flops $head $tail]
-}
-
-# Tell whether a buffer reaches a net, through further buffers.
-proc reaches_net {buffer target} {
-  set net [[$buffer getFirstOutput] getNet]
-  if {$net eq $target} {
-    return 1
-  }
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]] && [reaches_net [$iterm getInst] $target]} {
-      return 1
-    }
-  }
-  return 0
 }
 
 proc pin_location {inst} {
@@ -173,6 +153,10 @@ foreach plan $scan_chain_plan {
     lappend domain {*}$flops
     lappend heads $head
     lappend tails $tail
+    set old_tail_driver [[$tail getNet] getFirstOutput]
+    if {$old_tail_driver ne "NULL" && [is_buffer [$old_tail_driver getInst]]} {
+      lappend old_buffers [$old_tail_driver getInst]
+    }
     foreach flop $flops {
       set si [$flop findITerm SI]
       set net [$si getNet]
