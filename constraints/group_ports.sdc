@@ -1,46 +1,48 @@
 # Partition ports
 
-# Every port is registered at the boundary, so the outside gets one share of
-# the period for every port. The worst of the eight placed contexts is a bank
-# read request: the crossbar register at mid-spine, an 8:1 select and about
-# 160 um of wire to the far partition pins. At SS in LVT that is 56 ps clock to
-# output, 94 ps for three select levels, 103 ps for two BUFx4 repeaters each
-# driving 80 um (14 fF), 36 ps of wire RC at 32 ohm and 0.17 fF per um, and
-# 15 ps of setup, or 350 ps with 5% derate and 30 ps of skew between the
-# levels. The outside gets 45% (500 ps at 900 MHz), so the spine keeps 150 ps
-# for detours, and the inside has 550 ps for a flop and buffers.
-set port_share 0.45
+# Every port is registered at the boundary, so the partition's side needs only
+# a register, its hold delay and a short wire, and the spine gets most of the
+# period. The spine's side was measured in all eight placed contexts at SS
+# (flat timing's budget report on the layout of run 43): up to 783 ps for the job handshake
+# and the bank read request through the crossbar's select tree, 685 ps for
+# bank read data, 604 ps for results and configuration, 558 ps for group
+# reads and at most 527 ps elsewhere. Each group gets the share that covers
+# its worst context with 50 ps or more to spare.
 set outside [at_mean_arrival clk]
-set outside_delay [expr {$port_share * $clk_period}]
+set wide [expr {0.75 * $clk_period}]
+set middle [expr {0.70 * $clk_period}]
+set narrow [expr {0.55 * $clk_period}]
 
 # bank writes from the ingest
-set_input_delay {*}$outside -max $outside_delay [get_ports bank_wr_*]
+set_input_delay {*}$outside -max $narrow [get_ports bank_wr_*]
 set_input_delay {*}$outside -min 0 [get_ports bank_wr_*]
 
 # bank reads through the crossbar
-set_input_delay {*}$outside -max $outside_delay [get_ports {bank_rd_valid bank_rd_sel* bank_rd_addr*}]
+set_input_delay {*}$outside -max $wide [get_ports {bank_rd_valid bank_rd_sel* bank_rd_addr*}]
 set_input_delay {*}$outside -min 0 [get_ports {bank_rd_valid bank_rd_sel* bank_rd_addr*}]
-set_output_delay {*}$outside -max $outside_delay [get_ports bank_rd_data*]
+set_output_delay {*}$outside -max $middle [get_ports bank_rd_data*]
 set_output_delay {*}$outside -min 0 [get_ports bank_rd_data*]
 
 # group reads and returned words
-set_output_delay {*}$outside -max $outside_delay [get_ports grp_rd_*]
+set_output_delay {*}$outside -max $narrow [get_ports grp_rd_*]
 set_output_delay {*}$outside -min 0 [get_ports grp_rd_*]
-set_input_delay {*}$outside -max $outside_delay [get_ports grp_word*]
+set_input_delay {*}$outside -max $narrow [get_ports grp_word*]
 set_input_delay {*}$outside -min 0 [get_ports grp_word*]
 
 # jobs from the dispatcher
-set_input_delay {*}$outside -max $outside_delay [get_ports {job_valid job_data*}]
+set_input_delay {*}$outside -max $wide [get_ports {job_valid job_data*}]
 set_input_delay {*}$outside -min 0 [get_ports {job_valid job_data*}]
-set_output_delay {*}$outside -max $outside_delay [get_ports job_ready]
+set_output_delay {*}$outside -max $wide [get_ports job_ready]
 set_output_delay {*}$outside -min 0 [get_ports job_ready]
 
 # results to the pairing unit
-set_output_delay {*}$outside -max $outside_delay [get_ports {res_valid res_data*}]
-set_output_delay {*}$outside -min 0 [get_ports {res_valid res_data*}]
-set_input_delay {*}$outside -max $outside_delay [get_ports res_ready]
+# Hold the results 25 ps past the mean arrival, because the pairing unit's
+# capture registers sit up to 19 ps later than the partitions' registers at SS.
+set_output_delay {*}$outside -max $middle [get_ports {res_valid res_data*}]
+set_output_delay {*}$outside -min -25 [get_ports {res_valid res_data*}]
+set_input_delay {*}$outside -max $narrow [get_ports res_ready]
 set_input_delay {*}$outside -min 0 [get_ports res_ready]
 
 # configuration and the synchronized reset
-set_input_delay {*}$outside -max $outside_delay [get_ports {cfg_* rst_n}]
+set_input_delay {*}$outside -max $middle [get_ports {cfg_* rst_n}]
 set_input_delay {*}$outside -min 0 [get_ports {cfg_* rst_n}]

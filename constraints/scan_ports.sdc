@@ -1,7 +1,11 @@
 # Scan ports
 
-# A chain's ports have 40% of its clock's period outside, 4 ns in shift.
-set scan_share 0.4
+# A chain's ports have 40% of its clock's period outside at the top, 4 ns in
+# shift. A partition's chains reach the outside through the top's scan ports
+# and wiring, so the partition sets a larger share before this file.
+if {![info exists scan_share]} {
+  set scan_share 0.4
+}
 if {![info exists pclk_chains]} {
   set pclk_chains {}
 }

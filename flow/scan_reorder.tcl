@@ -3,8 +3,9 @@
 # Sourced by the clock tree stage once the tree is built and timed. Each
 # domain's flops are handed out to its chains by leaf of the tree, and each
 # chain visits its leaves from the latest clock arrival to the earliest, so
-# that no shift path is captured later than it is launched. Flops of one leaf
-# follow each other by distance.
+# that no shift path is captured later than it is launched, except at the two
+# leaves nearest the chain's ports, which open and close it. Flops of one
+# leaf follow each other by distance.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -113,6 +114,30 @@ proc pin_location {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+proc port_location {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Return the index of the entry {arrival flops} with the flop nearest to a point.
+proc nearest_entry {entries x y} {
+  set best 0
+  set best_distance -1
+  set index 0
+  foreach entry $entries {
+    foreach flop [lindex $entry 1] {
+      lassign [pin_location $flop] flop_x flop_y
+      set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    incr index
+  }
+  return $best
+}
+
 # Order flops by distance, starting from the one nearest to a point.
 proc nearest_order {flops x y} {
   set left $flops
@@ -213,16 +238,33 @@ foreach plan $scan_chain_plan {
     }
   }
 
-  # stitch each chain from the latest leaf to the earliest
+  # Stitch each chain from the leaf nearest its scan input, through the other
+  # leaves from the latest to the earliest, to the leaf nearest its scan
+  # output, so that both ports reach the chain over short wires.
   for {set chain 0} {$chain < $chains} {incr chain} {
     set bit [expr {$first_bit + $chain}]
-    set ordered {}
-    set x 0
-    set y 0
-    foreach entry [lsort -real -decreasing -index 0 [lindex $chain_leaves $chain]] {
+    lassign [port_location "$scan_in_port\[$bit\]"] in_x in_y
+    lassign [port_location "$scan_out_port\[$bit\]"] out_x out_y
+    set entries [lsort -real -decreasing -index 0 [lindex $chain_leaves $chain]]
+    set index [nearest_entry $entries $in_x $in_y]
+    set head_entry [lindex $entries $index]
+    set entries [lreplace $entries $index $index]
+    set tail_entry {}
+    if {[llength $entries] > 0} {
+      set index [nearest_entry $entries $out_x $out_y]
+      set tail_entry [lindex $entries $index]
+      set entries [lreplace $entries $index $index]
+    }
+
+    set ordered [nearest_order [lindex $head_entry 1] $in_x $in_y]
+    lassign [pin_location [lindex $ordered end]] x y
+    foreach entry $entries {
       set part [nearest_order [lindex $entry 1] $x $y]
       lappend ordered {*}$part
       lassign [pin_location [lindex $part end]] x y
+    }
+    if {[llength $tail_entry] > 0} {
+      lappend ordered {*}[lreverse [nearest_order [lindex $tail_entry 1] $out_x $out_y]]
     }
 
     # keep a synchronizer's first stage off the end of the chain
