@@ -7,6 +7,9 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/top.mk
 include flow/scan_sim.mk
+include flow/handoff_sdc.mk
+include flow/insertion.mk
+include flow/budgets.mk
 
 .PHONY: ci model-test cases bench mutants early equiv-placed check
 
@@ -64,32 +67,52 @@ slvt-zpr:
 
 .PHONY: slvt-zpr_group slvt-zpr
 
-# Views for the chip: each level's GDS, abstract, Liberty view of each corner,
-# netlist, parasitics and constraints, and the top's flat timing reports and
-# latency table, with a manifest of their hashes. The flat reports are taken
-# as the last make flat-timing left them, and refused if older than the
+# Utilization of the partition core at the floorplan, held to the target by
+# the floorplan checks, and of both levels at the end
+utilization: check-floorplan-zpr_group check-floorplan-zpr
+	@grep -h "^floorplan: .*utilization" $(GROUP_LAYOUT)/1_floorplan.log || { echo "utilization: no floorplan figure"; exit 1; }
+	@cat $(GROUP_VIEWS)/zpr_group_utilization.rpt $(TOP_VIEWS)/zpr_utilization.rpt
+
+.PHONY: utilization
+
+# Views for the chip: each level's GDS, abstract, Liberty view of each
+# corner, netlist, parasitics and self-contained constraints of each mode and
+# corner, the partition's port budgets, the top's eight-context budget
+# report, flat timing reports, clock insertion, scan chains and latency
+# table, and the integration notes, with a manifest of their hashes. The
+# reports are taken as the last runs left them, and refused if older than the
 # netlist or parasitics.
 HANDOFF_DIR ?= build/handoff
 FLAT_REPORTS = summary read_pipeline setup hold
+BUDGETS_REPORT = $(FLAT_DIR)/budgets.rpt
+BUDGETS_TABLE = $(FLAT_DIR)/budgets_table.rpt
+handoff_sdc_of = $(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+	sdc=$(HANDOFF_SDC_DIR)/$(1)_$(mode)_$(corner).sdc))
 HANDOFF_REPORTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(foreach report,$(FLAT_REPORTS),\
 	report:flat_$(mode)_$(corner)_$(report).rpt=$(FLAT_DIR)/$(mode)/$(corner)/$(report).rpt))) \
-	report:latency_table.rpt=$(LATENCY_DIR)/latency_table.rpt
+	report:latency_table.rpt=$(LATENCY_DIR)/latency_table.rpt \
+	report:budgets.rpt=$(BUDGETS_REPORT) \
+	report:clock_insertion.rpt=$(INSERTION_DIR)/insertion.rpt \
+	report:scan_chains.rpt=$(SCAN_TABLE_DIR)/scan_chains.rpt \
+	report:sdc_readback.rpt=$(HANDOFF_SDC_DIR)/readback.rpt
 handoff: gds-zpr_group views-zpr_group gds-zpr views-zpr spef-zpr latency-table
 	python3 scripts/handoff.py --out $(HANDOFF_DIR) \
 	  --level zpr_group gds=$(GROUP_LAYOUT)/final.gds lef=$(GROUP_VIEWS)/zpr_group.lef \
 	    $(foreach corner,$(VIEW_CORNERS),lib=$(GROUP_VIEWS)/zpr_group_$(corner).lib) \
-	    netlist=$(GROUP_LAYOUT)/final.v spef=$(FLAT_DIR)/zpr_group.spef $(foreach file,$(SDC_FILES),sdc=$(file)) \
+	    netlist=$(GROUP_LAYOUT)/final.v spef=$(FLAT_DIR)/zpr_group.spef $(call handoff_sdc_of,zpr_group) \
+	    report:budgets_table.rpt=$(BUDGETS_TABLE) \
 	  --level zpr gds=$(TOP_LAYOUT)/final.gds lef=$(TOP_VIEWS)/zpr.lef \
 	    $(foreach corner,$(VIEW_CORNERS),lib=$(TOP_VIEWS)/zpr_$(corner).lib) \
-	    netlist=$(TOP_LAYOUT)/final.v spef=$(FLAT_DIR)/zpr.spef $(foreach file,$(SDC_FILES),sdc=$(file)) \
-	    $(HANDOFF_REPORTS)
+	    netlist=$(TOP_LAYOUT)/final.v spef=$(FLAT_DIR)/zpr.spef $(call handoff_sdc_of,zpr) \
+	    $(HANDOFF_REPORTS) notes=doc/integration.rst
 
 # Every level from a clean checkout to GDS, both whole sign-off runs and the
 # project's own checks. Each step is a make of its own, so that the top is laid
 # out on the partition's routed views; every step runs, and any failure fails
 # the target at the end.
 SIGNOFF_STEPS = "gds-zpr_group views-zpr_group" signoff-zpr_group "gds-zpr views-zpr" signoff-zpr \
-	flat-timing scan-sim "slvt-zpr_group slvt-zpr" handoff
+	flat-timing port-budgets clock-insertion scan-table scan-sim "slvt-zpr_group slvt-zpr" \
+	handoff-sdc sdc-readback utilization handoff
 
 signoff:
 	@status=0; \

@@ -9,6 +9,7 @@ import subprocess
 import sys
 
 KINDS = ("gds", "lef", "lib", "netlist", "spef", "sdc")
+NOTES = "notes"
 REPORT = "report"
 
 
@@ -35,7 +36,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
     parser.add_argument("--level", action="append", nargs="+", required=True,
-                        help="LEVEL KIND=PATH ... or report:NAME=PATH")
+                        help="LEVEL KIND=PATH ..., notes=PATH or report:NAME=PATH")
     args = parser.parse_args()
 
     head = commit()
@@ -51,7 +52,7 @@ def main():
         for pair in pairs:
             kind, _, path = pair.partition("=")
             kind, _, title = kind.partition(":")
-            if kind not in KINDS + (REPORT,) or not path or (kind == REPORT) != bool(title):
+            if kind not in KINDS + (NOTES, REPORT) or not path or (kind == REPORT) != bool(title):
                 print(f"handoff: unreadable view {pair} of {name}", file=sys.stderr)
                 return 1
             if not os.path.isfile(path) or os.path.getsize(path) == 0:
