@@ -190,6 +190,7 @@ note [format "flat: %s %s read pipeline, 64 pairs, worst slack %.1f ps" $mode $c
 report_checks -path_delay max -through [get_pins u_group*/bank_rd_data*] -to [concat {*}[dict values $word]] -digits 3 >> $reports/read_pipeline.rpt
 report_checks -path_delay max -through [get_pins u_group*/grp_rd_*] -digits 3 >> $reports/read_pipeline.rpt
 
+source [file join [file dirname [info script]] port_budgets.tcl]
 # verdict
 if {$failures > 0} {
   note "flat: $mode $corner FAIL, $failures failing items"
