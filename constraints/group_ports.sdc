@@ -2,12 +2,13 @@
 
 # Every port is registered at the boundary, so the partition's side needs only
 # a register, its hold delay and a short wire, and the spine gets most of the
-# period. The spine's side was measured in all eight placed contexts at SS
-# (flat timing's budget report on the layout of run 43): up to 783 ps for the job handshake
-# and the bank read request through the crossbar's select tree, 685 ps for
-# bank read data, 604 ps for results and configuration, 558 ps for group
-# reads and at most 527 ps elsewhere. Each group gets the share that covers
-# its worst context with 50 ps or more to spare.
+# period. Flat timing's budget report measures the spine's side in all eight
+# placed contexts. At SS it took up to 795 ps for the job handshake and the
+# bank read request through the crossbar's select tree, 733 ps for the
+# configuration, 681 ps for bank read data, 640 ps for results, 621 ps for
+# returned words, 587 ps for group reads and at most 486 ps elsewhere. Each
+# group gets the share that covers its worst context with about 40 ps or more
+# to spare.
 set outside [at_mean_arrival clk]
 set wide [expr {0.75 * $clk_period}]
 set middle [expr {0.70 * $clk_period}]
@@ -24,9 +25,9 @@ set_output_delay {*}$outside -max $middle [get_ports bank_rd_data*]
 set_output_delay {*}$outside -min 0 [get_ports bank_rd_data*]
 
 # group reads and returned words
-set_output_delay {*}$outside -max $narrow [get_ports grp_rd_*]
+set_output_delay {*}$outside -max $middle [get_ports grp_rd_*]
 set_output_delay {*}$outside -min 0 [get_ports grp_rd_*]
-set_input_delay {*}$outside -max $narrow [get_ports grp_word*]
+set_input_delay {*}$outside -max $middle [get_ports grp_word*]
 set_input_delay {*}$outside -min 0 [get_ports grp_word*]
 
 # jobs from the dispatcher

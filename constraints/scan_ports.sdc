@@ -6,6 +6,9 @@
 if {![info exists scan_share]} {
   set scan_share 0.4
 }
+if {![info exists scan_input_early]} {
+  set scan_input_early 0
+}
 if {![info exists pclk_chains]} {
   set pclk_chains {}
 }
@@ -23,7 +26,7 @@ foreach port [get_ports scan_out*] {
 }
 set scan_delay [expr {$scan_share * $clk_period}]
 set_input_delay {*}[at_mean_arrival clk] -max $scan_delay $scan_inputs
-set_input_delay {*}[at_mean_arrival clk] -min 0 $scan_inputs
+set_input_delay {*}[at_mean_arrival clk] -min [expr {-$scan_input_early}] $scan_inputs
 set_output_delay {*}[at_mean_arrival clk] -max $scan_delay $scan_outputs
 set_output_delay {*}[at_mean_arrival clk] -min 0 $scan_outputs
 

@@ -13,4 +13,7 @@ source [file join $constraints group_ports.sdc]
 # Give the chains 75% of the period outside: the top's scan ports take 40%,
 # and its wiring to the partition up to 360 ps more (801 ps at SS in func).
 set scan_share 0.75
+# Take scan inputs that change up to 10 ps before the mean arrival, since the
+# top's scan wiring reached one partition 4 ps early at FF.
+set scan_input_early 10
 source [file join $constraints scan_ports.sdc]
