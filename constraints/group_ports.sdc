@@ -3,13 +3,14 @@
 # Every port is registered at the boundary, so the partition's side needs only
 # a register, its hold delay and a short wire, and the spine gets most of the
 # period. Flat timing's budget report measures the spine's side in all eight
-# placed contexts. At SS it took up to 795 ps for the job handshake and the
-# bank read request through the crossbar's select tree, 733 ps for the
-# configuration, 681 ps for bank read data, 640 ps for results, 621 ps for
-# returned words, 587 ps for group reads and at most 486 ps elsewhere. Each
-# group gets the share that covers its worst context with about 40 ps or more
-# to spare.
+# placed contexts, and the shares below cover the worst context at SS by
+# 60 ps or more: 838 ps for the job handshake's ready, 792 ps for jobs,
+# 758 ps for the bank read request, 701 ps for bank read data, 713 ps for
+# results, 626 ps for the configuration, 621 ps for returned words, 587 ps
+# for group reads and at most 518 ps elsewhere.
 set outside [at_mean_arrival clk]
+set job_ready_budget [expr {0.82 * $clk_period}]
+set job_budget [expr {0.77 * $clk_period}]
 set wide [expr {0.75 * $clk_period}]
 set middle [expr {0.70 * $clk_period}]
 set narrow [expr {0.55 * $clk_period}]
@@ -31,9 +32,9 @@ set_input_delay {*}$outside -max $middle [get_ports grp_word*]
 set_input_delay {*}$outside -min 0 [get_ports grp_word*]
 
 # jobs from the dispatcher
-set_input_delay {*}$outside -max $wide [get_ports {job_valid job_data*}]
+set_input_delay {*}$outside -max $job_budget [get_ports {job_valid job_data*}]
 set_input_delay {*}$outside -min 0 [get_ports {job_valid job_data*}]
-set_output_delay {*}$outside -max $wide [get_ports job_ready]
+set_output_delay {*}$outside -max $job_ready_budget [get_ports job_ready]
 set_output_delay {*}$outside -min 0 [get_ports job_ready]
 
 # results to the pairing unit
