@@ -1,11 +1,10 @@
 # Scan ports
 
-# A chain's ports have 30% of its clock's period outside at the top, 3 ns in
+# A chain's ports have 40% of its clock's period outside at the top, 4 ns in
 # shift. A partition's chains reach the outside through the top's scan ports
-# and up to 400 ps of its wiring, so the partition sets a larger share before
-# this file.
+# and wiring, so the partition sets a larger share before this file.
 if {![info exists scan_share]} {
-  set scan_share 0.3
+  set scan_share 0.4
 }
 if {![info exists scan_input_early]} {
   set scan_input_early 0

@@ -219,6 +219,76 @@ which is held to 30 ps. For the point output this gives
 1,111 - 610 - 30 = 471 ps for clock-to-output, the port buffer and the wire,
 with no share for the tree.
 
+The partition's ports are budgeted once for all eight placed contexts and
+both orientations. Every partition port is registered at the boundary, so
+the partition's side needs only a register, its hold delay and a short wire,
+and the spine's side gets most of the period. The shares come from the
+spine's side as flat timing read it in every context at SS, with 60 ps or
+more to spare:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Direction
+     - Worst context read
+     - Share
+     - Budget in ``func``
+   * - ``job_ready``
+     - out
+     - 838 ps
+     - 82%
+     - 911 ps
+   * - ``job_valid``, ``job_data``
+     - in
+     - 792 ps
+     - 77%
+     - 855 ps
+   * - ``bank_rd_valid``, ``bank_rd_sel``, ``bank_rd_addr``
+     - in
+     - 758 ps
+     - 75%
+     - 833 ps
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 831 ps, with the top's scan ports at 40%
+     - 75%
+     - 833 ps
+   * - ``bank_rd_data``, ``res_valid``, ``res_data``
+     - out
+     - 713 ps
+     - 70%
+     - 778 ps
+   * - ``grp_rd_*``, ``grp_word*``, ``cfg_*``, ``rst_n``
+     - out, in
+     - 626 ps
+     - 70%
+     - 778 ps
+   * - ``bank_wr_*``, ``res_ready``
+     - in
+     - 518 ps
+     - 55%
+     - 611 ps
+
+In ``shift`` the same shares apply to the 10 ns period. The top gives its own
+scan ports 30% of the period, so that the partition's scan ports also cover
+the top's scan wiring. The minimum delay of every input is 0, except the
+scan inputs, which may change 10 ps before the mean arrival, and every
+output may change at the mean arrival, except the results, which are held
+25 ps past it because the pairing unit's capture registers sit up to 19 ps
+later than the partitions' at SS.
+
+The top's repair holds each whole path to the period, so on its own it lets
+the spine's side grow into whatever time the partition leaves. The top's
+placement and repair therefore read the partition's slow view with every
+budgeted port held to its budget: each input's setup arcs are raised to the
+period less the setup uncertainty, the partition's mean register arrival and
+the budget, and each output's clock-to-output arcs to the mean arrival plus
+the period less the budget. Sign-off reads the views as written. The first
+budgets gave every group 45% from an estimate of 350 ps for the crossbar
+path, and the spine took up to 783 ps in the placed contexts. The hand-off
+carries the budget table and the report of every context.
+
 Each reset is synchronized in its own domain for assertion and release
 (``zpr_reset_sync``). The synchronizer's second stage clears the domain's
 handshake port registers and its third stage, registered once more in each
@@ -237,10 +307,14 @@ Floorplan
 The partition is a 2:1 rectangle sized at 56% utilization, cells and SRAMs
 over the core. The plan's estimate was 3,300 um2 of cells and
 4 x 702 = 2,809 um2 of SRAM, so a core of 6,109 / 0.56 = 10,909 um2, or about
-148 x 74 um. The outline is set from the synthesized netlist: 3,592 um2 of
-cells and 2,809 um2 of SRAM give a core of 151.20 x 75.60 um at 56.0%, and a
-die of 153.36 x 77.76 um. The SRAMs stand 24 nm above the core edge, so that
-their M4 pins lie on routing tracks.
+148 x 74 um. At RTL freeze the synthesized netlist had 3,592 um2 of cells and
+2,809 um2 of SRAM, which give a core of 151.20 x 75.60 um at 56.0% (rounded
+to rows and sites) and a die of 153.36 x 77.76 um, or 11,925 um2. This
+outline is frozen: the layout settings hold it as figures, so that a later
+netlist moves neither the partition's pins nor the top. The floorplan stage
+reports the utilization that results, and the floorplan check fails when an
+outline differs from its figures. The SRAMs stand 24 nm above the core edge,
+so that their M4 pins lie on routing tracks.
 
 Its east edge (in R0) faces the spine and carries every port, in one
 top-to-bottom order. The group read and job ports lie in the upper half, the
@@ -262,11 +336,13 @@ R0, and ``u_group4`` to ``u_group7`` in the east column in MY, so groups r and
 r+4 form the mirrored pair of row r. Mirroring about the vertical axis keeps
 the pin order along the edge, so the spine meets both partitions of a row at
 the same heights. The plain channels between the partitions of a column are
-5.18 um and hold no cells. That width steps the rows by 82.56 um, a multiple
-of 0.192 um, so the partition pins of every row land on the top's M4 and M6
-tracks. The spine is 50 um wide, which the first global route confirmed with
-its rows 38% full and an overflow of 6 tracks, all with free tracks beside
-them. The die is 357.3 x 327.5 um.
+5.184 um and hold no cells. That width steps the rows by 82.944 um, 432
+pitches of 0.192 um, so the partition pins of every row land on the top's M4
+and M6 tracks. The spine is 50 um wide, rounded up to 50.004 um by the site
+grid, which the first global route confirmed with its rows 38% full and an
+overflow of 6 tracks, all with free tracks beside them. The die is
+358.884 x 328.860 um, or 118,023 um2. These figures are frozen in the layout
+settings with the partition's outline.
 
 The sample ports and ingest writer lie at the bottom end of the spine, the
 crossbar at mid-height, and the coarse-peak, point and APB ports with the
@@ -315,7 +391,25 @@ placement. A partition has six chains. The top brings every partition chain
 out on its own scan ports and adds ten chains for the spine's ``clk`` domain
 and one for its ``pclk`` domain. The spine's 8,350 ``clk`` flip-flops need at
 least nine chains of 1,000, and ten leave room for growth. No chain is longer than 1,000 flip-flops and
-no chain ends on a synchronizer's first stage. In ``shift`` mode every clock
+no chain ends on a synchronizer's first stage.
+
+Once the clock tree is built, the chains of each clock domain are stitched
+again along the tree. The domain's flip-flops are handed to its chains by
+clock leaf, in bands along the core, and each chain visits its leaves from
+the latest clock arrival to the earliest, with the flip-flops of one leaf in
+order of distance. A shift hop then either stays on one leaf, where the
+common path removes nearly all skew, or goes to an earlier leaf, so that it
+is never captured later than it is launched. Stitched by location alone, a
+hop between leaves saw about 20 ps of skew at FF, and the ``Q`` to ``SI``
+connection, whose clock-to-output is about 30 ps at FF, needed a delay cell
+to meet the 8 ps hold uncertainty, the hold time and the repair margin.
+
+Hold repair uses a margin for each mode. Functional paths keep 15 ps in the
+partition, because flat timing reads hold inside a partition about 5 ps worse
+than the partition alone, and 10 ps at the top. The shift paths into the
+scan inputs get 8 ps in the partition (the same 5 ps and 3 ps for routing)
+and 5 ps at the top, since they are short hops that change little from the
+estimate to extraction. In ``shift`` mode every clock
 gate is open and both reset synchronizers are bypassed. Each bypass select is
 an instantiated AO22 cell of the kit with an inverter on ``scan_mode``, kept
 through synthesis. Merged into other gates it kept a redundant term through

@@ -7,15 +7,23 @@ PYTHON_EXE ?= python3
 STA ?= sta
 
 # Lay out the top on the partition's routed views once they exist, and on
-# its placed abstract before that.
+# its placed abstract before that. At the slow corner the top's placement
+# and repair read the routed view with its port arcs held to the partition's
+# budgets, so that the top keeps its own side of every partition port within
+# budget; sign-off and the top's views read the routed views as they are.
+GROUP_BUDGET_LIB := $(GROUP_VIEWS)/zpr_group_slow_budget.lib
 TOP_GROUP_LEF := $(or $(wildcard $(GROUP_VIEWS)/zpr_group.lef),$(GROUP_LAYOUT)/zpr_group.lef)
-TOP_GROUP_LIB := $(or $(wildcard $(GROUP_VIEWS)/zpr_group_slow.lib),$(GROUP_LAYOUT)/zpr_group_ss.lib)
+TOP_GROUP_LIB := $(if $(wildcard $(GROUP_VIEWS)/zpr_group_slow.lib),$(GROUP_BUDGET_LIB),$(GROUP_LAYOUT)/zpr_group_ss.lib)
 TOP_GROUP_LIB_FAST := $(or $(wildcard $(GROUP_VIEWS)/zpr_group_fast.lib),$(TOP_GROUP_LIB))
 TOP_ENV += GROUP_LEF=$(TOP_GROUP_LEF) GROUP_LIB=$(TOP_GROUP_LIB)
 PICTURE_ENV += GROUP_LEF=$(TOP_GROUP_LEF) GROUP_LIB=$(TOP_GROUP_LIB)
 TOP_STAGES = 1_floorplan 2_power 3_scan 4_place 4_ports 5_cts 6_groute final
 $(addprefix $(TOP_LAYOUT)/,$(addsuffix .md5,$(TOP_STAGES))): $(TOP_GROUP_LEF) $(TOP_GROUP_LIB) $(TOP_GROUP_LIB_FAST)
 $(addprefix $(TOP_LAYOUT)/,$(addsuffix .odb,$(TOP_STAGES))): THREADS = $(TOP_THREADS)
+
+$(GROUP_BUDGET_LIB): $(GROUP_VIEWS)/zpr_group_slow.lib $(SCRIPTS_DIR)/budget_view.py $(SDC_FILES)
+	python3 $(SCRIPTS_DIR)/budget_view.py --view $(GROUP_VIEWS)/zpr_group_slow.lib \
+	  --report $(GROUP_VIEWS)/zpr_group_slow.rpt --sdc $(GROUP_SDC) --output $@
 
 # Repair at both corners after the tree and on global routes, each corner
 # with the partition's view of that corner (its placed abstract's slow view

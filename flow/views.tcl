@@ -12,6 +12,11 @@ tee -file $layout/${design}_$corner.rpt {report_worst_slack -max -digits 1}
 tee -file $layout/${design}_$corner.rpt -append {report_worst_slack -min -digits 1}
 tee -file $layout/${design}_$corner.rpt -append {report_clock_latency -digits 1}
 
+# report the registers' mean clock arrival, from which the port budgets count
+set report [open $layout/${design}_$corner.rpt a]
+puts $report [format "mean register clock arrival %.2f ps" [mean_clock_arrival clk]]
+close $report
+
 # report the utilization once, with the slow view
 if {$corner eq "slow"} {
   set block [ord::get_db_block]
