@@ -69,12 +69,15 @@ set clock_max_skew 30
 
 # timing repair, ps
 set setup_margin 10
-set hold_margin 10
-# Give the shift paths into the scan inputs half the functional margin: once
-# the chains follow the tree they are hops between neighbours on one clock
-# leaf, or from a later leaf to an earlier one, and their slack barely moves
-# from estimate to extraction.
-set shift_hold_margin 5
+# Keep 15 ps of hold at the top's paths, because flat timing counts the port
+# budgets from the mean arrival of both levels' registers, which sits up to
+# 8 ps earlier at FF than the spine's own.
+set hold_margin 15
+# Give the shift paths into the scan inputs 8 ps, which covers the same
+# difference at the scan ports. Once the chains follow the tree the other
+# shift paths are hops between neighbours on one clock leaf, or from a later
+# leaf to an earlier one, whose slack barely moves from estimate to extraction.
+set shift_hold_margin 8
 set hold_buffer_percent 30
 
 # routing

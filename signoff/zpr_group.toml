@@ -26,18 +26,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are added in the layout"
 
-# Partition port budgets, set once from the worst of the eight placed contexts
+# Partition port budgets, set once for the eight placed contexts: every
+# group gets 55% of the period or more, the scan ports 75%
 [[timing.port]]
 name = "scan_*"
-input_pct = [0, 40]
-output_pct = [0, 40]
+input_pct = [0, 75]
+output_pct = [0, 75]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = "*"
-input_pct = [0, 45]
-output_pct = [0, 45]
+input_pct = [0, 55]
+output_pct = [0, 55]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 
