@@ -68,7 +68,10 @@ proc pin_center {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# hang each memory on the nearest leaf of its former net
+# Hang each memory on the nearest leaf of its former net that has no memory
+# yet, since two memory clock pins on one leaf slowed its edge past the
+# clock slew limit.
+set used_leaves {}
 foreach entry $memory_clocks {
   lassign $entry iterm net_name
   set root [$block findNet $net_name]
@@ -77,7 +80,7 @@ foreach entry $memory_clocks {
   set best_distance 0
   foreach leaf [lsort -unique [leaf_nets $root]] {
     set driver [$leaf getFirstOutput]
-    if {$driver eq "NULL"} {
+    if {$driver eq "NULL" || [$leaf getName] in $used_leaves} {
       continue
     }
     lassign [pin_center $driver] leaf_x leaf_y
@@ -91,6 +94,7 @@ foreach entry $memory_clocks {
     error "no clock leaf for [[$iterm getInst] getName]"
   }
   $iterm connect $best
+  lappend used_leaves [$best getName]
   set dbu [$block getDbUnitsPerMicron]
   puts [format "cts: [[$iterm getInst] getName] clocked from %s, %.1f um away" [$best getName] [expr {double($best_distance) / $dbu}]]
 }
