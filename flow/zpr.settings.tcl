@@ -69,15 +69,16 @@ set clock_max_skew 30
 
 # timing repair, ps
 set setup_margin 10
-# Keep 15 ps of hold at the top's paths, because flat timing counts the port
-# budgets from the mean arrival of both levels' registers, which sits up to
-# 8 ps earlier at FF than the spine's own.
-set hold_margin 15
-# Give the shift paths into the scan inputs 8 ps, which covers the same
-# difference at the scan ports. Once the chains follow the tree the other
-# shift paths are hops between neighbours on one clock leaf, or from a later
-# leaf to an earlier one, whose slack barely moves from estimate to extraction.
-set shift_hold_margin 8
+# Keep 25 ps of hold at the top's paths, because flat timing counts the port
+# budgets from the mean arrival of both levels' registers, which sat up to
+# 17 ps earlier at FF than the spine's own.
+set hold_margin 25
+# Give the shift paths into the scan inputs 12 ps, which covers most of the
+# same difference at the scan ports. Once the chains follow the tree the
+# other shift paths are hops between neighbours on one clock leaf, or from a
+# later leaf to an earlier one, whose slack barely moves from estimate to
+# extraction.
+set shift_hold_margin 12
 set hold_buffer_percent 30
 
 # routing
