@@ -293,7 +293,7 @@ proc handoff::port_delay {command words} {
         lappend options $word
       }
       default {
-        if {[string match -* $word]} {
+        if {[string match -* $word] && ![string is double -strict $word]} {
           error "$command $word has no plain form with a reference pin"
         }
         lappend values $word
