@@ -15,7 +15,9 @@ FIELDS = {"budget": 9, "unbudgeted": 4, "arrival": 6, "unread": 5, "check": 10}
 VERDICT = re.compile(
     r"^verdict\s+port budgets: (\S+) (\S+) (PASS|FAIL), (\d+) checks, (\d+) over budget, (\d+) problems, "
     r"least margin (\S+) ps \((.*)\)$")
-TOLERANCE = 0.06
+# The reports round figures and margins to 0.1 ps each, so a margin worked
+# out again from them can differ by up to 0.1 ps.
+TOLERANCE = 0.11
 
 
 def say(text):
