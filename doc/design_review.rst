@@ -174,3 +174,33 @@ test or run yet, and stays listed in the README's open items.
        does not consume the budget. What remains is the skew of the port
        registers against the mean, held to 30 ps.
      - clocks and slack checks of the top's sign-off run
+   * - C7
+     - The partition's port budgets, 45% of the period for the outside from
+       an estimate of 350 ps for the crossbar path, do not hold in the placed
+       contexts: the spine's side of the job handshake and the bank read
+       request takes up to 783 ps at SS, and the scan inputs 801 ps.
+     - serious
+     - Each port group gets the share that covers its worst context with
+       50 ps to spare (55%, 70% or 75%), the partition's scan ports 75%, and
+       the result outputs a hold of 25 ps. The plan gives the table.
+     - flat timing's budget report of every context (``make port-budgets``,
+       run 46)
+   * - C8
+     - The integration notes told the chip to balance the block's clock pin
+       with the neighbours' registers, which would put the block's insertion
+       delay (about 370 ps at SS) into the port budgets.
+     - moderate
+     - The notes now ask for the block's registers (clock pin plus the
+       block's own insertion) to be balanced with the neighbours' registers,
+       and give the insertion delay of each level at SS, TT and FF.
+     - ``make clock-insertion`` (run 46)
+   * - C9
+     - Scan chains stitched before the clock tree joined flops on different
+       leaves, so hold repair put about 1,900 delay cells on each
+       partition's shift paths, on wires that also toggle in functional
+       mode.
+     - moderate
+     - The chains are stitched again along the tree, and shift paths get a
+       hold margin of their own.
+     - record 45; scan shift simulation of all 59 chains and the
+       equivalence and gate-level checks of both whole runs (run 46)

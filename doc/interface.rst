@@ -8,7 +8,9 @@ up-chirp peaks of each pixel with its down-chirp peaks, and sends one point
 record for each pair or unpaired peak. This document specifies what you see at
 the ports and registers of the top level ``zpr`` and of the lane-group
 partition ``zpr_group``, fully enough to verify against. The reference model
-in ``model/`` computes the same results bit for bit.
+in ``model/`` computes the same results bit for bit. It describes release
+1.0, whose RTL is frozen at commit 5578c20 and whose layout is built by
+commit fadd081.
 
 Clocks and resets
 -----------------

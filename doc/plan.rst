@@ -10,7 +10,8 @@ spine's crossbar, so the dispatcher can give a peak pair to whichever group is
 free. The behaviour at the ports and registers is specified in the interface
 document (Tremolite-ZPR interface and behaviour). This document covers the
 structure, the floorplan, the clocks, the power grid and test, and derives the
-main sizes and margins.
+main sizes and margins. It describes release 1.0, whose RTL is frozen at
+commit 5578c20 and whose layout is built by commit fadd081.
 
 The block is built in ASAP7 for 900 MHz (1.111 ns) at SS, 0.63 V, 100 C. The
 sample memories are the kit's ``fakeram_256x64`` (16.72 x 42 um, pins on one
@@ -207,7 +208,11 @@ Clocks and resets
 The top's ``clk`` port is at the top end of the spine. A trunk runs to
 mid-spine, from which the tree reaches the spine's registers and the eight
 partition clock pins, counting each partition's own insertion delay from its
-timing view. Partition trees start at the middle of the port edge. Clock gates
+timing view. Partition trees start at the middle of the port edge. Each
+SRAM's clock pin is hung on the nearest register leaf after the tree is
+built, so that it is clocked with the registers that write it, and no leaf
+takes two SRAMs, since two SRAM clock pins slowed a leaf's edge past the
+60 ps clock slew limit. Clock gates
 sit at each lane, the fit unit, the coefficient generator, each ingest channel
 and the pairing unit. The APB clock has its own small tree at the top end.
 
