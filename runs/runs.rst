@@ -268,3 +268,83 @@ this table.
      - 0
      - as run 43
      - 44
+   * - chains along the tree, first reorder
+     - zpr_group
+     - SIGNOFF FAIL (equiv, rtl, gatesim: a shared repeater moved)
+     - +51.9
+     - 0
+     - +9.8
+     - 1 on 1 edge
+     - 0
+     - 4,081.8
+     - 45
+   * - chains along the tree, per-mode hold margins
+     - zpr_group
+     - SIGNOFF PASS
+     - +71.1
+     - 0
+     - +9.1
+     - 1 on 1 edge
+     - 0
+     - 4,085.1
+     - 45
+   * - chains along the tree, per-mode hold margins
+     - zpr
+     - SIGNOFF OPEN (mutants, tool row)
+     - +44.1
+     - 0
+     - +9.8
+     - 1 on 1 edge
+     - 0
+     - 6,028.0 top cells
+     - 45
+   * - first budgets from the contexts
+     - both
+     - flat timing, budget report FAIL (returned words 9.7 ps over, a scan input 3.8 ps early)
+     - +44.0 (flat)
+     - 0
+     - +8.7 (flat)
+     - 1 on 1 edge
+     - 0
+     - -
+     - 46
+   * - second budgets
+     - both
+     - flat timing, budget report FAIL (job_ready 4.4 ps over)
+     - +29.1 (flat)
+     - 0
+     - +5.4 (flat)
+     - 1 on 1 edge
+     - 0
+     - -
+     - 46
+   * - top repair on the budget view
+     - both
+     - flat timing and budget report PASS; top timing sign-off FAIL (top scan ports at 30%)
+     - +51.5 (flat)
+     - 0
+     - +1.8 (flat)
+     - 1 on 1 edge
+     - 0
+     - -
+     - 46
+   * - partition whole run
+     - zpr_group
+     - clocks FAIL (clock slew 61.6 ps at TT, two memories on one leaf); run stopped after it
+     - not read
+     - not read
+     - not read
+     - 1 on 1 edge
+     - 0
+     - -
+     - 46
+   * - final layout, commit 1060b13
+     - both
+     - timing sign-off of both levels, flat timing, budget report, scan shift simulation PASS
+     - +19.9 (partition), +83.6 (top), +53.0 (flat)
+     - 0
+     - +9.8, +13.0, +7.7 (flat)
+     - 1 on 1 edge
+     - 0
+     - -
+     - 46
