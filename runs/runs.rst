@@ -348,3 +348,13 @@ this table.
      - 0
      - -
      - 46
+   * - release 1.0, make signoff from a clean checkout
+     - both
+     - SIGNOFF PASS (zpr_group), SIGNOFF OPEN (zpr, mutants, tool row); every own step passed
+     - +19.9 (partition), +83.6 (top), +53.0 (flat)
+     - 0
+     - +9.8, +13.0, +7.7 (flat)
+     - 1 on 1 edge
+     - 0
+     - 4,072.7 partition cells, 6,065.0 top cells
+     - 47

@@ -15,54 +15,65 @@ registers.
 
 The picture shows the routed top level without its power grid, with the
 eight partitions drawn as their abstracts and the spine's cells and wiring
-between the columns (layout of run 43). The routed partition is in
+between the columns (layout of runs 46 and 47). The routed partition is in
 `doc/images/zpr_group.png`.
 
-**Status: not signed off.** The partition `zpr_group` is signed off: its
-whole sign-off run gives SIGNOFF PASS (run 43, sign-off version 1.6d). The
-top level `zpr` passes 29 checks of its whole run and ends SIGNOFF OPEN
-(run 43). Its one open item is the mutant check of the full draw, 25 of 30
-caught against 26, which stands in `signoff/pending` with a reason that
-starts with 'tool:'. One survivor is equivalent, and the project's own proof
-(`make mutant-proofs`, with the equivalence tool) stands in for the check's
-proof, which stops at a fixed CPU limit at the top's size, again in version
-1.6d. The other four survivors cannot be shown at the top's ports (record
-39). Flat timing across both levels, the scan shift simulation of all 59
-chains and the SLVT share pass.
+**Release 1.0. Status: not signed off.** The partition `zpr_group` is signed
+off: its whole sign-off run gives SIGNOFF PASS (run 47, sign-off version
+1.6d). The top level `zpr` passes 28 checks of its whole run and
+ends SIGNOFF OPEN (run 47). Its one open item is the mutant check of the full
+draw, 25 of 30 caught against 26, which stands in `signoff/pending` with a
+reason that starts with 'tool:'. One survivor is equivalent, and the
+project's own proof (`make mutant-proofs`, with the equivalence tool) stands
+in for the check's proof, which stops at a fixed CPU limit at the top's size
+in version 1.6d. The other four survivors cannot be shown at the top's ports
+(record 39). Flat timing across both levels, the partition's port budgets in
+all eight placed contexts, the scan shift simulation of all 59 chains, the
+SLVT share and the read-back of the hand-off constraints pass.
 
 ## Targets and results
 
-Figures come from the runs named in the table, on the RTL frozen at commit
-5578c20. The partition's layout is that of run 36, which the flow of commit
-e6224b9 rebuilds byte for byte; the top's layout is that of run 43, built by
-the flow of commit e6224b9. Run records are in `runs/`.
+Release 1.0 is the layout of commit fadd081, with the RTL frozen at
+commit 5578c20 and the outlines frozen in the layout settings. The figures
+come from run 47, `make signoff` from a clean checkout of that commit: both
+levels rebuilt, both whole sign-off runs (partition first, figures renewed
+with `--record`), flat timing with the budget report, and every own check
+and hand-off step. Run 46 is the same layout built in the working folder;
+its timing sign-off, flat timing and own checks gave the same figures, and
+record 47 compares the two. Later commits change only documents and
+records. Run records are in `runs/`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, partition | 1.111 ns | setup +45.2 ps, hold +12.9 ps (FF), extracted, 5% OCV | 43 | met |
-| Core clock, top | 1.111 ns | setup +103.7 ps, hold +10.4 ps (FF) | 43 | met |
-| Flat timing across both levels | closed at 900 MHz | func setup +40.7 ps (SS), hold +10.6 ps (FF); read pipeline of all 64 pairs +59.6 ps (SS) and +34.2 ps (FF), no exception | 43, `make flat-timing` | met |
-| APB clock, asynchronous | 10 ns | met in both whole runs; crossings bounded by maximum delays | 43 | met |
-| Scan shift | 10 ns | shift setup +192.8 ps (top), +5.2 ns (partition); all 59 chains flushed in simulation | 43, `make scan-sim` | met |
-| Setup / hold uncertainty | 30 / 8 ps | in the constraints of both modes; sdc check passes | 43 | met |
-| Port budgets (smp 400, cpk 500, pts 610, APB 4 ns) | specification | sdc and clocks checks pass; port registers within 9.1 ps (top) and 11.5 ps (partition) of their mean clock | 43 | met |
+| Core clock, SS 0.63 V 100 C, partition | 1.111 ns | setup +19.9 ps, hold +9.8 ps (FF), extracted, 5% OCV | 47 | met |
+| Core clock, top | 1.111 ns | setup +83.6 ps, hold +13.0 ps (FF) | 47 | met |
+| Flat timing across both levels | closed at 900 MHz | func setup +53.0 ps (SS), hold +7.7 ps (FF); read pipeline of all 64 pairs +116.0 ps (SS) and +44.2 ps (FF), no exception | 46, 47, `make flat-timing` | met |
+| Partition port budgets, all eight placed contexts | set once, held in every context and orientation | 768 figures (8 contexts, 12 port groups, setup at SS and hold at FF, both modes), none over budget; least margin 11.9 ps (hold at FF), 23.8 ps at SS | 46, 47, `make port-budgets` | met |
+| APB clock, asynchronous | 10 ns | met in both whole runs; crossings bounded by maximum delays | 47 | met |
+| Scan shift | 10 ns | shift setup +244.3 ps (top), +1.69 ns (partition); all 59 chains flushed in simulation | 47, `make scan-sim` | met |
+| Setup / hold uncertainty | 30 / 8 ps | in the constraints of both modes; sdc check passes | 47 | met |
+| Port budgets (smp 400, cpk 500, pts 610, APB 4 ns) | specification | sdc and clocks checks pass; port registers within 12.4 ps (top) and 18.6 ps (partition) of their mean clock | 47 | met |
+| Hand-off constraints | self-contained, timing as the flow's | 12 files (2 levels, 2 modes, 3 corners); each alone gives the flow's slack at every endpoint and input port within 0.001 ps | 46, 47, `make sdc-readback` | met |
 | Bank read latency, every bank and group | at most 11 cycles, all equal | 8 cycles for all 64 pairs and both chirps | bench `test=latency`, `make latency-table` | met |
 | Sustained rate | at most 530 cycles a pair | 513 | bench `test=workload` | met |
 | 100 MS/s channels, descriptors at the 1,400-cycle bound | no pixel dropped | none dropped, a pair every 576 cycles (the samples' pace); drops begin at about 1,748 cycles | bench `test=rate` | met |
-| SLVT share | at most 32% of cells | 4.3% partition, 2.5% top, final netlists | 43 (`make slvt-zpr_group`, `slvt-zpr`) | met |
-| Static IR drop, partition | 1% | 0.41% | 43 | met |
-| Static IR drop, top | 2% | 0.94% | 43 | met |
-| DRC, LVS | clean | both levels clean (LVS traces metal and vias to the cells' pins; ASAP7 has no device-level deck) | 43 | met |
-| Coverage | 90% of lines and branches | 99.0% / 98.0% (top), 99.4% / 98.0% (partition) | 43 | met |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top 25 of 30 and 17 of 20, partition 28 of 30 and 19 of 20 | 43 | open at the top (pending, 'tool:'), met in the partition |
-| Utilization | 56% at the floorplan | partition 62.2% of its core at the end (cells and SRAMs), spine cells 29.2% of the area outside the partitions | 36 (partition), 43 (top), views stage | - |
-| Clock latency and skew | reported | `clk` at SS: partition 165 to 217 ps (53 ps skew, SRAM clock pins included); top 116 ps at the partitions' clock pins, which the tree balances with their own insertion, to 374 ps at the spine's registers; flat across both levels 310 to 424 ps, 115 ps skew. `pclk` 20 ps flat | 36 (partition), 43 (top and flat; views stage, `make flat-timing`) | - |
-| Size | about 214,000 cells, 32 SRAMs | 225,987 cells at synthesis over all levels, 32 SRAMs | 43 | - |
+| SLVT share | at most 32% of cells | 3.3% partition, 3.8% top, final netlists | 46, 47 (`make slvt-zpr_group`, `slvt-zpr`) | met |
+| Static IR drop, partition | 1% | 0.47% | 47 | met |
+| Static IR drop, top | 2% | 0.93% | 47 | met |
+| DRC, LVS | clean | both levels clean (LVS traces metal and vias to the cells' pins; ASAP7 has no device-level deck) | 47 | met |
+| Coverage | 90% of lines and branches | 99.0% / 98.0% (top), 99.4% / 98.0% (partition) | 47 | met |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top 25 of 30 and 17 of 20, partition 28 of 30 and 19 of 20 | 47 | open at the top (pending, 'tool:'), met in the partition |
+| Die area | at most 11,930 um2 (partition) and 118,030 um2 (top), the outlines at RTL freeze | 11,925.3 and 118,022.6 um2, frozen in the layout settings | 47 (goals) | met |
+| Utilization | 56% at the floorplan | 56.1% of the partition core at the floorplan stage on the frozen outline; 60.8% at the end (cells and SRAMs), spine cells 29.1% of the area outside the partitions | 46 (floorplan and views stages, `make utilization`) | met |
+| Hold delay cells | reported | 721 in the partition (35 on scan paths) and 855 at the top (62), 6,623 over the die (21,501 before record 45) | 46 | - |
+| Clock insertion delay | reported | `clk` at SS: partition registers 206 to 229 ps from its clock pin; spine registers 404 to 423 ps from the top's clock pin, partition registers 377 to 417 ps flat, all with the 28.7 ps port driver; `pclk` 118 to 120 ps. SS, TT and FF in the integration notes | 46, `make clock-insertion` | - |
+| Size | about 214,000 cells, 32 SRAMs | 225,959 cells at synthesis over all levels, 32 SRAMs | 47 | - |
 
 The SRAM timing view is typical only, so the figures of paths through it are
 estimates, derated by 10%. The constraints set no slew limit on clock paths,
 so no own measurement of clock-pin slew is made; the sign-off command reports
-the worst clock slew (24.2 ps at the top, 38.3 ps in the partition, run 43).
+the worst clock slew (20.3 ps at the top, 47.3 ps in the
+partition, run 47).
 
 ## What is closed and what is open
 
@@ -72,25 +83,32 @@ Closed:
   the review table of every finding of the plan's review and the later
   cases. The bench passes every run at both levels, including the 100 MS/s
   run at the descriptor bound (finding R7).
-- The partition, signed off (run 43).
+- The partition, signed off (run 47), on its frozen outline.
 - At the top: LVS of the GDS merged with the partitions', the reset
   crossings, the gate-level runs from random starts, IR drop, DRC, timing in
-  both modes at SS and FF, and the level check against the partition's run
-  (run 43).
-- The top's repair after the tree and on global routes uses the partition's
-  timing view of each corner (run 43).
+  both modes at SS and FF, the goal on die area and the level check against
+  the partition's run (run 47).
+- The partition's port budgets hold in all eight placed contexts and both
+  orientations, at SS and FF in both modes (`make port-budgets`, runs 46 and 47). The
+  top's layout reads the partition's view held to those budgets (record 46).
+- Hold repair at its cause: the scan chains follow the clock tree, and shift
+  paths have their own hold margin (record 45). Delay cells fell from 21,501
+  to 6,623 over the die.
 - Flat timing across both levels with extracted parasitics, including the
-  read pipeline of all 64 group and bank pairs, the scan shift simulation of
-  all 59 chains, the SLVT share, and the hand-off views of both levels
-  (`make handoff`, with a manifest of hashes).
-- `make signoff` from a fresh checkout (79 minutes), which rebuilds every
-  hand-off file, the top's merged GDS included, byte for byte as in run 43,
-  and `.ci/run` with an empty HOME (17 minutes at commit fefcf2f, exit 0),
-  both run 44.
+  read pipeline of all 64 group and bank pairs.
+- The hand-off (`make handoff`): GDS, LEF, Liberty, netlist and SPEF of both
+  levels, a self-contained SDC for each level, mode and corner that times
+  alike with the flow's constraints (`make sdc-readback`), the budgets table
+  and report, flat timing reports, clock insertion and scan chain tables, the
+  latency table and the integration notes, with a manifest of hashes.
+- `make signoff` from a clean checkout of commit fadd081 (run 47, 75
+  minutes): both levels rebuilt byte for byte as in the working folder, both
+  whole sign-off runs with the locked limits, every own check and the
+  hand-off, exit 0.
 
 Open:
 
-- The top's mutant check of the full draw: 25 of 30 against 26 (run 43).
+- The top's mutant check of the full draw: 25 of 30 against 26 (run 47).
   Survivor 5 is equivalent, proved after reset by `make mutant-proofs`
   (with the equivalence tool, not by the sign-off command, whose proof stops
   at a fixed CPU limit of 20 s at this size). Survivors 6, 9, 14 and 21
@@ -115,13 +133,14 @@ project's sign-off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, four-state check, latency table, bench and mutants at both levels, the mutant equivalence proofs, the partition's flow through placement with its floorplan check and equivalence, and the early sign-off run of both levels |
-| `make signoff` | every level from a clean checkout to GDS and views, both whole sign-off runs, flat timing, the scan shift simulation, the SLVT share and the hand-off views |
+| `make signoff` | every level from a clean checkout to GDS and views, both whole sign-off runs, flat timing with the budget report, the clock insertion and scan chain tables, the scan shift simulation, the SLVT share, the hand-off constraints and their read-back, the utilization and the hand-off |
 | `make synth-zpr_group`, `make synth-zpr` | synthesis |
 | `make gds-zpr_group`, `make gds-zpr` | every layout stage of a level to GDS |
 | `make views-zpr_group`, `make views-zpr` | abstract and Liberty views, one session a corner |
 | `make signoff-zpr_group`, `make signoff-zpr` | the whole sign-off run of a level |
-| `make flat-timing`, `make scan-sim`, `make slvt-zpr_group`, `make slvt-zpr`, `make latency-table`, `make mutant-proofs` | the project's own checks |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, the flat timing reports and the latency table in `build/handoff/`, with a manifest |
+| `make flat-timing`, `make port-budgets`, `make scan-sim`, `make slvt-zpr_group`, `make slvt-zpr`, `make latency-table`, `make mutant-proofs`, `make clock-insertion`, `make scan-table`, `make utilization` | the project's own checks and reports |
+| `make handoff-sdc`, `make sdc-readback` | the self-contained constraints of each level, mode and corner, and their read-back against the flow's |
+| `make handoff` | the hand-off views and reports in `build/handoff/`, with a manifest |
 | `make doc-images` | the README's pictures |
 
 Build products go to `build/`. The documents in `doc/` are the design plan,
