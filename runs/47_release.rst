@@ -83,3 +83,11 @@ integration notes, which changed in the documents commit. Below those first
 lines the constraint files are the same text.
 
 ``runs/signoff.csv`` is the clone's, as ``--record`` wrote it.
+
+CI
+--
+
+``.ci/run`` ran from a fresh clone of the release commit 9801f37 (tag
+``v1.0``, this record's commit before the CI lines), with an empty HOME:
+exit 0 after 17 minutes. The lock item reads not applicable there, since a
+clone outside the project's working folder has no locked copy beside it.
