@@ -350,7 +350,7 @@ this table.
      - 46
    * - release 1.0, make signoff from a clean checkout
      - both
-     - SIGNOFF PASS (zpr_group), SIGNOFF OPEN (zpr, mutants, tool row); every own step passed
+     - SIGNOFF PASS (zpr_group), SIGNOFF OPEN (zpr, mutants, tool row); every own step passed; CI passed
      - +19.9 (partition), +83.6 (top), +53.0 (flat)
      - 0
      - +9.8, +13.0, +7.7 (flat)
