@@ -66,7 +66,8 @@
       "+test=reset_apb",
       "+test=reset_cross",
       "+test=registers",
-      "+test=rate"
+      "+test=rate",
+      "+test=turnaround"
     ]
   },
   "spec": "doc/interface.rst",

@@ -384,8 +384,11 @@ are consecutive, and the pixels of one channel leave in the order in which
 they became ready for dispatch. That is pixel order whenever the descriptors
 of a pixel end before those of the next pixel of the channel. A pixel whose
 last descriptor comes late is overtaken by the next one, which avoids holding
-results of a ready pixel behind a pixel that cannot yet run. The order between
-channels is free.
+results of a ready pixel behind a pixel that cannot yet run. Which channel
+goes next depends on when the groups deliver each pixel's results, so the
+order between channels is free. Only the choice among pixels that already have
+all their results, and the time that the unit takes between pixels, are fixed
+by the schedule below.
 
 .. list-table:: ``pts_data`` fields
    :header-rows: 1
@@ -441,6 +444,47 @@ jobs run in different groups with different slot pairs. A result of a
 channel's later pixel, in dispatch order, is held at its group (no
 ``res_ready`` to that group) until the earlier pixel of that channel has been
 sent, without blocking results from other groups.
+
+The unit works on one pixel at a time. It starts a pixel in cycle S, the second
+cycle after the later of two cycles: the cycle of the ``res_ready`` pulse that
+takes the pixel's last result, and the cycle F in which the previous pixel
+leaves emit step 7. Where several channels have a pixel with all its results,
+the lowest-numbered channel goes first.
+
+.. list-table:: Pairing schedule
+   :header-rows: 1
+
+   * - Cycles
+     - Phase
+   * - S
+     - start
+   * - S + 1
+     - load of the channel's peaks
+   * - S + 2 to S + 20
+     - cost terms
+   * - S + 21 to S + 48
+     - assignment search
+   * - from S + 49
+     - emit steps 0 to 7
+
+Emit step i (0 to 3) sends the record of up position i, a pair or an up-only
+record, and step 4 + j sends the down-only record of down peak j. A step
+without a record takes one cycle. A step with a record issues it in the first
+cycle in which the unit's record register, point register and skid register
+are all empty, and the next step follows in the cycle after. With
+``pts_ready`` high, the record is at ``pts_data`` with ``pts_valid`` in the
+third cycle after the one in which it was issued, so records of neighbouring
+steps leave three cycles apart. With ``pts_ready`` low, the ``pts`` register
+and the skid register hold two records, and the step with the third record
+waits.
+
+Take a pixel P, and a pixel Q whose last result was taken by cycle F of P.
+Note that Q is then on another channel, because a channel's next pixel has its
+results taken only after the previous one is sent. If ``pts_ready`` stays high
+from the last record of P to the first record of Q, the two records transfer
+58 - s + k cycles apart, where s is the emit step of P's last record and k that
+of Q's first record. For example, a pixel with four pairs followed by a pixel
+with an up peak gives 55 cycles.
 
 Registers
 ---------

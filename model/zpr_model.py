@@ -241,6 +241,32 @@ def pixel_records(channel, pixel, ups, downs, cost_shift=COST_SHIFT_RESET):
     return records
 
 
+# pairing unit schedule, in clk cycles
+
+EMIT_STEPS = 8
+START_DELAY = 2
+LOAD_CYCLES = 1
+COST_CYCLES = 19
+SEARCH_CYCLES = 28
+
+
+def emit_step(word):
+    """Emit step that sends a record: i for up position i, 4 + j for down peak j."""
+    fields = unpack_point(word)
+    if fields["kind"] == KIND_DOWN:
+        return PEAKS + fields["down_index"]
+    return fields["up_index"]
+
+
+def turnaround(last, first):
+    """Cycles between the transfers of one pixel's last record and the next
+    pixel's first record, when the next pixel had all its results before the
+    first pixel's last emit step and pts_ready stays high."""
+    steps_left = EMIT_STEPS - 1 - emit_step(last)
+    first_emit = START_DELAY + 1 + LOAD_CYCLES + COST_CYCLES + SEARCH_CYCLES
+    return steps_left + first_emit + emit_step(first)
+
+
 # coarse-peak descriptors
 
 def descriptor(channel, pixel, chirp=0, coarse_bin=0, peak=True, last=False,

@@ -57,6 +57,7 @@ OP_WATCHDOG = 0x3A
 OP_APB_POLL = 0x3B
 OP_EXPECTED = 0x3C
 OP_SCAN_MODE = 0x3D
+OP_TURNAROUND = 0x3E
 
 # register map
 ID = 0x000
@@ -1280,6 +1281,84 @@ def registers(waves):
     return run
 
 
+# pairing unit turnaround between channels
+
+TURNAROUND_PAIRS = (
+    # held channel, its up and down peak indices, then the channel below it
+    (1, [0, 1, 2, 3], [0, 1, 2, 3], 0, [0], [0]),
+    (3, [0, 1, 2], [0, 1, 2], 2, [], [1, 3]),
+    (5, [], [0, 1, 2], 4, [0, 2], [1]),
+    (7, [0, 1], [0, 1, 2, 3], 6, [], [2]),
+)
+
+
+def turnaround(waves):
+    run = Run("turnaround", waves)
+    model = m.Dispatcher()
+    run.control(OP_WATCHDOG, b=60000)
+    run.control(OP_PTS_READY, 0)
+
+    # write one pixel on every channel at once
+    numbers = [0x70 + 9 * ch for ch in range(m.CHANNELS)]
+    pixels = []
+    for ch in range(m.CHANNELS):
+        s = ChannelScript(run, model, ch)
+        s.pixel(numbers[ch], ch)
+        pixels.append(model.pixel_start(ch, numbers[ch], waves[ch].samples))
+    for ch in range(m.CHANNELS):
+        model.pixel_complete(ch)
+
+    def close(ch, up_index, down_index, token=0):
+        ups = [waves[ch].up_bins[i] for i in up_index]
+        downs = [waves[ch].down_bins[i] for i in down_index]
+        if token:
+            run.peaks(ch, OP_WAIT_TOKEN, token)
+        run.peaks(ch, OP_WAIT_SAMPLES, ch, 8)
+        for word in descriptors_for(ch, numbers[ch], ups, downs):
+            run.descriptor(ch, word)
+            model.descriptor(word)
+        run.expect_pixel(pixels[ch])
+        return [record for record, _, _, _ in run.expected[ch]]
+
+    # close the first held pixel at once
+    held_records = close(*TURNAROUND_PAIRS[0][:3])
+    for k, pair in enumerate(TURNAROUND_PAIRS):
+        held_channel, _, _, waiting_channel, ups, downs = pair
+        assert len(held_records) >= 3
+        run.control(OP_APB_POLL, JOBS_DONE, run.jobs, 20000)
+
+        # let the held pixel fill the port and skid registers and stop
+        run.control(OP_WAIT_CYCLES, b=100)
+        run.read(STATUS, 1 << 16, 1 << 16)
+
+        # close the waiting pixel together with the next held one, so the
+        # lower channel must go first
+        token = run.token()
+        run.control(OP_SET_TOKEN, token)
+        waiting_records = close(waiting_channel, ups, downs, token)
+        next_records = []
+        if k + 1 < len(TURNAROUND_PAIRS):
+            next_records = close(*TURNAROUND_PAIRS[k + 1][:3], token)
+
+        # release the port once the waiting pixel has all its results
+        run.control(OP_APB_POLL, JOBS_DONE, run.jobs, 20000)
+        run.control(OP_WAIT_CYCLES, b=100)
+        run.control(OP_PTS_READY, 1)
+        run.control(OP_WAIT_EXPECT, waiting_channel, len(waiting_records))
+        run.control(OP_PTS_READY, 0)
+        gap = m.turnaround(held_records[-1], waiting_records[0])
+        run.control(OP_TURNAROUND, held_channel << 8 | numbers[held_channel],
+                    waiting_channel << 8 | numbers[waiting_channel], gap)
+        held_records = next_records
+
+    run.control(OP_PTS_READY, 1)
+    run.control(OP_WAIT_RECORDS, b=run.total_expected())
+    run.control(OP_WAIT_CYCLES, b=100)
+    run.read_counters(model.counters, run.total_expected(), run.jobs)
+    run.end_threads()
+    return run
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Write the testbench's stimulus and expected points.")
@@ -1301,6 +1380,7 @@ def main():
         lambda: reset_apb(waves),
         lambda: reset_cross(waves),
         lambda: registers(waves),
+        lambda: turnaround(waves),
     )
     for build in builders:
         run = build()

@@ -190,6 +190,25 @@ def test_records_of_up_only_peaks():
     assert fields[0]["mag"] == 30
 
 
+def test_emit_steps_of_each_kind():
+    pair = m.pack_point(m.KIND_PAIR, 0, 0, 0, 2, 3, 0, 0)
+    up = m.pack_point(m.KIND_UP, 0, 0, 0, 0, 1, 0, 0)
+    down = m.pack_point(m.KIND_DOWN, 0, 0, 0, 2, 0, 0, 0)
+    assert [m.emit_step(r) for r in (pair, up, down)] == [3, 1, 6]
+
+
+def test_turnaround_between_pixels():
+    # pair at up position 3, then pair at up position 0: 4 + 51 + 0
+    last = m.pack_point(m.KIND_PAIR, 0, 0, 0, 1, 3, 9, 5)
+    first = m.pack_point(m.KIND_PAIR, 0, 0, 0, 0, 0, 8, 4)
+    assert m.turnaround(last, first) == 55
+
+    # down-only records at steps 6 and 4: 1 + 51 + 4
+    last = m.pack_point(m.KIND_DOWN, 0, 0, 0, 2, 0, 9, 7)
+    first = m.pack_point(m.KIND_DOWN, 0, 0, 0, 0, 0, 8, 6)
+    assert m.turnaround(last, first) == 56
+
+
 # framing
 
 def stream_of(starts, count=m.PIXEL_SAMPLES, number=0):
