@@ -204,3 +204,14 @@ test or run yet, and stays listed in the README's open items.
        hold margin of their own.
      - record 45; scan shift simulation of all 59 chains and the
        equivalence and gate-level checks of both whole runs (run 46)
+   * - C10
+     - The bench checked the records of the pairing unit but not its
+       turnaround, so a mutant that starts a waiting channel's pixel one
+       cycle late survived the top's mutant check. The cycles per pixel set
+       the unit's capacity, which the point packer depends on.
+     - moderate
+     - The specification's Pairing section states the unit's schedule and
+       the gap at the point port between one pixel's last record and the
+       first record of a pixel that was already waiting.
+     - bench run ``test=turnaround`` (four channel pairs, gaps from the
+       reference model); the top's mutant check, record 48
