@@ -9,8 +9,9 @@ record for each pair or unpaired peak. This document specifies what you see at
 the ports and registers of the top level ``zpr`` and of the lane-group
 partition ``zpr_group``, fully enough to verify against. The reference model
 in ``model/`` computes the same results bit for bit. It describes release
-1.0, whose RTL is frozen at commit 5578c20 and whose layout is built by
-commit fadd081.
+1.1, whose RTL is frozen at commit 5578c20 and whose layout is built by
+commit fadd081, as for release 1.0. Release 1.1 adds the pairing unit's
+schedule to the Pairing section.
 
 Clocks and resets
 -----------------

@@ -358,3 +358,33 @@ this table.
      - 0
      - 4,072.7 partition cells, 6,065.0 top cells
      - 47
+   * - turnaround run, mutants and coverage of both levels
+     - both
+     - bench, coverage and mutants PASS; top 26 of 30 and 17 of 20, partition 28 of 30 and 19 of 20
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 48
+   * - top whole run on the release 1.0 layout, no partition run in the build folder
+     - zpr
+     - levels FAIL (no run of the partition had judged its GDS), record FAIL (power 9.8 mW without the partitions' share); the other 28 checks PASS
+     - +83.6
+     - 0
+     - +13.0
+     - 1 on 1 edge
+     - 0
+     - -
+     - 48
+   * - release 1.1, release runs on the release 1.0 layout
+     - both
+     - SIGNOFF PASS (zpr_group, then zpr) with ``--release``
+     - +19.9 (partition), +83.6 (top)
+     - 0
+     - +9.8, +13.0
+     - 1 on 1 edge
+     - 0
+     - 4,072.7 partition cells, 6,065.0 top cells
+     - 48

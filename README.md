@@ -18,30 +18,29 @@ eight partitions drawn as their abstracts and the spine's cells and wiring
 between the columns (layout of runs 46 and 47). The routed partition is in
 `doc/images/zpr_group.png`.
 
-**Release 1.0. Status: not signed off.** The partition `zpr_group` is signed
-off: its whole sign-off run gives SIGNOFF PASS (run 47, sign-off version
-1.6d). The top level `zpr` passes 28 checks of its whole run and
-ends SIGNOFF OPEN (run 47). Its one open item is the mutant check of the full
-draw, 25 of 30 caught against 26, which stands in `signoff/pending` with a
-reason that starts with 'tool:'. One survivor is equivalent, and the
-project's own proof (`make mutant-proofs`, with the equivalence tool) stands
-in for the check's proof, which stops at a fixed CPU limit at the top's size
-in version 1.6d. The other four survivors cannot be shown at the top's ports
-(record 39). Flat timing across both levels, the partition's port budgets in
-all eight placed contexts, the scan shift simulation of all 59 chains, the
-SLVT share and the read-back of the hand-off constraints pass.
+**Release 1.1. Status: signed off.** Both levels end SIGNOFF PASS in their
+release runs (`signoff run ... --release`, run 48, sign-off version 1.6d),
+the partition `zpr_group` first, on the layout of release 1.0. The bench has
+a new run that checks the pairing unit's turnaround between channels, which
+the specification's Pairing section now states. With it the top's mutant
+check catches 26 of 30 of the full draw, the bar, and its pending row is
+gone (record 48). Flat timing across both levels, the partition's port
+budgets in all eight placed contexts, the scan shift simulation of all 59
+chains, the SLVT share and the read-back of the hand-off constraints pass
+(runs 46 and 47).
 
 ## Targets and results
 
-Release 1.0 is the layout of commit fadd081, with the RTL frozen at
-commit 5578c20 and the outlines frozen in the layout settings. The figures
-come from run 47, `make signoff` from a clean checkout of that commit: both
-levels rebuilt, both whole sign-off runs (partition first, figures renewed
-with `--record`), flat timing with the budget report, and every own check
-and hand-off step. Run 46 is the same layout built in the working folder;
-its timing sign-off, flat timing and own checks gave the same figures, and
-record 47 compares the two. Later commits change only documents and
-records. Run records are in `runs/`.
+Release 1.1 is the layout of release 1.0, built by commit fadd081, with the
+RTL frozen at commit 5578c20 and the outlines frozen in the layout settings.
+Only the bench, the reference model and the specification changed since.
+The layout figures come from run 47, `make signoff` from a clean checkout of
+commit fadd081: both levels rebuilt, both whole sign-off runs (partition
+first, figures renewed with `--record`), flat timing with the budget report,
+and every own check and hand-off step. Run 46 is the same layout built in the
+working folder. The bench, coverage and mutant figures and the verdicts come
+from run 48, the release runs of both levels on that layout at commit
+b35cc3b. Run records are in `runs/`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -61,8 +60,9 @@ records. Run records are in `runs/`.
 | Static IR drop, partition | 1% | 0.47% | 47 | met |
 | Static IR drop, top | 2% | 0.93% | 47 | met |
 | DRC, LVS | clean | both levels clean (LVS traces metal and vias to the cells' pins; ASAP7 has no device-level deck) | 47 | met |
-| Coverage | 90% of lines and branches | 99.0% / 98.0% (top), 99.4% / 98.0% (partition) | 47 | met |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top 25 of 30 and 17 of 20, partition 28 of 30 and 19 of 20 | 47 | open at the top (pending, 'tool:'), met in the partition |
+| Coverage | 90% of lines and branches | 99.0% / 98.0% (top), 99.4% / 98.0% (partition) | 48 | met |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top 26 of 30 and 17 of 20, partition 28 of 30 and 19 of 20 | 48 | met |
+| Pairing unit turnaround | as the specification's Pairing section states | 55, 60, 52 and 56 cycles between the channel pairs 1 to 0, 3 to 2, 5 to 4 and 7 to 6, each as expected | bench `test=turnaround`, 48 | met |
 | Die area | at most 11,930 um2 (partition) and 118,030 um2 (top), the outlines at RTL freeze | 11,925.3 and 118,022.6 um2, frozen in the layout settings | 47 (goals) | met |
 | Utilization | 56% at the floorplan | 56.1% of the partition core at the floorplan stage on the frozen outline; 60.8% at the end (cells and SRAMs), spine cells 29.1% of the area outside the partitions | 46 (floorplan and views stages, `make utilization`) | met |
 | Hold delay cells | reported | 721 in the partition (35 on scan paths) and 855 at the top (62), 6,623 over the die (21,501 before record 45) | 46 | - |
@@ -83,11 +83,15 @@ Closed:
   the review table of every finding of the plan's review and the later
   cases. The bench passes every run at both levels, including the 100 MS/s
   run at the descriptor bound (finding R7).
-- The partition, signed off (run 47), on its frozen outline.
-- At the top: LVS of the GDS merged with the partitions', the reset
-  crossings, the gate-level runs from random starts, IR drop, DRC, timing in
-  both modes at SS and FF, the goal on die area and the level check against
-  the partition's run (run 47).
+- Both levels signed off: SIGNOFF PASS in the release runs of the partition
+  and then the top (run 48), on the layout of release 1.0. At the top this
+  covers LVS of the GDS merged with the partitions', the reset crossings,
+  the gate-level runs from random starts, IR drop, DRC, timing in both modes
+  at SS and FF, the goal on die area and the level check against the
+  partition's run.
+- The pairing unit's schedule is stated in the specification, and the bench
+  run ``test=turnaround`` checks its turnaround between channels from the
+  point port (record 48). The top's mutant check catches 26 of 30.
 - The partition's port budgets hold in all eight placed contexts and both
   orientations, at SS and FF in both modes (`make port-budgets`, runs 46 and 47). The
   top's layout reads the partition's view held to those budgets (record 46).
@@ -110,13 +114,16 @@ Closed:
 
 Open:
 
-- The top's mutant check of the full draw: 25 of 30 against 26 (run 47).
-  Survivor 5 is equivalent, proved after reset by `make mutant-proofs`
-  (with the equivalence tool, not by the sign-off command, whose proof stops
-  at a fixed CPU limit of 20 s at this size). Survivors 6, 9, 14 and 21
-  change nothing at the top's ports that the specification fixes (record
-  39). A bench check of the partition outputs in reset catches 21, but
-  sign-off's design check rejects a bench that reaches inside the design.
+- The top's tree reaches the partitions' flip-flops 28.5 ps (SS) to 17 ps
+  (FF) earlier than the spine's, and the top keeps 25 ps of functional and
+  12 ps of shift hold margin for that difference (record 45).
+- The views' clock-tree arcs are not yet set beside the insertion table,
+  and the integration notes do not say which figure a chip tree should
+  balance the block by.
+- Survivors 5, 9, 14 and 21 of the top's full draw stay, with the answers of
+  record 39; survivor 5 is equivalent after reset (`make mutant-proofs`),
+  while the check's own proof stops at its fixed CPU limit of 20 s at this
+  size.
 
 ## RTL freeze
 
