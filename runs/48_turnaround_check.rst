@@ -123,3 +123,15 @@ locked limits:
 
 The verdict lines of both are in ``runs/excerpts``. The layout, views and
 timing figures are run 47's, since the layout did not change.
+
+CI
+--
+
+``.ci/run`` ran from a fresh clone of the release commit 3466183 (tag
+``v1.1``) with an empty HOME: exit 0 after 17 minutes. The lock item reads
+not applicable there, since a clone outside the project's working folder has
+no locked copy beside it. A first attempt that also cleared every other
+variable of the environment stopped at ``make mutant-proofs`` with "No rule
+to make target 'build/lib/fakeram_256x64.lib'": the kit's Liberty is found
+through ``FLOW_HOME``, which the machine's environment sets and that attempt
+had removed.

@@ -380,7 +380,7 @@ this table.
      - 48
    * - release 1.1, release runs on the release 1.0 layout
      - both
-     - SIGNOFF PASS (zpr_group, then zpr) with ``--release``
+     - SIGNOFF PASS (zpr_group, then zpr) with ``--release``; CI passed
      - +19.9 (partition), +83.6 (top)
      - 0
      - +9.8, +13.0

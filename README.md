@@ -109,8 +109,8 @@ Closed:
   minutes): both levels rebuilt byte for byte as in the working folder, both
   whole sign-off runs with the locked limits, every own check and the
   hand-off, exit 0.
-- `.ci/run` from a fresh clone of the release commit (tag `v1.0`) with an
-  empty HOME: exit 0 in 17 minutes (record 47).
+- `.ci/run` from a fresh clone of the release commit (tag `v1.1`) with an
+  empty HOME: exit 0 in 17 minutes (record 48).
 
 Open:
 
