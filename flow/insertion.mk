@@ -12,7 +12,7 @@ INSERTION_ENV = PLATFORM_DIR=$(PLATFORM_DIR) GROUP_NETLIST=$(GROUP_LAYOUT)/final
 	GROUP_SPEF=$(FLAT_DIR)/zpr_group.spef TOP_SPEF=$(FLAT_DIR)/zpr.spef GROUP_VIEWS=$(GROUP_VIEWS) \
 	GROUP_SDC=$(GROUP_SDC) TOP_SDC=$(TOP_SDC)
 
-.PHONY: clock-insertion scan-table
+.PHONY: clock-insertion view-arcs scan-table
 
 # Run on the netlists, parasitics and views already built, so that a missing
 # file fails a session instead of starting a layout.
@@ -35,3 +35,26 @@ scan-table: $(SCRIPTS_DIR)/scan_table.py
 	python3 $(SCRIPTS_DIR)/scan_table.py --top $(TOP_LAYOUT)/scan_chains.txt \
 	  --partition $(GROUP_LAYOUT)/scan_chains.txt --out $(SCAN_TABLE_DIR)/scan_chains.rpt \
 	  --rst $(SCAN_TABLE_DIR)/scan_chains.rst --label "$(INSERTION_LABEL)"
+
+# Clock-tree arcs of both levels' views against the insertion table: the
+# clock sinks of each level and corner without derates or port drivers, at
+# the slew that the top's insertion reports give each clock pin. Run after
+# clock-insertion; a missing report fails.
+ARCS_DIR ?= build/view_arcs
+ARCS_RUNS = $(foreach level,zpr zpr_group,$(foreach corner,$(INSERTION_CORNERS),$(level)/$(corner)))
+
+view-arcs: $(SCRIPTS_DIR)/view_arcs.tcl $(SCRIPTS_DIR)/view_arcs.py
+	@echo "view arcs: $(ARCS_RUNS), $(INSERTION_JOBS) at a time"
+	@rm -f $(ARCS_DIR)/view_arcs.rpt $(ARCS_DIR)/view_arcs.rst
+	@for run in $(ARCS_RUNS); do rm -f $(ARCS_DIR)/$$run/sinks.txt; mkdir -p $(ARCS_DIR)/$$run; done
+	@printf '%s\n' $(ARCS_RUNS) | xargs -P $(INSERTION_JOBS) -I RUN sh -c ' \
+	  level=$${1%/*}; corner=$${1#*/}; \
+	  echo "view arcs: start $$1"; \
+	  if env $(INSERTION_ENV) ARCS_LEVEL=$$level ARCS_CORNER=$$corner ARCS_REPORTS=$(ARCS_DIR)/$$1 \
+	    ARCS_INSERTION=$(INSERTION_DIR)/zpr/$$corner/insertion.rpt \
+	    $(STA) -no_splash -exit $(SCRIPTS_DIR)/view_arcs.tcl > $(ARCS_DIR)/$$1/session.log 2>&1; \
+	  then echo "view arcs: done $$1"; \
+	  else echo "view arcs: $$1 failed, see $(ARCS_DIR)/$$1/session.log"; fi' sh RUN
+	python3 $(SCRIPTS_DIR)/view_arcs.py --arcs $(ARCS_DIR) --insertion $(INSERTION_DIR) \
+	  --group-views $(GROUP_VIEWS) --top-views $(TOP_VIEWS) --settings $(TOP_SETTINGS) \
+	  --out $(ARCS_DIR)/view_arcs.rpt --rst $(ARCS_DIR)/view_arcs.rst --label "$(INSERTION_LABEL)"

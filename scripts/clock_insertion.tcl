@@ -144,6 +144,19 @@ proc insertions {pins port_early port_late} {
   return $values
 }
 
+# Give each pin's late rising slew.
+proc slews {pins} {
+  set values {}
+  foreach pin $pins {
+    set slew [get_property $pin slew_max_rise]
+    if {![string is double -strict $slew] || abs($slew) > 1e6} {
+      error "no clock slew at [get_full_name $pin]"
+    }
+    lappend values $slew
+  }
+  return $values
+}
+
 set rows {}
 proc row {clock sinks values} {
   set count [llength $values]
@@ -186,6 +199,7 @@ foreach name {clk pclk} {
     error "the net of port $name drives no cell"
   }
   row $name port_drive [insertions $loads $port_early $port_late]
+  row $name port_slew [slews [lindex $sources 0]]
 
   # Measure rising-edge registers only; stop on any other kind, since its
   # latency would need a different edge.
@@ -246,6 +260,7 @@ foreach name {clk pclk} {
   }
   if {[llength $blocks] > 0} {
     row $name partition_clock_pins [insertions $blocks $port_early $port_late]
+    row $name partition_pin_slew [slews $blocks]
   }
   if {[llength $gates] > 0} {
     row $name clock_gates [insertions $gates $port_early $port_late]
@@ -263,6 +278,8 @@ puts $report "# Each sink's figure is the mean of its early and late arrival of 
 puts $report "# clock port's, in ps. The registers are the edge-triggered flip-flops; SRAM clock pins, partition"
 puts $report "# clock pins and clock gates are listed apart and are not among the registers. port_drive is the"
 puts $report "# arrival at the cells on the clock port's net, the delay of the constraints' driving cell and wire."
+puts $report "# port_slew and partition_pin_slew are the late rising slew at the clock port and at the partitions'"
+puts $report "# clock pins, in ps."
 puts $report [format "%-5s  %-20s  %6s  %8s  %8s  %8s" clock sinks count min mean max]
 foreach line $rows {
   puts $report $line
