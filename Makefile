@@ -93,9 +93,11 @@ HANDOFF_REPORTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),
 	report:latency_table.rpt=$(LATENCY_DIR)/latency_table.rpt \
 	report:budgets.rpt=$(BUDGETS_REPORT) \
 	report:clock_insertion.rpt=$(INSERTION_DIR)/insertion.rpt \
+	report:view_arcs.rpt=$(ARCS_DIR)/view_arcs.rpt \
+	report:tree_balance.rpt=$(TOP_LAYOUT)/reports/5_cts_balance.rpt \
 	report:scan_chains.rpt=$(SCAN_TABLE_DIR)/scan_chains.rpt \
 	report:sdc_readback.rpt=$(HANDOFF_SDC_DIR)/readback.rpt
-handoff: gds-zpr_group views-zpr_group gds-zpr views-zpr spef-zpr latency-table
+handoff: gds-zpr_group views-zpr_group gds-zpr views-zpr spef-zpr latency-table tree-balance view-arcs
 	python3 scripts/handoff.py --out $(HANDOFF_DIR) \
 	  --level zpr_group gds=$(GROUP_LAYOUT)/final.gds lef=$(GROUP_VIEWS)/zpr_group.lef \
 	    $(foreach corner,$(VIEW_CORNERS),lib=$(GROUP_VIEWS)/zpr_group_$(corner).lib) \
@@ -111,7 +113,7 @@ handoff: gds-zpr_group views-zpr_group gds-zpr views-zpr spef-zpr latency-table
 # out on the partition's routed views; every step runs, and any failure fails
 # the target at the end.
 SIGNOFF_STEPS = "gds-zpr_group views-zpr_group" signoff-zpr_group "gds-zpr views-zpr" signoff-zpr \
-	flat-timing port-budgets clock-insertion scan-table scan-sim "slvt-zpr_group slvt-zpr" \
+	tree-balance flat-timing port-budgets clock-insertion view-arcs scan-table scan-sim "slvt-zpr_group slvt-zpr" \
 	handoff-sdc sdc-readback utilization handoff
 
 signoff:

@@ -99,6 +99,11 @@ foreach entry $memory_clocks {
   puts [format "cts: [[$iterm getInst] getName] clocked from %s, %.1f um away" [$best getName] [expr {double($best_distance) / $dbu}]]
 }
 
+# trim the partitions' clock pins to the spine's flip-flops
+if {[info exists partition_clock_insertion]} {
+  source $::env(FLOW_DIR)/clock_trim.tcl
+}
+
 # time the built tree, port delays from the mean arrival
 estimate_parasitics -placement
 read_constraints_after_tree

@@ -25,12 +25,19 @@ $(GROUP_BUDGET_LIB): $(GROUP_VIEWS)/zpr_group_slow.lib $(SCRIPTS_DIR)/budget_vie
 	python3 $(SCRIPTS_DIR)/budget_view.py --view $(GROUP_VIEWS)/zpr_group_slow.lib \
 	  --report $(GROUP_VIEWS)/zpr_group_slow.rpt --sdc $(GROUP_SDC) --output $@
 
+# The tree builder takes each partition's insertion from the clock-tree arcs
+# of the view that it reads. Give it a copy of the slow view whose arcs hold
+# the partition's measured insertion from the top's settings.
+GROUP_TREE_LIB := $(GROUP_VIEWS)/zpr_group_slow_tree.lib
+$(GROUP_TREE_LIB): $(TOP_GROUP_LIB) $(SCRIPTS_DIR)/tree_view.py $(TOP_SETTINGS)
+	python3 $(SCRIPTS_DIR)/tree_view.py --view $(TOP_GROUP_LIB) --settings $(TOP_SETTINGS) --output $@
+
 # Repair at both corners after the tree and on global routes, each corner
 # with the partition's view of that corner (its placed abstract's slow view
 # at both, until the routed views exist).
 TOP_REPAIR_ENV = $(TOP_ENV) GROUP_LIB_FAST=$(TOP_GROUP_LIB_FAST) CORNERS="slow fast"
 
-.PHONY: ports-zpr cts-zpr groute-zpr route-zpr final-zpr gds-zpr views-zpr spef-zpr flat-timing signoff-timing-zpr signoff-zpr \
+.PHONY: tree-balance ports-zpr cts-zpr groute-zpr route-zpr final-zpr gds-zpr views-zpr spef-zpr flat-timing signoff-timing-zpr signoff-zpr \
 	power-sources-zpr picture-final-zpr
 
 # buffers at the inputs that placement left bare
@@ -41,10 +48,17 @@ $(TOP_LAYOUT)/4_ports.odb: $(TOP_LAYOUT)/4_ports.md5
 
 # clock tree, with setup and hold repair
 $(TOP_LAYOUT)/5_cts.md5: $(TOP_LAYOUT)/4_ports.odb $(TOP_COMMON) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_reorder.tcl \
-		layout-stamp-force
+		$(FLOW_DIR)/clock_trim.tcl $(GROUP_TREE_LIB) layout-stamp-force
 	$(stamp)
 $(TOP_LAYOUT)/5_cts.odb: $(TOP_LAYOUT)/5_cts.md5
-	$(call run_stage,$(TOP_REPAIR_ENV),$(FLOW_DIR)/cts.tcl,$(TOP_LAYOUT)/4_ports.odb)
+	$(call run_stage,$(TOP_REPAIR_ENV) GROUP_LIB=$(GROUP_TREE_LIB),$(FLOW_DIR)/cts.tcl,$(TOP_LAYOUT)/4_ports.odb)
+
+# Compare the mean clock arrival at the spine's and the partitions'
+# flip-flops after the tree; more than tree_balance_limit fails.
+$(TOP_LAYOUT)/reports/5_cts_balance.rpt: $(TOP_LAYOUT)/5_cts.odb $(FLOW_DIR)/tree_balance.tcl
+	@mkdir -p $(dir $@)
+	$(call run_stage,$(TOP_REPAIR_ENV),$(FLOW_DIR)/tree_balance.tcl,$(TOP_LAYOUT)/5_cts.odb)
+tree-balance: $(TOP_LAYOUT)/reports/5_cts_balance.rpt
 
 # global route, repair and antennas
 $(TOP_LAYOUT)/6_groute.md5: $(TOP_LAYOUT)/5_cts.odb $(TOP_COMMON) $(FLOW_DIR)/route.tcl layout-stamp-force

@@ -66,19 +66,39 @@ set clock_buffers {BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 24
 set clock_cluster_diameter 40
 set clock_max_skew 30
+# Balance each partition by its flip-flops' mean clock insertion from its
+# clock pin, without derates, at the slew that the top's tree gives the pin
+# (13.8 ps at SS, 9.1 ps at FF): 187.2 ps at SS and 115.4 ps at FF, measured
+# on the release 1.0 layout by the clock-tree arc report (make view-arcs).
+# The tree builder reads a block's insertion from the maximum clock-tree arc
+# of its view, which is the latest memory clock pin; from that it left the
+# partitions' flip-flops 28.5 ps earlier than the spine's. Given the measured
+# figure, it left them 18 ps late, since it places a block's pin in steps of
+# a tree level. So the tree is built for a partition 30 ps slower, one level
+# at SS, and each pin is then trimmed with buffers to the measured figure at
+# SS. The FF figure is for the balance report.
+set partition_clock_insertion 187.2
+set partition_clock_insertion_fast 115.4
+set partition_clock_headroom 30
+set clock_trim_cells {BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_trim_steps 4
+set clock_trim_tolerance 3
+set tree_balance_limit 10
 
 # timing repair, ps
 set setup_margin 10
-# Keep 25 ps of hold at the top's paths, because flat timing counts the port
-# budgets from the mean arrival of both levels' registers, which sat up to
-# 17 ps earlier at FF than the spine's own.
-set hold_margin 25
-# Give the shift paths into the scan inputs 12 ps, which covers most of the
-# same difference at the scan ports. Once the chains follow the tree the
-# other shift paths are hops between neighbours on one clock leaf, or from a
-# later leaf to an earlier one, whose slack barely moves from estimate to
-# extraction.
-set shift_hold_margin 12
+# Keep 15 ps of hold at the top's paths: on the release 1.0 layout the
+# worst functional hold fell by 12 ps from global route, where repair left
+# 25 ps, to sign-off at FF, and the balanced tree leaves up to 3 ps between
+# the mean arrival of both levels, from which flat timing counts the port
+# budgets, and the spine's own.
+set hold_margin 15
+# Give the shift paths 8 ps. The scan inputs see the same difference of
+# mean arrivals at the scan ports, and the other shift paths are hops
+# between neighbours on one clock leaf, or from a later leaf to an earlier
+# one, once the chains follow the tree, whose slack barely moves from
+# estimate to extraction.
+set shift_hold_margin 8
 set hold_buffer_percent 30
 
 # routing
