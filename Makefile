@@ -94,10 +94,9 @@ HANDOFF_REPORTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),
 	report:budgets.rpt=$(BUDGETS_REPORT) \
 	report:clock_insertion.rpt=$(INSERTION_DIR)/insertion.rpt \
 	report:view_arcs.rpt=$(ARCS_DIR)/view_arcs.rpt \
-	report:tree_balance.rpt=$(TOP_LAYOUT)/reports/5_cts_balance.rpt \
 	report:scan_chains.rpt=$(SCAN_TABLE_DIR)/scan_chains.rpt \
 	report:sdc_readback.rpt=$(HANDOFF_SDC_DIR)/readback.rpt
-handoff: gds-zpr_group views-zpr_group gds-zpr views-zpr spef-zpr latency-table tree-balance view-arcs
+handoff: gds-zpr_group views-zpr_group gds-zpr views-zpr spef-zpr latency-table view-arcs
 	python3 scripts/handoff.py --out $(HANDOFF_DIR) \
 	  --level zpr_group gds=$(GROUP_LAYOUT)/final.gds lef=$(GROUP_VIEWS)/zpr_group.lef \
 	    $(foreach corner,$(VIEW_CORNERS),lib=$(GROUP_VIEWS)/zpr_group_$(corner).lib) \
