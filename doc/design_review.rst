@@ -215,3 +215,17 @@ test or run yet, and stays listed in the README's open items.
        first record of a pixel that was already waiting.
      - bench run ``test=turnaround`` (four channel pairs, gaps from the
        reference model); the top's mutant check, record 48
+   * - C11
+     - The top's tree balanced each partition by the maximum clock-tree arc
+       of its view, the latest SRAM, and left the partitions' flip-flops
+       28.5 ps earlier than the spine's at SS. The views' arcs were not set
+       beside the insertion table, and the notes did not say which figure a
+       chip tree should balance a block by.
+     - moderate
+     - The tree is built for the partition's measured insertion plus one
+       tree level, and each partition's clock pin is trimmed to the
+       measured figure; the top's hold margins go back to 15 and 8 ps. The
+       notes say what the arcs contain and give the figure to balance by.
+     - ``make view-arcs`` (every residual within 2 ps), ``make
+       tree-balance`` (within 10 ps at the clock tree stage), the insertion
+       table's flat rows; record 49

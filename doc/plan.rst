@@ -208,8 +208,17 @@ Clocks and resets
 
 The top's ``clk`` port is at the top end of the spine. A trunk runs to
 mid-spine, from which the tree reaches the spine's registers and the eight
-partition clock pins, counting each partition's own insertion delay from its
-timing view. Partition trees start at the middle of the port edge. Each
+partition clock pins. A partition's registers are clocked at the arrival at
+its pin plus the partition's own insertion, 187.2 ps at SS without derates,
+so each pin must be reached that much earlier than the spine's registers.
+The tree builder takes that figure from the clock-tree arcs of the view it
+reads, and places a pin only in steps of a tree level, some 30 ps at SS. The
+top's tree is therefore built on a copy of the partition view whose arcs
+hold the measured insertion plus one level, which leaves every partition
+early, and buffers are then put in front of each partition's pin until pin
+plus insertion meets the spine's mean at SS. The means of both levels'
+registers then lie within 3 ps of each other at every corner. Partition
+trees start at the middle of the port edge. Each
 SRAM's clock pin is hung on the nearest register leaf after the tree is
 built, so that it is clocked with the registers that write it, and no leaf
 takes two SRAMs, since two SRAM clock pins slowed a leaf's edge past the
@@ -412,10 +421,14 @@ to meet the 8 ps hold uncertainty, the hold time and the repair margin.
 
 Hold repair uses a margin for each mode. Functional paths keep 15 ps in the
 partition, because flat timing reads hold inside a partition about 5 ps worse
-than the partition alone, and 10 ps at the top. The shift paths into the
-scan inputs get 8 ps in the partition (the same 5 ps and 3 ps for routing)
-and 5 ps at the top, since they are short hops that change little from the
-estimate to extraction. In ``shift`` mode every clock
+than the partition alone. The top keeps 15 ps too: on the release 1.0 layout
+its worst functional hold fell by 12 ps from global route to sign-off at FF,
+and the balanced tree leaves up to 3 ps between the mean arrival of both
+levels' registers, from which flat timing counts the top's port budgets, and
+the spine's own. The shift paths into the scan inputs get 8 ps at both
+levels (in the partition the same 5 ps and 3 ps for routing, at the top the
+3 ps of balance and 5 ps for routing), since they are short hops that change
+little from the estimate to extraction. In ``shift`` mode every clock
 gate is open and both reset synchronizers are bypassed. Each bypass select is
 an instantiated AO22 cell of the kit with an inverter on ``scan_mode``, kept
 through synthesis. Merged into other gates it kept a redundant term through
