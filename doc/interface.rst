@@ -9,9 +9,9 @@ record for each pair or unpaired peak. This document specifies what you see at
 the ports and registers of the top level ``zpr`` and of the lane-group
 partition ``zpr_group``, fully enough to verify against. The reference model
 in ``model/`` computes the same results bit for bit. It describes release
-1.1, whose RTL is frozen at commit 5578c20 and whose layout is built by
-commit fadd081, as for release 1.0. Release 1.1 adds the pairing unit's
-schedule to the Pairing section.
+1.2, whose RTL is frozen at commit 5578c20 and whose layout is built by
+commit 42c203c. Release 1.1 added the pairing unit's schedule to the Pairing
+section.
 
 Clocks and resets
 -----------------
@@ -365,7 +365,7 @@ Pairing
 The pairing unit holds the refined peaks of one pixel for each channel and
 closes the pixel when it has the results of all its jobs. It forms the cost of
 every up peak u with every down peak v,
-cost = |pos_u - pos_v| + (|mag_u - mag_v| >> ``CFG.cost_shift``), and then
+cost = \|pos_u - pos_v\| + (\|mag_u - mag_v\| >> ``CFG.cost_shift``), and then
 evaluates all 24 assignments of the four up positions to the four down
 positions. An assignment's total adds, for each up position i and its
 partner sigma(i):

@@ -10,9 +10,9 @@ spine's crossbar, so the dispatcher can give a peak pair to whichever group is
 free. The behaviour at the ports and registers is specified in the interface
 document (Tremolite-ZPR interface and behaviour). This document covers the
 structure, the floorplan, the clocks, the power grid and test, and derives the
-main sizes and margins. It describes release 1.1, whose RTL is frozen at
-commit 5578c20 and whose layout is built by commit fadd081, as for release
-1.0.
+main sizes and margins. It describes release 1.2, whose RTL is frozen at
+commit 5578c20 and whose layout is built by commit 42c203c. The partition's
+layout is that of releases 1.0 and 1.1, rebuilt byte for byte.
 
 The block is built in ASAP7 for 900 MHz (1.111 ns) at SS, 0.63 V, 100 C. The
 sample memories are the kit's ``fakeram_256x64`` (16.72 x 42 um, pins on one

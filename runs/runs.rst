@@ -388,3 +388,43 @@ this table.
      - 0
      - 4,072.7 partition cells, 6,065.0 top cells
      - 48
+   * - top tree on the partition's measured insertion, no trim
+     - zpr
+     - clock tree stage; balance report FAIL (partitions +17.6 ps at SS, +12.6 ps at FF)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 49
+   * - the same with a skew bound of 15 ps
+     - zpr
+     - clock tree stage; balance report FAIL (+12.2 ps at SS, +13.3 ps at FF), tree 46 ps slower
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 49
+   * - tree for the figure plus one level, then clock trim
+     - zpr
+     - balance report PASS (0.0 ps at SS, -0.8 ps at FF); timing sign-off, flat timing, budget report, arc report, read-back PASS
+     - +69.4 (top), +53.0 (flat)
+     - 0
+     - +9.0, +9.0 (flat)
+     - 1 on 1 edge
+     - 0
+     - 6,013.7 top cells
+     - 49
+   * - release 1.2, make signoff from a clean checkout
+     - both
+     - SIGNOFF PASS (zpr_group, then zpr); every own step passed
+     - +19.9 (partition), +69.4 (top), +53.0 (flat)
+     - 0
+     - +9.8, +9.0, +9.0 (flat)
+     - 1 on 1 edge
+     - 0
+     - 4,072.7 partition cells, 6,013.7 top cells
+     - 50

@@ -5,19 +5,19 @@ zpr,bench_rate_descriptor_delay_cycles,1400
 zpr,bench_rate_pixels_dropped,0
 zpr,bench_rate_result_latency_cycles,19533
 zpr,bench_read_latency_cycles,8
-zpr,cell_area_um2,6065.02
+zpr,cell_area_um2,6013.65
 zpr,core_area_um2,15665.9
 zpr,die_area_um2,118023
 zpr,excepted_endpoints,4750
 zpr,exceptions,10
-zpr,hold_slack_ns,0.01304
+zpr,hold_slack_ns,0.008953
 zpr,max_delays_ns,7.111
 zpr,period_ns,1.111
-zpr,power_mw,284.81
-zpr,setup_slack_ns,0.083614
+zpr,power_mw,284.699
+zpr,setup_slack_ns,0.069371
 zpr,synth_cells,31191
 zpr,timed_endpoints,37332
-zpr,wire_length_um,485715
+zpr,wire_length_um,482081
 zpr_group,bench_cycles_per_pair,513
 zpr_group,bench_read_latency_cycles,8
 zpr_group,cell_area_um2,4072.68
