@@ -94,3 +94,11 @@ chain reports, whose first lines name the commit they were made at.
 ``runs/signoff.csv`` is the clone's, as ``--record`` wrote it: the top's
 cell area, hold and setup slack, power and wire length changed, the
 partition's figures did not.
+
+CI
+--
+
+``.ci/run`` ran from a fresh clone of the release commit 26f7603 (tag
+``v1.2``, this record's commit before the CI lines) with an empty HOME:
+exit 0 after 17 minutes. The lock item reads not applicable there, since a
+clone outside the project's working folder has no locked copy beside it.

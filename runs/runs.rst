@@ -420,7 +420,7 @@ this table.
      - 49
    * - release 1.2, make signoff from a clean checkout
      - both
-     - SIGNOFF PASS (zpr_group, then zpr); every own step passed
+     - SIGNOFF PASS (zpr_group, then zpr); every own step passed; CI passed
      - +19.9 (partition), +69.4 (top), +53.0 (flat)
      - 0
      - +9.8, +9.0, +9.0 (flat)

@@ -127,8 +127,8 @@ Closed:
   limits, every own check and the hand-off, exit 0. The clone's commit
   785f579 has the same tree before a rebase onto the release 1.1 documents
   (record 50).
-- `.ci/run` from a fresh clone of the release commit (tag `v1.1`) with an
-  empty HOME: exit 0 in 17 minutes (record 48).
+- `.ci/run` from a fresh clone of the release commit (tag `v1.2`) with an
+  empty HOME: exit 0 in 17 minutes (record 50).
 
 Open:
 
