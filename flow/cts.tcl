@@ -126,6 +126,7 @@ report_hold_kinds "after reordering" $hold_margin
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold_by_mode
+restore_spare_flops
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

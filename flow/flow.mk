@@ -21,7 +21,7 @@ TOP_SETTINGS := $(FLOW_DIR)/zpr.settings.tcl
 
 .PHONY: floorplan-zpr_group power-zpr_group scan-zpr_group place-zpr_group abstract-zpr_group \
 	layout-zpr_group check-floorplan-zpr_group picture-zpr_group \
-	cts-zpr_group groute-zpr_group route-zpr_group final-zpr_group gds-zpr_group views-zpr_group \
+	spares-zpr_group cts-zpr_group groute-zpr_group route-zpr_group final-zpr_group gds-zpr_group views-zpr_group \
 	signoff-timing-zpr_group signoff-zpr_group picture-routed-zpr_group \
 	floorplan-zpr power-zpr scan-zpr place-zpr layout-zpr check-floorplan-zpr picture-zpr \
 	pictures layout-stamp-force
@@ -90,11 +90,18 @@ $(GROUP_LAYOUT)/zpr_group.lef: $(GROUP_LAYOUT)/5_abstract.md5
 # setup and hold bind; the later stages read the slow corner alone.
 REPAIR_CORNERS = slow fast
 
-$(GROUP_LAYOUT)/5_cts.md5: $(GROUP_LAYOUT)/4_place.odb $(GROUP_COMMON) $(FLOW_DIR)/cts.tcl \
+# spare cells on the placed partition, ahead of the tree
+$(GROUP_LAYOUT)/4_spares.md5: $(GROUP_LAYOUT)/4_place.odb $(GROUP_COMMON) $(FLOW_DIR)/spares.tcl \
+		layout-stamp-force
+	$(stamp)
+$(GROUP_LAYOUT)/4_spares.odb: $(GROUP_LAYOUT)/4_spares.md5
+	$(call run_stage,$(GROUP_ENV),$(FLOW_DIR)/spares.tcl,$(GROUP_LAYOUT)/4_place.odb)
+
+$(GROUP_LAYOUT)/5_cts.md5: $(GROUP_LAYOUT)/4_spares.odb $(GROUP_COMMON) $(FLOW_DIR)/cts.tcl \
 		$(FLOW_DIR)/scan_reorder.tcl layout-stamp-force
 	$(stamp)
 $(GROUP_LAYOUT)/5_cts.odb: $(GROUP_LAYOUT)/5_cts.md5
-	$(call run_stage,$(GROUP_ENV) CORNERS="$(REPAIR_CORNERS)",$(FLOW_DIR)/cts.tcl,$(GROUP_LAYOUT)/4_place.odb)
+	$(call run_stage,$(GROUP_ENV) CORNERS="$(REPAIR_CORNERS)",$(FLOW_DIR)/cts.tcl,$(GROUP_LAYOUT)/4_spares.odb)
 
 $(GROUP_LAYOUT)/6_groute.md5: $(GROUP_LAYOUT)/5_cts.odb $(GROUP_COMMON) $(FLOW_DIR)/route.tcl \
 		layout-stamp-force
@@ -140,6 +147,7 @@ power-zpr_group: $(GROUP_LAYOUT)/2_power.odb
 scan-zpr_group: $(GROUP_LAYOUT)/3_scan.odb
 place-zpr_group: $(GROUP_LAYOUT)/4_place.odb
 abstract-zpr_group: $(GROUP_LAYOUT)/zpr_group.lef
+spares-zpr_group: $(GROUP_LAYOUT)/4_spares.odb
 layout-zpr_group: place-zpr_group abstract-zpr_group
 cts-zpr_group: $(GROUP_LAYOUT)/5_cts.odb
 groute-zpr_group: $(GROUP_LAYOUT)/6_groute.odb

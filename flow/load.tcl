@@ -132,6 +132,28 @@ proc check_supplies {args} {
   check_power_grid -net VSS {*}$args
 }
 
+# Put the spare flip-flops back on their own master after timing repair,
+# which changes the threshold of every cell without dont_touch, and a spare
+# flip-flop can't carry dont_touch, since that stops the tree builder.
+proc restore_spare_flops {} {
+  if {![info exists ::spare_cluster]} {
+    return
+  }
+  foreach {kind name count} $::spare_cluster {
+    if {$kind eq "SDFF"} {
+      set master [[ord::get_db] findMaster $name]
+    }
+  }
+  set restored 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_*_SDFF_* [$inst getName]] && [$inst getMaster] ne $master} {
+      $inst swapMaster $master
+      incr restored
+    }
+  }
+  puts "spares: $restored spare flip-flops put back on [$master getName]"
+}
+
 proc save_stage {name} {
   write_db $::layout/$name.odb
   write_def $::layout/$name.def

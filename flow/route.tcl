@@ -25,6 +25,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold_by_mode
+restore_spare_flops
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/6_congestion_repaired.rpt

@@ -17,7 +17,7 @@ TOP_GROUP_LIB := $(if $(wildcard $(GROUP_VIEWS)/zpr_group_slow.lib),$(GROUP_BUDG
 TOP_GROUP_LIB_FAST := $(or $(wildcard $(GROUP_VIEWS)/zpr_group_fast.lib),$(TOP_GROUP_LIB))
 TOP_ENV += GROUP_LEF=$(TOP_GROUP_LEF) GROUP_LIB=$(TOP_GROUP_LIB)
 PICTURE_ENV += GROUP_LEF=$(TOP_GROUP_LEF) GROUP_LIB=$(TOP_GROUP_LIB)
-TOP_STAGES = 1_floorplan 2_power 3_scan 4_place 4_ports 5_cts 6_groute final
+TOP_STAGES = 1_floorplan 2_power 3_scan 4_place 4_ports 4_spares 5_cts 6_groute final
 $(addprefix $(TOP_LAYOUT)/,$(addsuffix .md5,$(TOP_STAGES))): $(TOP_GROUP_LEF) $(TOP_GROUP_LIB) $(TOP_GROUP_LIB_FAST)
 $(addprefix $(TOP_LAYOUT)/,$(addsuffix .odb,$(TOP_STAGES))): THREADS = $(TOP_THREADS)
 
@@ -37,7 +37,7 @@ $(GROUP_TREE_LIB): $(TOP_GROUP_LIB) $(SCRIPTS_DIR)/tree_view.py $(TOP_SETTINGS)
 # at both, until the routed views exist).
 TOP_REPAIR_ENV = $(TOP_ENV) GROUP_LIB_FAST=$(TOP_GROUP_LIB_FAST) CORNERS="slow fast"
 
-.PHONY: tree-balance ports-zpr cts-zpr groute-zpr route-zpr final-zpr gds-zpr views-zpr spef-zpr flat-timing signoff-timing-zpr signoff-zpr \
+.PHONY: tree-balance ports-zpr spares-zpr cts-zpr groute-zpr route-zpr final-zpr gds-zpr views-zpr spef-zpr flat-timing signoff-timing-zpr signoff-zpr \
 	power-sources-zpr picture-final-zpr
 
 # buffers at the inputs that placement left bare
@@ -46,12 +46,18 @@ $(TOP_LAYOUT)/4_ports.md5: $(TOP_LAYOUT)/4_place.odb $(TOP_COMMON) $(FLOW_DIR)/t
 $(TOP_LAYOUT)/4_ports.odb: $(TOP_LAYOUT)/4_ports.md5
 	$(call run_stage,$(TOP_ENV),$(FLOW_DIR)/top_ports.tcl,$(TOP_LAYOUT)/4_place.odb)
 
+# spare cells on the placed spine, ahead of the tree
+$(TOP_LAYOUT)/4_spares.md5: $(TOP_LAYOUT)/4_ports.odb $(TOP_COMMON) $(FLOW_DIR)/spares.tcl layout-stamp-force
+	$(stamp)
+$(TOP_LAYOUT)/4_spares.odb: $(TOP_LAYOUT)/4_spares.md5
+	$(call run_stage,$(TOP_ENV),$(FLOW_DIR)/spares.tcl,$(TOP_LAYOUT)/4_ports.odb)
+
 # clock tree, with setup and hold repair
-$(TOP_LAYOUT)/5_cts.md5: $(TOP_LAYOUT)/4_ports.odb $(TOP_COMMON) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_reorder.tcl \
+$(TOP_LAYOUT)/5_cts.md5: $(TOP_LAYOUT)/4_spares.odb $(TOP_COMMON) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_reorder.tcl \
 		$(FLOW_DIR)/clock_trim.tcl $(GROUP_TREE_LIB) layout-stamp-force
 	$(stamp)
 $(TOP_LAYOUT)/5_cts.odb: $(TOP_LAYOUT)/5_cts.md5
-	$(call run_stage,$(TOP_REPAIR_ENV) GROUP_LIB=$(GROUP_TREE_LIB),$(FLOW_DIR)/cts.tcl,$(TOP_LAYOUT)/4_ports.odb)
+	$(call run_stage,$(TOP_REPAIR_ENV) GROUP_LIB=$(GROUP_TREE_LIB),$(FLOW_DIR)/cts.tcl,$(TOP_LAYOUT)/4_spares.odb)
 
 # Compare the mean clock arrival at the spine's and the partitions'
 # flip-flops after the tree; more than tree_balance_limit fails.
@@ -73,6 +79,7 @@ $(TOP_LAYOUT)/final.odb: $(TOP_LAYOUT)/final.md5
 	$(call run_stage,$(TOP_ENV),$(FLOW_DIR)/finish.tcl,$(TOP_LAYOUT)/6_groute.odb)
 
 ports-zpr: $(TOP_LAYOUT)/4_ports.odb
+spares-zpr: $(TOP_LAYOUT)/4_spares.odb
 cts-zpr: $(TOP_LAYOUT)/5_cts.odb
 groute-zpr: $(TOP_LAYOUT)/6_groute.odb
 route-zpr final-zpr: $(TOP_LAYOUT)/final.odb

@@ -59,6 +59,31 @@ set place_density 0.5
 set clock_ports {clk pclk}
 set port_buffer BUFx2_ASAP7_75t_L
 
+# spare cells, placed after global placement and before the clock tree
+# A full cluster: two NAND2, two NOR2, one NAND3, one NOR3, two inverters,
+# one AOI22, one OAI22, one AO22 (with an inverter it makes the 2:1 mux that
+# the kit lacks), one XNOR2, one buffer of drive 4 and one scan flip-flop of
+# the design's kind, all LVT, and one tie-low cell for all their inputs.
+set spare_cluster {NAND2 NAND2xp5_ASAP7_75t_L 2 NOR2 NOR2xp33_ASAP7_75t_L 2 NAND3 NAND3xp33_ASAP7_75t_L 1
+  NOR3 NOR3xp33_ASAP7_75t_L 1 INV INVx1_ASAP7_75t_L 2 AOI22 AOI22xp5_ASAP7_75t_L 1 OAI22 OAI22xp5_ASAP7_75t_L 1
+  AO22 AO22x1_ASAP7_75t_L 1 XNOR2 XNOR2xp5_ASAP7_75t_L 1 BUF BUFx4_ASAP7_75t_L 1 SDFF SDFHx1_ASAP7_75t_L 1}
+set spare_tie TIELOx1_ASAP7_75t_L
+# The grid covers the spine's rows between the partition columns, from one
+# port end to the other (47.95 x 326.7 um): 2 x 15 points at 24.0 x 21.8 um
+# leave no point more than 16.2 um from a grid point. Each point from 95 um
+# to the top port end gets a second cluster half a pitch above it: the
+# registers, the APB bridge and the pairing unit lie above 164 um, and the
+# dispatcher's job and status logic meets them at 100 to 160 um, where
+# control changes are likeliest. The trial of the first change used five of
+# the NOR3 between 140 and 200 um, and with the band starting at 155 um the
+# pairing unit's cells below it were then 29.5 um from a free one. 52
+# clusters, 780 cells.
+set spare_pitch {24.0 21.8}
+set spare_area {155.466 1.08 203.418 327.78}
+set spare_double {{95 328}}
+set spare_keepout 0.5
+set spare_channel_y {}
+
 # clock tree
 set clock_wire_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_L
@@ -68,8 +93,9 @@ set clock_cluster_diameter 40
 set clock_max_skew 30
 # Balance each partition by its flip-flops' mean clock insertion from its
 # clock pin, without derates, at the slew that the top's tree gives the pin
-# (13.8 ps at SS, 9.1 ps at FF): 187.2 ps at SS and 115.4 ps at FF, measured
-# on the release 1.0 layout by the clock-tree arc report (make view-arcs).
+# (13.5 ps at SS, 7.5 ps at FF): 187.0 ps at SS and 114.7 ps at FF, measured
+# on the release 1.3 partition, with its spares, by the clock-tree arc
+# sessions of make view-arcs.
 # The tree builder reads a block's insertion from the maximum clock-tree arc
 # of its view, which is the latest memory clock pin; from that it left the
 # partitions' flip-flops 28.5 ps earlier than the spine's. Given the measured
@@ -77,8 +103,8 @@ set clock_max_skew 30
 # a tree level. So the tree is built for a partition 30 ps slower, one level
 # at SS, and each pin is then trimmed with buffers to the measured figure at
 # SS. The FF figure is for the balance report.
-set partition_clock_insertion 187.2
-set partition_clock_insertion_fast 115.4
+set partition_clock_insertion 187.0
+set partition_clock_insertion_fast 114.7
 set partition_clock_headroom 30
 set clock_trim_cells {BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_trim_steps 4

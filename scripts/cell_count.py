@@ -17,6 +17,8 @@ HOLD_CELL = re.compile(r"^hold\d+$")
 def unit_of(name):
     # Instance names of a flat netlist begin with the path of their unit.
     name = name.lstrip("\\")
+    if name.startswith("spare_"):
+        return "(spares)"
     match = re.match(r"([^./]+?)(?:[./])", name)
     if not match:
         return "(top)"
@@ -104,6 +106,10 @@ def main():
         print(f"{unit:32s}" + "".join(f"{units[unit][kind]:14d}" for kind in kinds))
     print(f"{'total':32s}" + "".join(f"{total[kind]:14d}" for kind in kinds))
     print(f"logic cells (buffers and ties aside): {total['cells'] - total['buffers_ties']}")
+    spares = units.get("(spares)", collections.Counter())["cells"]
+    if spares:
+        print(f"spare cells: {spares} ({100.0 * spares / total['cells']:.2f}% of the cells), "
+              f"cells without spares: {total['cells'] - spares}")
     cells = sum(vts.values())
     print("threshold shares: " + ", ".join(f"{vt} {100.0 * vts[vt] / cells:.1f}%" for vt in ("LVT", "RVT", "SLVT")))
 

@@ -17,6 +17,8 @@ CELL = re.compile(r"^(\s*)([A-Za-z]\w*)_ASAP7_75t_(?:L|R|SL)(\s)")
 NO_FUNCTION = re.compile(r"^\s*(?:FILLER|TAPCELL|DECAP)\w*\s+\S+\s*\(\s*\)\s*;\s*$")
 INSTANCE = re.compile(r"^\s*([A-Za-z]\w*)\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
 PORT = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", re.M)
+SPARE_FLOP = re.compile(r"^\s*SDFH\w*\s+(spare_\w+)\s*\((.*?)\);", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\s*\(\s*([^()\s]*)\s*\)")
 RESULT = re.compile(r"^chain (\d+): listed (\d+), measured (-?\d+), inverting (\d+) of (\d+), mismatches (\d+) -> (PASS|FAIL)$", re.M)
 
 # Held ports in shift mode
@@ -84,7 +86,23 @@ def module_ports(path, module):
 
 def scan_flop_count(text, module):
     match = re.search(rf"^module\s+{module}\b(.*?)^endmodule", text, re.M | re.S)
-    return sum(1 for master in INSTANCE.findall(match.group(1)) if master.startswith("SDFH"))
+    body = match.group(1)
+    spares = SPARE_FLOP.findall(body)
+    total = sum(1 for master in INSTANCE.findall(body) if master.startswith("SDFH"))
+    return total - len(spares), spares
+
+
+# Spare flip-flops are on no chain: each of their inputs must be on the
+# cluster's tie-low net.
+def check_spare_flops(where, spares):
+    for name, pins in spares:
+        cluster = re.match(r"spare_(\w+?)_SDFF_\d+$", name)
+        connections = dict(PIN.findall(pins))
+        tie = f"spare_{cluster.group(1)}_tielo" if cluster else None
+        for pin in ["CLK", "D", "SE", "SI"]:
+            if connections.get(pin) != tie:
+                fail(f"{where}: spare flip-flop {name} has {pin} on {connections.get(pin)}, not its tie-low net")
+    say(f"{where}: {len(spares)} spare flip-flops off the chains, clock, data and scan inputs tied low")
 
 
 def copy_netlist(source, target, masters):
@@ -356,7 +374,8 @@ def main():
             ("partition", scan_flop_count(group_text, "zpr_group"), sum(chain["length"] for chain in group_chains.values())),
         ]
     del text
-    for where, flops, listed in counts:
+    for where, (flops, spares), listed in counts:
+        check_spare_flops(where, spares)
         say(f"{where}: {flops} scan flops, {listed} on the listed chains")
         if flops != listed:
             fail(f"{where}: {flops} scan flops but the chains list {listed}")
