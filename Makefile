@@ -10,6 +10,7 @@ include flow/scan_sim.mk
 include flow/handoff_sdc.mk
 include flow/insertion.mk
 include flow/budgets.mk
+include flow/spare_table.mk
 
 .PHONY: ci model-test cases bench mutants early equiv-placed check
 
@@ -78,7 +79,7 @@ utilization: check-floorplan-zpr_group check-floorplan-zpr
 # Views for the chip: each level's GDS, abstract, Liberty view of each
 # corner, netlist, parasitics and self-contained constraints of each mode and
 # corner, the partition's port budgets, the top's eight-context budget
-# report, flat timing reports, clock insertion, scan chains and latency
+# report, flat timing reports, clock insertion, scan chains, spare cells, latency
 # table, and the integration notes, with a manifest of their hashes. The
 # reports are taken as the last runs left them, and refused if older than the
 # netlist or parasitics.
@@ -96,23 +97,23 @@ HANDOFF_REPORTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),
 	report:view_arcs.rpt=$(ARCS_DIR)/view_arcs.rpt \
 	report:scan_chains.rpt=$(SCAN_TABLE_DIR)/scan_chains.rpt \
 	report:sdc_readback.rpt=$(HANDOFF_SDC_DIR)/readback.rpt
-handoff: gds-zpr_group views-zpr_group gds-zpr views-zpr spef-zpr latency-table view-arcs
+handoff: gds-zpr_group views-zpr_group gds-zpr views-zpr spef-zpr latency-table view-arcs spare-table
 	python3 scripts/handoff.py --out $(HANDOFF_DIR) \
 	  --level zpr_group gds=$(GROUP_LAYOUT)/final.gds lef=$(GROUP_VIEWS)/zpr_group.lef \
 	    $(foreach corner,$(VIEW_CORNERS),lib=$(GROUP_VIEWS)/zpr_group_$(corner).lib) \
 	    netlist=$(GROUP_LAYOUT)/final.v spef=$(FLAT_DIR)/zpr_group.spef $(call handoff_sdc_of,zpr_group) \
-	    report:budgets_table.rpt=$(BUDGETS_TABLE) \
+	    report:budgets_table.rpt=$(BUDGETS_TABLE) report:spare_table.rpt=$(SPARE_TABLE_DIR)/zpr_group.rpt \
 	  --level zpr gds=$(TOP_LAYOUT)/final.gds lef=$(TOP_VIEWS)/zpr.lef \
 	    $(foreach corner,$(VIEW_CORNERS),lib=$(TOP_VIEWS)/zpr_$(corner).lib) \
 	    netlist=$(TOP_LAYOUT)/final.v spef=$(FLAT_DIR)/zpr.spef $(call handoff_sdc_of,zpr) \
-	    $(HANDOFF_REPORTS) notes=doc/integration.rst
+	    $(HANDOFF_REPORTS) report:spare_table.rpt=$(SPARE_TABLE_DIR)/zpr.rpt notes=doc/integration.rst
 
 # Every level from a clean checkout to GDS, both whole sign-off runs and the
 # project's own checks. Each step is a make of its own, so that the top is laid
 # out on the partition's routed views; every step runs, and any failure fails
 # the target at the end.
 SIGNOFF_STEPS = "gds-zpr_group views-zpr_group" signoff-zpr_group "gds-zpr views-zpr" signoff-zpr \
-	tree-balance flat-timing port-budgets clock-insertion view-arcs scan-table scan-sim "slvt-zpr_group slvt-zpr" \
+	tree-balance flat-timing port-budgets clock-insertion view-arcs scan-table scan-sim spare-table "slvt-zpr_group slvt-zpr" \
 	handoff-sdc sdc-readback utilization handoff
 
 signoff:
