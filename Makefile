@@ -11,6 +11,7 @@ include flow/handoff_sdc.mk
 include flow/insertion.mk
 include flow/budgets.mk
 include flow/spare_table.mk
+include flow/eco.mk
 
 .PHONY: ci model-test cases bench mutants early equiv-placed check
 

@@ -121,7 +121,7 @@ flat-timing: $(FLAT_DIR)/zpr.spef $(FLAT_DIR)/zpr_group.spef $(SCRIPTS_DIR)/flat
 
 # bump feed points of the drop analysis into the sign-off configuration
 power-sources-zpr: $(TOP_LAYOUT)/2_power.odb flow/top_sources.py
-	python3 flow/top_sources.py --sources $(TOP_LAYOUT)/power_sources.toml --config signoff/zpr.toml
+	python3 flow/top_sources.py --sources $(TOP_LAYOUT)/power_sources.toml --config signoff/zpr_common.toml
 
 # GDS: the routed top with the kit's cell layouts and each partition's GDS;
 # the memories inside the partitions have no layout and stay black boxes.

@@ -122,6 +122,16 @@ set route_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.25 M6 0.25}
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set extraction_rules $platform/rcx_patterns.rules
 
+# eco
+# A fragment gate takes the nearest free spare of its kind within this reach
+# of the centroid of the pins that its nets join, the spare plan's 20 um.
+set eco_reach 20.0
+# Every net but the patched ones is held. A route that leaves router markers
+# may give back up to eco_release_nets held nets lying within
+# eco_release_radius um of them, clock nets never, and route again.
+set eco_release_nets 0
+set eco_release_radius 0.5
+
 # views
 # Longest piece of a supply stripe in the abstract: the top's M7 strap pitch,
 # so that each piece lies within half a pitch of a strap of its net.

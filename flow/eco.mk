@@ -1,0 +1,101 @@
+# Metal-only ECO on a level's routed layout
+
+ECO_LEVEL ?= zpr
+ECO_DIR ?= build/eco/$(ECO_LEVEL)
+ECO_FRAGMENT ?=
+ECO_BASE ?= build/$(ECO_LEVEL)/layout
+ECO_THREADS ?= 4
+
+# the level's settings, environment, views and GDS merge
+ifeq ($(ECO_LEVEL),zpr_group)
+ECO_SETTINGS ?= $(GROUP_SETTINGS)
+ECO_LEVEL_ENV = $(GROUP_ENV) CORNERS="$(REPAIR_CORNERS)"
+ECO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+ECO_COMMON = $(GROUP_COMMON)
+else ifeq ($(ECO_LEVEL),zpr)
+ECO_SETTINGS ?= $(TOP_SETTINGS)
+ECO_LEVEL_ENV = $(TOP_REPAIR_ENV)
+ECO_LEFS = $(TOP_GROUP_LEF)
+ECO_COMMON = $(TOP_COMMON) $(TOP_GROUP_LEF) $(TOP_GROUP_LIB) $(TOP_GROUP_LIB_FAST)
+ECO_BLOCK_GDS ?= $(GROUP_LAYOUT)/final.gds
+else
+$(error ECO_LEVEL is $(ECO_LEVEL), not zpr or zpr_group)
+endif
+ECO_KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(sort $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef))
+ECO_LEF_ARGS = $(addprefix --lef ,$(ECO_KIT_LEFS) $(ECO_LEFS))
+
+ECO_BASE_COPY := $(ECO_DIR)/base
+ECO_LAYOUT := $(ECO_DIR)/layout
+ECO_TABLE ?= $(ECO_DIR)/spares.tsv
+
+.PHONY: eco eco-map eco-check-fragment
+
+eco-check-fragment:
+	@test -n "$(ECO_FRAGMENT)" || { echo "eco: set ECO_FRAGMENT to the fragment file"; exit 1; }
+	@test -f "$(ECO_FRAGMENT)" || { echo "eco: no fragment $(ECO_FRAGMENT)"; exit 1; }
+
+# Copy the base layout, since later runs of the level overwrite it.
+ECO_BASE_FILES = $(ECO_BASE)/final.odb $(ECO_BASE)/final.def $(ECO_BLOCK_GDS)
+$(ECO_BASE_COPY)/base.md5: $(ECO_BASE_FILES) layout-stamp-force
+	$(stamp)
+$(ECO_BASE_COPY)/final.odb: $(ECO_BASE_COPY)/base.md5
+	cp $(ECO_BASE)/final.def $(ECO_BASE_COPY)/final.def
+	$(if $(ECO_BLOCK_GDS),cp $(ECO_BLOCK_GDS) $(ECO_BASE_COPY)/block.gds)
+	cp $(ECO_BASE)/final.odb $@
+$(ECO_BASE_COPY)/final.def: $(ECO_BASE_COPY)/final.odb
+
+# spare table of the base
+$(ECO_DIR)/spares.tsv: $(ECO_BASE_COPY)/final.def $(SCRIPTS_DIR)/spare_table.py $(ECO_SETTINGS)
+	python3 $(SCRIPTS_DIR)/spare_table.py --def $(ECO_BASE_COPY)/final.def $(ECO_LEF_ARGS) \
+	  --settings $(ECO_SETTINGS) --level $(ECO_LEVEL) --report $(ECO_DIR)/spares.rpt --tsv $@
+
+# map the fragment onto free spares
+$(ECO_DIR)/map.md5: $(ECO_FRAGMENT) $(ECO_TABLE) $(ECO_BASE_COPY)/final.def $(SCRIPTS_DIR)/eco_map.py $(ECO_SETTINGS) \
+		layout-stamp-force | eco-check-fragment
+	$(stamp)
+$(ECO_DIR)/patch.tcl: $(ECO_DIR)/map.md5
+	python3 $(SCRIPTS_DIR)/eco_map.py --fragment $(ECO_FRAGMENT) --table $(ECO_TABLE) \
+	  --base $(ECO_BASE_COPY)/final.def $(ECO_LEF_ARGS) --settings $(ECO_SETTINGS) \
+	  --tcl $@ --report $(ECO_DIR)/map.rpt || { rm -f $@; exit 1; }
+
+# apply the patch, route the patched nets with every other net held, fill
+$(ECO_LAYOUT)/final.odb: THREADS = $(ECO_THREADS)
+$(ECO_LAYOUT)/final.md5: $(ECO_DIR)/patch.tcl $(ECO_BASE_COPY)/final.odb $(ECO_COMMON) $(ECO_SETTINGS) \
+		$(FLOW_DIR)/eco.tcl layout-stamp-force
+	$(stamp)
+$(ECO_LAYOUT)/final.odb: $(ECO_LAYOUT)/final.md5
+	@mkdir -p $(ECO_LAYOUT)
+	$(call run_stage,$(ECO_LEVEL_ENV) LAYOUT=$(ECO_LAYOUT) SETTINGS=$(ECO_SETTINGS) ECO_PATCH=$(ECO_DIR)/patch.tcl,$(FLOW_DIR)/eco.tcl,$(ECO_BASE_COPY)/final.odb)
+
+# every other net's wiring and every cell as in the base
+$(ECO_LAYOUT)/reports/eco_compare.rpt: $(ECO_LAYOUT)/final.odb $(SCRIPTS_DIR)/eco_map.py
+	@rm -f $@ $(ECO_LAYOUT)/reports/eco_compare_failed.rpt
+	python3 $(SCRIPTS_DIR)/eco_map.py compare --before $(ECO_BASE_COPY)/final.def --after $(ECO_LAYOUT)/final.def \
+	  --nets $(ECO_LAYOUT)/eco_nets.txt --released $(ECO_LAYOUT)/eco_released.txt --report $@.part \
+	  || { mv $@.part $(ECO_LAYOUT)/reports/eco_compare_failed.rpt; exit 1; }
+	@mv $@.part $@
+
+# GDS, streamed as the level's flow does
+ifeq ($(ECO_LEVEL),zpr_group)
+$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/reports/eco_compare.rpt $(FLOW_DIR)/gds.py
+	@echo "stage: $@"
+	@env $(GDS_ENV) $(PYTHON_EXE) $(FLOW_DIR)/gds.py --def $(ECO_LAYOUT)/final.def \
+	  --lef $(ECO_KIT_LEFS) $(ECO_LEFS) \
+	  --gds $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds) \
+	  --black-box fakeram_256x64 --output $@ > $(ECO_LAYOUT)/final_gds.log 2>&1 \
+	  || { cat $(ECO_LAYOUT)/final_gds.log; rm -f $@; exit 1; }
+	@cat $(ECO_LAYOUT)/final_gds.log
+else
+$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/reports/eco_compare.rpt $(FLOW_DIR)/top_gds.py $(FLOW_DIR)/gds.py
+	@echo "stage: $@"
+	@env $(GDS_ENV) $(PYTHON_EXE) $(FLOW_DIR)/top_gds.py --def $(ECO_LAYOUT)/final.def \
+	  --lef $(ECO_KIT_LEFS) $(ECO_LEFS) \
+	  --cells $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds) \
+	  --blocks $(ECO_BASE_COPY)/block.gds \
+	  --black-box fakeram_256x64 --output $@ > $(ECO_LAYOUT)/final_gds.log 2>&1 \
+	  || { cat $(ECO_LAYOUT)/final_gds.log; rm -f $@; exit 1; }
+	@cat $(ECO_LAYOUT)/final_gds.log
+endif
+
+eco-map: $(ECO_DIR)/patch.tcl
+eco: $(ECO_LAYOUT)/final.gds
