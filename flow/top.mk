@@ -14,7 +14,8 @@ STA ?= sta
 GROUP_BUDGET_LIB := $(GROUP_VIEWS)/zpr_group_slow_budget.lib
 TOP_GROUP_LEF := $(or $(wildcard $(GROUP_VIEWS)/zpr_group.lef),$(GROUP_LAYOUT)/zpr_group.lef)
 TOP_GROUP_LIB := $(if $(wildcard $(GROUP_VIEWS)/zpr_group_slow.lib),$(GROUP_BUDGET_LIB),$(GROUP_LAYOUT)/zpr_group_ss.lib)
-TOP_GROUP_LIB_FAST := $(or $(wildcard $(GROUP_VIEWS)/zpr_group_fast.lib),$(TOP_GROUP_LIB))
+GROUP_BUDGET_LIB_FAST := $(GROUP_VIEWS)/zpr_group_fast_budget.lib
+TOP_GROUP_LIB_FAST := $(if $(wildcard $(GROUP_VIEWS)/zpr_group_fast.lib),$(GROUP_BUDGET_LIB_FAST),$(TOP_GROUP_LIB))
 TOP_ENV += GROUP_LEF=$(TOP_GROUP_LEF) GROUP_LIB=$(TOP_GROUP_LIB)
 PICTURE_ENV += GROUP_LEF=$(TOP_GROUP_LEF) GROUP_LIB=$(TOP_GROUP_LIB)
 TOP_STAGES = 1_floorplan 2_power 3_scan 4_place 4_ports 4_spares 5_cts 6_groute final
@@ -25,6 +26,13 @@ $(GROUP_BUDGET_LIB): $(GROUP_VIEWS)/zpr_group_slow.lib $(SCRIPTS_DIR)/budget_vie
 	python3 $(SCRIPTS_DIR)/budget_view.py --view $(GROUP_VIEWS)/zpr_group_slow.lib \
 	  --report $(GROUP_VIEWS)/zpr_group_slow.rpt --sdc $(GROUP_SDC) --output $@
 
+# At the fast corner the top's hold repair reads the fast view with its port
+# arcs held to the partition's min budgets, so that the top's side of every
+# port keeps its hold budget in every context, as the budget report checks.
+$(GROUP_BUDGET_LIB_FAST): $(GROUP_VIEWS)/zpr_group_fast.lib $(SCRIPTS_DIR)/budget_view.py $(SDC_FILES)
+	python3 $(SCRIPTS_DIR)/budget_view.py --check hold --view $(GROUP_VIEWS)/zpr_group_fast.lib \
+	  --report $(GROUP_VIEWS)/zpr_group_fast.rpt --sdc $(GROUP_SDC) --output $@
+
 # The tree builder takes each partition's insertion from the clock-tree arcs
 # of the view that it reads. Give it a copy of the slow view whose arcs hold
 # the partition's measured insertion from the top's settings.
@@ -33,8 +41,8 @@ $(GROUP_TREE_LIB): $(TOP_GROUP_LIB) $(SCRIPTS_DIR)/tree_view.py $(TOP_SETTINGS)
 	python3 $(SCRIPTS_DIR)/tree_view.py --view $(TOP_GROUP_LIB) --settings $(TOP_SETTINGS) --output $@
 
 # Repair at both corners after the tree and on global routes, each corner
-# with the partition's view of that corner (its placed abstract's slow view
-# at both, until the routed views exist).
+# with the partition's view of that corner held to its budgets (its placed
+# abstract's slow view at both, until the routed views exist).
 TOP_REPAIR_ENV = $(TOP_ENV) GROUP_LIB_FAST=$(TOP_GROUP_LIB_FAST) CORNERS="slow fast"
 
 .PHONY: tree-balance ports-zpr spares-zpr cts-zpr groute-zpr route-zpr final-zpr gds-zpr views-zpr spef-zpr flat-timing signoff-timing-zpr signoff-zpr \

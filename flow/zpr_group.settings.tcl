@@ -77,7 +77,7 @@ set spare_channel {NAND2 NAND2xp5_ASAP7_75t_L 2 NOR2 NOR2xp33_ASAP7_75t_L 2 NAND
 # A grid of 8 x 4 points at 18.9 um over the 151.2 x 75.6 um core leaves no
 # point of the logic area more than 13.4 um from a grid point (half the
 # diagonal), which keeps the 20 um reach with room for the cluster's own
-# extent and the legalizer. The ten points on the memories, and the two in
+# extent and the legalizer. The eight points on the memories, and the two in
 # the 12 um gap before them, are dropped (3 um keep-out): 22 full clusters.
 # Each of the three channels between the memories and the gap before them
 # gets a channel cluster 16 um over the memories' lower edge; the

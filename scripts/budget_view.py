@@ -59,7 +59,7 @@ def read_budgets(sdc):
     Path(recorder).unlink()
     if result.returncode != 0:
         sys.exit(f"budget view: reading {sdc} failed:\n{result.stderr}")
-    budgets = {"input": [], "output": []}
+    budgets = {"input": [], "output": [], "input_min": [], "output_min": []}
     uncertainty = None
     period = None
     for line in result.stdout.splitlines():
@@ -67,8 +67,10 @@ def read_budgets(sdc):
         if not words or words[0] != "record":
             continue
         kind, side, value, patterns = words[1], words[2], words[3], words[4:]
-        if kind in budgets and side == "max":
+        if kind in ("input", "output") and side == "max":
             budgets[kind].append((patterns, float(value)))
+        elif kind in ("input", "output") and side == "min":
+            budgets[f"{kind}_min"].append((patterns, float(value)))
         elif kind == "uncertainty" and side == "setup":
             uncertainty = float(value)
         elif kind == "period" and patterns == ["clk"]:
@@ -88,7 +90,9 @@ def budget_of(name, entries):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--view", required=True, help="the partition's slow Liberty view")
+    parser.add_argument("--view", required=True, help="the partition's Liberty view")
+    parser.add_argument("--check", choices=["setup", "hold"], default="setup",
+                        help="setup: raise the arcs of the slow view; hold: lower or raise those of the fast view")
     parser.add_argument("--report", required=True, help="the view session's report with the mean clock arrival")
     parser.add_argument("--sdc", required=True, help="the partition's constraints")
     parser.add_argument("--output", required=True)
@@ -105,7 +109,11 @@ def main():
 
     # Raise each input's setup and each output's clock-to-output arcs to what
     # the budget leaves the partition, so that the top's repair holds its own
-    # side of every port to the budget.
+    # side of every port to the budget. For hold, lower each output's
+    # clock-to-output arcs to the earliest change that its min budget allows,
+    # and raise each input's hold arcs to the latest that its min budget asks.
+    if args.check == "hold" and (not budgets["input_min"] or not budgets["output_min"]):
+        sys.exit(f"budget view: {args.sdc} gives no min port budgets")
     lines = Path(args.view).read_text().splitlines()
     out = []
     name = None
@@ -128,24 +136,35 @@ def main():
         elif re.match(r"\s*\w+\(", line) and "values(" not in line:
             table = False
         floor = None
+        ceiling = None
         if table and ("values(" in line or line.lstrip().startswith('"')) and name not in UNBUDGETED:
             entries = None
-            if direction == "input" and arc == "setup_rising":
+            if args.check == "setup" and direction == "input" and arc == "setup_rising":
                 entries = budgets["input"]
-            elif direction == "output" and arc == "rising_edge":
+            elif args.check == "setup" and direction == "output" and arc == "rising_edge":
                 entries = budgets["output"]
+            elif args.check == "hold" and direction == "input" and arc == "hold_rising":
+                entries = budgets["input_min"]
+            elif args.check == "hold" and direction == "output" and arc == "rising_edge":
+                entries = budgets["output_min"]
             if entries is not None:
                 budget = budget_of(name, entries)
                 if budget is None:
                     missing.add(name)
+                elif args.check == "hold" and direction == "input":
+                    floor = arrival + budget
+                elif args.check == "hold":
+                    ceiling = arrival - budget
                 elif direction == "input":
                     floor = period - uncertainty - arrival - budget
                 else:
                     floor = arrival + period - budget
-        if floor is not None:
+        if floor is not None or ceiling is not None:
+            def held(number):
+                value = float(number.group(0))
+                return f"{max(value, floor) if floor is not None else min(value, ceiling):g}"
             body = line.split("values(", 1)
-            raised_numbers = re.sub(r"-?\d+(?:\.\d+)?(?:e-?\d+)?",
-                                    lambda number: f"{max(float(number.group(0)), floor):g}", body[-1])
+            raised_numbers = re.sub(r"-?\d+(?:\.\d+)?(?:e-?\d+)?", held, body[-1])
             line = (body[0] + "values(" + raised_numbers) if len(body) == 2 else raised_numbers
             raised[direction].add(name)
         if table and line.rstrip().endswith(");"):
@@ -156,9 +175,12 @@ def main():
     if not raised["input"] or not raised["output"]:
         sys.exit("budget view: no arc was held to a budget")
 
+    held_arcs = ("input setup and output clock-to-output\n   arcs are raised to what each budget leaves "
+                 "the partition" if args.check == "setup" else
+                 "output clock-to-output\n   arcs are lowered to the earliest change that each min budget allows, "
+                 "and input hold arcs\n   are raised to what each min budget asks")
     header = (f"/* Generated by scripts/budget_view.py from {Path(args.view).name} and the partition's port\n"
-              f"   budgets, for the top's placement and repair only: input setup and output clock-to-output\n"
-              f"   arcs are raised to what each budget leaves the partition. Not a sign-off view. */")
+              f"   budgets, for the top's placement and repair only: {held_arcs}. Not a sign-off view. */")
     Path(args.output).write_text(header + "\n" + "\n".join(out) + "\n")
     print(f"budget view: held {len(raised['input'])} inputs and {len(raised['output'])} outputs "
           f"to their budgets in {args.output}")
