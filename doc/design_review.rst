@@ -229,3 +229,76 @@ test or run yet, and stays listed in the README's open items.
      - ``make view-arcs`` (every residual within 2 ps), ``make
        tree-balance`` (within 10 ps at the clock tree stage), the insertion
        table's flat rows; record 49
+
+The plan's section on engineering changes (releases 1.3 and 1.4) had a
+review of its own, with five findings. Each is entered below with its fix
+and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - E12
+     - The kit has no 2:1 mux, so a cluster that lists one cannot be built,
+       and a spare flip-flop with dont_touch stops the tree builder at the
+       clock tree stage of both levels.
+     - serious
+     - An AO22 with the cluster's inverter stands in for the mux. Only the
+       spare gates and tie cells carry dont_touch. The spare flip-flops are
+       tied off, and the flow puts them back on their LVT master after
+       each repair, which had moved them to RVT in the first build.
+     - the spare table of both levels (``make spare-table``: every spare
+       present, every kind free); both levels' clock tree stages and whole
+       runs with spares, records 51 and 53
+   * - E13
+     - Clearing ``enable`` mid-pixel leaves the pixel's later jobs
+       undispatched, so its ``STATUS`` bit stays set and every ``CFG`` write
+       is refused. Software that waits for ``STATUS`` to clear hangs.
+     - moderate
+     - The specification of release 1.4 states what a cleared ``enable``
+       does to the lock and the procedure that works.
+     - open until release 1.4, whose bench runs clear ``enable`` mid-pixel
+       and follow the procedure under traffic
+   * - E14
+     - Resynthesizing the patched RTL changes whole cones, among them the
+       read data multiplexer for ``ID``, in cell kinds that no cluster holds
+       and in more gates than the clusters near the registers have.
+     - serious
+     - The patch is the difference only, a fragment of spare kinds attached
+       to named pins of the base. Clusters hold NAND3 and NOR3, and are
+       doubled from the dispatcher's status logic to the top end. The
+       mapper keeps every placed cell in reach of a free spare of each kind.
+     - ECO trial, record 52: 17 gates of 7 kinds, each on a free spare
+       within 18 um of its pins, every placed cell still within 20 um of a
+       free spare of each kind after the patch; the base with the fragment
+       was proved equivalent to the patched RTL and to its resynthesized
+       netlist outside the repository (release 1.4 brings the job in)
+   * - E15
+     - The ECO loads the ``gate_en`` net, which runs the spine's length and
+       into all eight partitions, and an incremental route also moves
+       neighbouring nets and the clock trunk, so the trimmed tree and the
+       hold margins can break where no hold cell can be added.
+     - serious
+     - The fragment taps the ``gate_en`` flip-flop's own output. The ECO
+       stage routes only the patched nets and holds every other net as
+       fixed wiring, and compares every other net's wiring with the base.
+     - ECO trial, record 52: 51 nets rerouted, the other 43,128 unchanged,
+       no router marker; the frozen check against the base (cells and
+       places, pins, pin order, outline, clock tree). Flat timing, the tree
+       balance and the budgets on the ECO's database are release 1.4's
+   * - E16
+     - A grid over the partition's logic area leaves the hold buffers in the
+       channels between the SRAMs about 40 um from a cluster.
+     - moderate
+     - A cluster of gates and a buffer stands in each channel between the
+       SRAMs and in the gap before them.
+     - the spare table: every placed cell of both levels within 20 um of a
+       free spare of each kind (17.5 um in the partition, 16.9 um at the
+       top), except the spare flip-flop from cells in the SRAM channels,
+       which is reported (up to 48.8 um) and not judged, since the channel
+       clusters hold none

@@ -10,9 +10,9 @@ spine's crossbar, so the dispatcher can give a peak pair to whichever group is
 free. The behaviour at the ports and registers is specified in the interface
 document (Tremolite-ZPR interface and behaviour). This document covers the
 structure, the floorplan, the clocks, the power grid and test, and derives the
-main sizes and margins. It describes release 1.2, whose RTL is frozen at
-commit 5578c20 and whose layout is built by commit 42c203c. The partition's
-layout is that of releases 1.0 and 1.1, rebuilt byte for byte.
+main sizes and margins. It describes release 1.3, whose RTL is frozen at
+commit 5578c20 and whose layout, with spare cells in both levels, is built
+by commit f94846a.
 
 The block is built in ASAP7 for 900 MHz (1.111 ns) at SS, 0.63 V, 100 C. The
 sample memories are the kit's ``fakeram_256x64`` (16.72 x 42 um, pins on one
@@ -209,7 +209,7 @@ Clocks and resets
 The top's ``clk`` port is at the top end of the spine. A trunk runs to
 mid-spine, from which the tree reaches the spine's registers and the eight
 partition clock pins. A partition's registers are clocked at the arrival at
-its pin plus the partition's own insertion, 187.2 ps at SS without derates,
+its pin plus the partition's own insertion, 187.0 ps at SS without derates,
 so each pin must be reached that much earlier than the spine's registers.
 The tree builder takes that figure from the clock-tree arcs of the view it
 reads, and places a pin only in steps of a tree level, some 30 ps at SS. The
@@ -217,7 +217,7 @@ top's tree is therefore built on a copy of the partition view whose arcs
 hold the measured insertion plus one level, which leaves every partition
 early, and buffers are then put in front of each partition's pin until pin
 plus insertion meets the spine's mean at SS. The means of both levels'
-registers then lie within 3 ps of each other at every corner. Partition
+registers then lie within 7 ps of each other at every corner. Partition
 trees start at the middle of the port edge. Each
 SRAM's clock pin is hung on the nearest register leaf after the tree is
 built, so that it is clocked with the registers that write it, and no leaf
@@ -299,7 +299,13 @@ placement and repair therefore read the partition's slow view with every
 budgeted port held to its budget: each input's setup arcs are raised to the
 period less the setup uncertainty, the partition's mean register arrival and
 the budget, and each output's clock-to-output arcs to the mean arrival plus
-the period less the budget. Sign-off reads the views as written. The first
+the period less the budget. Its hold repair at FF reads the fast view held
+the other way: each output's clock-to-output arcs are lowered to the mean
+arrival less the output's minimum output delay, and each input's hold arcs
+raised to the mean arrival plus its minimum input delay, so that the top's side
+keeps every hold budget in every context. Read with the real fast view, the
+top's side of ``grp_rd_addr`` fell 2.9 ps short of its hold budget in one
+context of the release 1.3 base. Sign-off reads the views as written. The first
 budgets gave every group 45% from an estimate of 350 ps for the crossbar
 path, and the spine took up to 783 ps in the placed contexts. The hand-off
 carries the budget table and the report of every context.
@@ -440,3 +446,106 @@ Threshold voltages
 Cells are mapped to LVT first, which gives the flip-flops and clock buffers.
 RVT serves area and leakage recovery. SLVT is used only where timing repair
 needs it, at most 32% of cells, measured by the project's own script.
+
+Spare cells
+-----------
+
+Releases 1.0 to 1.2 have no spare cells, so a fix after tape-out would need
+every mask. From release 1.3 both levels carry clusters of spare cells in
+their base layers, and every change after the RTL freeze is made as a
+metal-only ECO on the frozen layout. The RTL, the partition's function and
+every target are unchanged by the spares.
+
+A cluster holds two NAND2, two NOR2, one NAND3, one NOR3, two inverters, one
+AOI22, one OAI22, one AO22, one XNOR2, one buffer of drive 4 and one scan
+flip-flop (SDFHx1, the design's own kind), all LVT, and one tie-low cell that
+holds every spare input. The kit has no 2:1 mux, so an AO22 with the
+cluster's inverter stands in for one. A memory channel cluster holds the
+gates and the buffer only. Spares are named ``spare_CLUSTER_KIND_N`` and
+drive nothing. The gates and tie cells carry dont_touch through repair and
+the tree. The flip-flops cannot, because a dont_touch flip-flop stops the
+tree builder, so timing repair would move them to RVT with the other cells
+that have no timing paths; the flow puts them back on their LVT master after
+each repair. Their clock, scan enable, data and scan input are tied low, so
+they are on no scan chain and in no clock tree, and the chain table, the
+scan shift simulation and the tree balance do not change.
+
+The spares are placed by a stage of their own after global placement and
+before the clock tree, so the partition's floorplan, its 56% and its
+abstract stay as they were. Each cluster is set on a grid point and
+legalized with its neighbours, which moved no cell by more than 1.0 um.
+Reach is measured from the centre of every placed cell to the centre of the
+nearest free spare of each kind, and must stay within 20 um. A grid point
+reaches half the diagonal of its pitch, and the pitch leaves about 3 um of
+that for the cluster's own extent and the legalizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Area covered
+     - Grid
+     - Clusters
+     - Spare cells
+   * - partition
+     - core, 151.2 x 75.6 um
+     - 8 x 4 points at 18.9 um, reach 13.4 um; the 8 points on the SRAMs
+       and the 2 in the port gap dropped (3 um keep-out)
+     - 22 full, 4 in the SRAM channels
+     - 360 and 26 tie cells, 1.4% of the level's 27,024 cells
+   * - top
+     - spine rows, 47.95 x 326.7 um
+     - 2 x 15 points at 24.0 x 21.8 um, reach 16.2 um; doubled from 95 um
+       to the top end
+     - 30 full, 22 second clusters
+     - 728 and 52 tie cells, 1.9% of the level's 41,952 cells
+
+In the partition the three channels between the SRAMs and the 12 um gap
+between the last SRAM and the ports each get a channel cluster 16 um above
+the SRAMs' lower edge, since the hold buffers at the SRAM pins stand the
+whole height of the channel and the grid clusters above the SRAMs reach
+only its upper part. At the top a second cluster stands half a pitch above
+each grid point from 95 um to the top port end. The registers, the APB
+bridge and the pairing unit lie above 164 um, and the dispatcher's job and
+status logic meets them between 100 and 160 um. These are the places where
+control changes are likeliest. The dispatcher's bulk lies lower, at 47 to
+92 um, and has the plain grid. The band first began at 155 um, but the ECO
+trial (record 52) used five of the NOR3 between 140 and 200 um, after which
+a cell of the pairing unit was 29.5 um from a free one.
+
+The spare table (``make spare-table``) is written from each level's final
+database: each cluster's place and cells, the cells still free, and for each
+kind the greatest distance from a placed cell to a free spare. It fails on a
+missing, unknown or half-used spare, a kind with none free, or a distance
+over 20 um. The channel clusters hold no flip-flop, so for cells inside an
+SRAM channel the distance to a spare flip-flop is reported and not judged.
+The bank registers in the port gap lie up to 48.8 um from one, and a change
+that needs a flip-flop there must take a longer wire.
+
+Engineering changes
+-------------------
+
+A change after the RTL freeze is made as a metal-only ECO on the routed
+database, by a stage of its own (``make eco``) in a build folder of its
+own. The frozen RTL, bench and scripts stay as they are, so that make
+rebuilds the base byte for byte. The change comes as a patch of the RTL and
+bench in ``eco/``, and as a gate-level fragment of spare kinds attached to
+named pins of the base: resynthesis of the patched RTL changes whole cones
+in cell kinds that no cluster holds, so the fragment carries only the
+difference, and equivalence with the resynthesized patched RTL proves it.
+
+The mapper places each fragment gate at the centroid of the pins its nets
+join, and gives it the nearest free spare of its kind within 20 um whose use
+leaves every placed cell within 20 um of another free spare of the kind, so
+that the next change still finds spares in reach. The stage applies the
+connections to the routed database, holds every other net as fixed wiring
+(as special wiring, since the router moves wiring marked fixed), routes only
+the patched nets, and stops on a router marker, an antenna fault or a cell
+added, moved or removed. It then compares every cell and every other net's
+wiring with the base, and streams the GDS. An ECO has its own sign-off
+configuration with the same limits and a frozen table against the base
+(cells and their places, pins, pin order, outline, the clock tree unless a
+spare flip-flop is used, and the supply layers). Because no hold cell can be
+added, flat timing, the tree balance and the budgets are made again on the
+ECO's database.
+

@@ -428,3 +428,63 @@ this table.
      - 0
      - 4,072.7 partition cells, 6,013.7 top cells
      - 50
+   * - release 1.3 base, spares in both levels (partition)
+     - zpr_group
+     - SIGNOFF PASS
+     - +2.9
+     - 0
+     - +9.4
+     - 1 on 1 edge
+     - 0
+     - 4,122.2 partition cells
+     - 51
+   * - release 1.3 base, first top layout (two bands of second clusters)
+     - zpr
+     - timing sign-off PASS; flat timing, budget report PASS
+     - +60.7 (top)
+     - 0
+     - +11.2
+     - not read
+     - not run
+     - not read
+     - 51
+   * - ECO trials 1 to 3 on the spare base
+     - zpr
+     - ECO routed, no marker, other nets unchanged; spare table after the patch failed (trials 1 and 2), passed (trial 3)
+     - -
+     - -
+     - -
+     - -
+     - 0 router markers
+     - -
+     - 52
+   * - release 1.3 base, one band of second clusters, real fast view at FF
+     - zpr
+     - whole run: every check but record passed; budget report FAIL (2 of 768, 2.9 ps over)
+     - not read
+     - 0
+     - not read
+     - not read
+     - 0
+     - not read
+     - 51
+   * - release 1.3 base, hold repair at FF on the fast budget view
+     - zpr
+     - whole run: every check but record (stale figures) passed; every own step passed
+     - +93.4 (top), +44.1 (flat)
+     - 0
+     - +9.4, +9.4 (flat)
+     - 11 on 11 edges
+     - 0
+     - 6,200.7 top cells
+     - 51
+   * - ECO trial 4 on the released base
+     - zpr
+     - ECO routed, no marker, 43,128 nets unchanged, frozen check PASS, spare table after the patch PASS
+     - +93.7 through the spares
+     - 0
+     - +104.4 through the spares
+     - -
+     - 0 router markers
+     - -
+     - 52
