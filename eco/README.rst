@@ -7,15 +7,23 @@ Release 1.4 is a metal-only change of the spine's registers on the release
 ``ID`` reads 0x5A500101. The rule itself is given in the specification's
 Registers section.
 
-The frozen RTL in ``rtl/`` stays as it is, so that make rebuilds the base. The
-change comes in two forms, which the equivalence check ties together:
+The frozen RTL, testbench and cases stay as they are, so that make rebuilds
+the base. The change comes in two forms, which the equivalence check ties
+together:
 
 ``release_1_4.patch``
-   The RTL change, a unified diff of ``rtl/zpr_regs.sv`` and
-   ``rtl/zpr_pkg.sv``. Apply it to a copy of ``rtl/`` from the repository's
-   top folder, for example with ``patch -p1 -d COPY``, where ``COPY`` is the
-   folder that holds the copy of ``rtl/``. The patched copy is what synthesis, the testbench and
-   the equivalence check of release 1.4 read.
+   The RTL and testbench change, one unified diff against the frozen files:
+
+   - the registers in ``rtl/zpr_regs.sv`` and ``rtl/zpr_pkg.sv``
+   - the testbench ``tb/zpr_tb.sv``, with the runs ``cfg_lock`` and
+     ``cfg_lock_timing`` and the new ``ID`` value
+   - the case generator ``tests/gen_cases.py`` and the case files that it
+     writes in ``tests/cases``, new for the two runs and changed where a case
+     expects the ``ID`` value
+   - the design file ``designs/zpr.json``, with the two runs added
+
+   The patched copy is what synthesis, the testbench and the equivalence
+   check of release 1.4 read.
 
 ``release_1_4.frag``
    The same change as gates of the spare kinds, attached to the base's top
@@ -23,6 +31,51 @@ change comes in two forms, which the equivalence check ties together:
    base), a ``gate`` (one spare of a kind, every pin named) or a ``drive`` (a
    base input pin moved onto a fragment net). The mapper places each gate on
    the nearest free spare of its kind in the spare table.
+
+Patched copy
+------------
+
+``make eco-source`` copies ``rtl/``, ``tb/``, ``tests/``, ``model/`` and
+``designs/zpr.json`` to ``build/eco/src`` and applies the patch there with
+``patch -p1 -F0``, so a hunk that does not apply exactly stops make. The copy
+is made again only when the content of the patch or of a copied file changes.
+
+Every bench run starts in the project's root, and the frozen testbench reads
+its cases from ``tests/cases``. The patched testbench therefore takes its
+case folder from the plusarg ``+cases=FOLDER`` and falls back to
+``tests/cases`` without it. The make rule rewrites the copy's design file so
+that its RTL, testbench and data paths point into the copy, and it adds
+``+cases=build/eco/src/tests/cases`` to every run. Each run prints the folder
+that it reads, for example::
+
+   [0] test cfg_lock: 56 expected records from build/eco/src/tests/cases
+
+The targets below work on the copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make eco-source``
+     - patched copy in ``build/eco/src``
+   * - ``make eco-cases``
+     - the copy's generator writes the cases to ``build/eco/cases``, which
+       must equal the copy's ``tests/cases``
+   * - ``make eco-synth``
+     - synthesis of the patched top in ``build/eco/synth``
+   * - ``make bench-zpr_eco``
+     - bench of ``signoff/zpr_eco.toml`` on the copy
+
+The folders are set by ``ECO_SOURCE_DIR``, ``ECO_CASES_DIR`` and
+``ECO_SYNTH_DIR``. The sign-off configuration of the change,
+``signoff/zpr_eco.toml``, reads the copy's design file and the patched
+netlist. Its variable ``source`` names the copy, so that you can run it on
+another one (``-D source=FOLDER``).
+
+To change the patch, apply it to a copy of the frozen files, edit the copy,
+run its ``tests/gen_cases.py`` if a case changes, and write the diff again
+against the frozen files, with ``--- /dev/null`` for a new file.
 
 Why a fragment
 --------------

@@ -28,7 +28,15 @@ ECO_BASE_COPY := $(ECO_DIR)/base
 ECO_LAYOUT := $(ECO_DIR)/layout
 ECO_TABLE ?= $(ECO_DIR)/spares.tsv
 
-.PHONY: eco eco-map eco-check-fragment
+# patched sources and their synthesis
+ECO_PATCH ?= eco/release_1_4.patch
+ECO_SOURCE_DIR ?= build/eco/src
+ECO_SYNTH_DIR ?= build/eco/synth
+ECO_DESIGN = $(ECO_SOURCE_DIR)/designs/zpr.json
+ECO_CASES_DIR ?= build/eco/cases
+ECO_SOURCES = designs/zpr.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py tests/*.py tests/cases/*.hex))
+
+.PHONY: eco eco-map eco-check-fragment eco-source eco-synth eco-cases
 
 eco-check-fragment:
 	@test -n "$(ECO_FRAGMENT)" || { echo "eco: set ECO_FRAGMENT to the fragment file"; exit 1; }
@@ -99,3 +107,47 @@ endif
 
 eco-map: $(ECO_DIR)/patch.tcl
 eco: $(ECO_LAYOUT)/final.gds
+
+# Point the copy's design file into the copy. Every bench run starts in the
+# project's root, so each run also gets the copy's case folder (+cases=).
+define ECO_DESIGN_REWRITE
+import json, sys
+
+folder, path = sys.argv[1:]
+design = json.load(open(path))
+bench = design["bench"]
+for part, key in ((design, "files"), (design, "inc"), (bench, "files"), (bench, "inc"), (bench, "data")):
+    part[key] = [folder + "/" + name for name in part[key]]
+bench["plusargs"] = [run + " +cases=" + folder + "/tests/cases" for run in bench["plusargs"]]
+json.dump(design, sys.stdout, indent=2)
+print()
+endef
+export ECO_DESIGN_REWRITE
+
+# copy the frozen sources and apply the patch
+$(ECO_SOURCE_DIR)/source.md5: $(ECO_PATCH) $(ECO_SOURCES) $(FLOW_DIR)/eco.mk layout-stamp-force
+	$(stamp)
+$(ECO_DESIGN): $(ECO_SOURCE_DIR)/source.md5
+	@echo "eco: patched copy of the sources in $(ECO_SOURCE_DIR)"
+	@rm -rf $(addprefix $(ECO_SOURCE_DIR)/,designs model rtl tb tests)
+	@cp --parents $(ECO_SOURCES) $(ECO_SOURCE_DIR)/
+	@patch -p1 -F0 --no-backup-if-mismatch -d $(ECO_SOURCE_DIR) < $(ECO_PATCH) || { rm -f $@; exit 1; }
+	@python3 -c "$$ECO_DESIGN_REWRITE" $(ECO_SOURCE_DIR) $@ > $@.part || { rm -f $@ $@.part; exit 1; }
+	@mv $@.part $@
+
+eco-source: $(ECO_DESIGN)
+
+# The patch holds the case files that its generator writes: write them again
+# and compare.
+eco-cases: $(ECO_DESIGN)
+	@rm -rf $(ECO_CASES_DIR)
+	python3 $(ECO_SOURCE_DIR)/tests/gen_cases.py --out $(ECO_CASES_DIR)
+	diff -r $(ECO_CASES_DIR) $(ECO_SOURCE_DIR)/tests/cases
+	@echo "eco: the patched case files are the generator's"
+
+# synthesis of the patched top, the reference for the ECO's equivalence
+eco-synth: $(ECO_DESIGN)
+	$(MAKE) synth-zpr RTL_DIR=$(ECO_SOURCE_DIR)/rtl TOP_SYNTH=$(ECO_SYNTH_DIR)
+
+# bench and mutants of the ECO's configuration read the patched copy
+bench-zpr_eco mutants-zpr_eco: $(ECO_DESIGN)
