@@ -495,7 +495,8 @@ The registers are reached over APB (APB3 with PREADY and PSLVERR) in the
 four-phase request and acknowledge handshake, where the registers live. Every
 access takes wait states. An access ends with PSLVERR, no effect and read data
 0 when its address is not in the table, when it writes a read-only register,
-or while the core is in reset.
+while the core is in reset, or, from release 1.4, when it changes the
+configuration while jobs run (below).
 
 .. list-table::
    :header-rows: 1
@@ -508,8 +509,9 @@ or while the core is in reset.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5A500100
-     - identification
+     - 0x5A500101
+     - identification; bits 7:0 are the revision, 1 from release 1.4 and 0
+       before it
    * - 0x004
      - ``CTRL``
      - RW
@@ -572,7 +574,44 @@ or while the core is in reset.
        arrived, bits 31:16 results counted from group g
 
 Counters are 32 bits wide and wrap. A write to a counter clears it, whatever
-the data, and wins over an increment in the same cycle. ``CFG`` and ``CTRL.gate_en`` must change only while no job runs.
+the data, and wins over an increment in the same cycle.
+
+From release 1.4 the configuration is locked while a job runs. A write to
+``CFG``, or a write to ``CTRL`` whose bit 1 differs from the current
+``gate_en``, ends with PSLVERR, read data 0 and no effect while any of
+``STATUS`` bits 15 to 0 is set. A refused ``CTRL`` write leaves ``enable``
+unchanged too. A write to ``CTRL`` that keeps ``gate_en`` is taken as
+before, whatever ``STATUS`` holds. Reads are never refused, and ``STATUS``
+bit 16 does not lock. Before release 1.4 such writes were taken, and changed
+the results of running jobs without any sign.
+
+The ``STATUS`` value that counts is the one in the ``clk`` cycle in which
+the registers take the write: the first cycle in which they see the
+synchronized request, two ``clk`` edges after it arrives, or one cycle later
+while a counter carry moves. A value that you read earlier does not count.
+A job dispatched in the cycle in which a write is taken is not yet counted,
+since its group's bit is set from the next cycle and its channel's bit a
+cycle after that. The write is therefore taken, and the group, which takes
+the job two cycles after the dispatch, runs it with the new value from its
+start. A channel's bit is set from its pixel's first dispatch until the
+pixel finishes in the pairing unit, so every job of a pixel runs with one
+configuration. Because the request crosses from ``pclk``, you cannot choose
+the cycle: a write near a dispatch is taken or refused, and both outcomes
+are correct.
+
+Clearing ``enable`` in the middle of a pixel leaves that pixel's later jobs
+undispatched. Its channel's ``STATUS`` bit stays set, and ``CFG`` and
+``gate_en`` stay locked until you set ``enable`` again, with a ``CTRL``
+write that keeps ``gate_en``, and the pixel finishes. Jobs already in the
+groups finish and clear their group bits.
+
+To change ``CFG`` or ``gate_en``:
+
+#. Stop the sample and descriptor streams upstream.
+#. Keep ``enable`` set.
+#. Read ``STATUS`` until bits 15 to 0 read 0.
+#. Write. If the write ends with PSLVERR, a pixel that was already complete
+   was dispatched after your read, so go back to step 3.
 
 Partition ports
 ---------------

@@ -484,3 +484,21 @@ def pixel_results(pixel, state_shift=STATE_SHIFT_RESET,
     ups = [refine(up_samples, b, state_shift) for b in pixel.ups]
     downs = [refine(down_samples, b, state_shift) for b in pixel.downs]
     return pixel_records(pixel.channel, pixel.number, ups, downs, cost_shift)
+
+
+# Configuration lock, from release 1.4
+REG_CTRL = 0x004
+REG_CFG = 0x008
+ID_VALUE = 0x5A500101
+GATE_EN_BIT = 1
+LOCKING_STATUS = 0xFFFF
+
+
+def config_write_refused(address, data, gate_en, status):
+    """Refuse a write to CFG, or to CTRL with a new gate_en, while STATUS bits 15 to 0 are set."""
+    if status & LOCKING_STATUS == 0:
+        return False
+    if address == REG_CFG:
+        return True
+    return address == REG_CTRL and (data >> GATE_EN_BIT) & 1 != gate_en
+

@@ -321,3 +321,29 @@ def test_points_leave_in_ready_order():
     d.pixel_complete(7)
     d.descriptor(m.descriptor(7, 80, 1, 56, last=True))
     assert d.ready_pixels() == [second, first]
+
+
+# configuration lock
+def test_config_taken_when_idle():
+    assert not m.config_write_refused(m.REG_CFG, 0x5A, 1, 0)
+    assert not m.config_write_refused(m.REG_CTRL, 0x0, 1, 0x10000)
+
+
+def test_config_refused_while_busy():
+    assert m.config_write_refused(m.REG_CFG, 0x2C, 1, 0x0004)
+    assert m.config_write_refused(m.REG_CFG, 0x2C, 1, 0x0400)
+    assert m.config_write_refused(m.REG_CTRL, 0x1, 1, 0x0100)
+
+
+def test_ctrl_keeping_gate_en_taken_while_busy():
+    assert not m.config_write_refused(m.REG_CTRL, 0x2, 1, 0x00FF)
+    assert not m.config_write_refused(m.REG_CTRL, 0x1, 0, 0xFF00)
+
+
+def test_other_registers_never_locked():
+    assert not m.config_write_refused(0x010, 0x0, 1, 0xFFFF)
+
+
+def test_id_revision():
+    assert m.ID_VALUE & 0xFF == 1
+
