@@ -262,8 +262,11 @@ and the test or run that covers it.
      - moderate
      - The specification of release 1.4 states what a cleared ``enable``
        does to the lock and the procedure that works.
-     - open until release 1.4, whose bench runs clear ``enable`` mid-pixel
-       and follow the procedure under traffic
+     - bench run ``test=cfg_lock`` of release 1.4 (cases pairing only,
+       enable again and procedure: ``enable`` cleared mid-pixel, ``CFG``
+       refused, ``enable`` set, the pixel finished and the write taken; the
+       procedure under traffic), passing in the ECO's first whole run
+       (record 54); release 1.4 is not released yet
    * - E14
      - Resynthesizing the patched RTL changes whole cones, among them the
        read data multiplexer for ``ID``, in cell kinds that no cluster holds

@@ -488,3 +488,23 @@ this table.
      - 0 router markers
      - -
      - 52
+   * - release 1.3, make signoff from a clean checkout
+     - both
+     - SIGNOFF PASS (zpr_group, then zpr); every own step passed; CI passed
+     - +2.9 (partition), +93.4 (top), +44.1 (flat)
+     - 0
+     - +9.4, +9.4, +9.4 (flat)
+     - 1 on 1 edge (partition), 11 on 11 edges (top)
+     - 0
+     - 4,122.2 partition cells, 6,200.7 top cells
+     - 53
+   * - release 1.4 ECO on the release 1.3 layout, first whole run
+     - zpr (ECO)
+     - every check but record passed (no recorded row yet)
+     - +93.4
+     - 0
+     - +9.4
+     - -
+     - 0
+     - 6,200.7 top cells
+     - 54

@@ -5,30 +5,30 @@ zpr,bench_rate_descriptor_delay_cycles,1400
 zpr,bench_rate_pixels_dropped,0
 zpr,bench_rate_result_latency_cycles,19533
 zpr,bench_read_latency_cycles,8
-zpr,cell_area_um2,6013.65
+zpr,cell_area_um2,6200.71
 zpr,core_area_um2,15665.9
 zpr,die_area_um2,118023
 zpr,excepted_endpoints,4750
 zpr,exceptions,10
-zpr,hold_slack_ns,0.008953
+zpr,hold_slack_ns,0.009358
 zpr,max_delays_ns,7.111
 zpr,period_ns,1.111
-zpr,power_mw,284.699
-zpr,setup_slack_ns,0.069371
+zpr,power_mw,285.404
+zpr,setup_slack_ns,0.093386
 zpr,synth_cells,31191
 zpr,timed_endpoints,37332
-zpr,wire_length_um,482081
+zpr,wire_length_um,487644
 zpr_group,bench_cycles_per_pair,513
 zpr_group,bench_read_latency_cycles,8
-zpr_group,cell_area_um2,4072.68
+zpr_group,cell_area_um2,4122.2
 zpr_group,core_area_um2,11430.7
 zpr_group,die_area_um2,11925.3
 zpr_group,excepted_endpoints,0
 zpr_group,exceptions,2
-zpr_group,hold_slack_ns,0.00983
+zpr_group,hold_slack_ns,0.009419
 zpr_group,period_ns,1.111
-zpr_group,power_mw,34.3736
-zpr_group,setup_slack_ns,0.019883
+zpr_group,power_mw,34.441
+zpr_group,setup_slack_ns,0.002888
 zpr_group,synth_cells,24346
 zpr_group,timed_endpoints,20158
-zpr_group,wire_length_um,145190
+zpr_group,wire_length_um,147841

@@ -18,8 +18,10 @@ eight partitions drawn as their abstracts and the spine's cells and wiring
 between the columns (layout of run 51). The routed partition is in
 `doc/images/zpr_group.png`.
 
-**Release 1.3. Status: signed off (confirmation by the clean rebuild of
-record 53 pending at this commit).** Both levels are laid out again from the
+**Release 1.3. Status: signed off.** Both levels end SIGNOFF PASS in the
+whole runs of `make signoff` from a clean checkout of the release commit
+6b236b8 (tag `v1.3`, run 53, sign-off version 1.6d), the partition first,
+and CI passes on that commit. Both levels are laid out again from the
 frozen RTL with spare cells in their base layers: 26 clusters in the
 partition (four of them in the SRAM channels) and 52 in the spine, 386 and
 780 cells, each with two NAND2, two NOR2, a NAND3, a NOR3, two inverters,
@@ -30,50 +32,59 @@ in the SRAM channels. The ECO stage (`make eco`) maps a gate-level fragment
 onto free spares, routes only the patched nets with every other net held,
 and compares the result with the base; it was tried on this base with
 release 1.4's register change (record 52), which changed the spare plan
-before release. Both whole sign-off runs pass in the working folder (run
-51), and every own check passes, the new spare table included. The top's
-hold repair at FF now reads the partition's fast view held to its min port
-budgets, which closed a 2.9 ps budget miss and raised the top's hold delay
-cells from 584 to 1,519.
+before release. The top's hold repair at FF now reads the partition's fast
+view held to its min port budgets, which closed a 2.9 ps budget miss and
+raised the top's hold delay cells from 584 to 1,519.
+
+**Release 1.4: in progress, not released.** The register change (a write to
+`CFG`, or to `CTRL` with a new `gate_en`, is refused while any of `STATUS`
+bits 15 to 0 is set; `ID` reads 0x5A500101, revision 1) is in the
+specification's Registers section and the reference model, and as a patch
+of the RTL and bench in `eco/` with a fragment of 17 spare gates. The ECO on
+the release 1.3 layout passed every check of its first whole run but the
+record, which has no row for it yet (record 54); flat timing, the budgets,
+the tree balance and the hand-off on the ECO's database, and `make signoff`
+with the ECO's steps, are still to run.
 
 ## Targets and results
 
-Release 1.3 is the layout of commit f94846a, with the RTL frozen at commit
-5578c20 and the outlines frozen in the layout settings. The figures come
-from run 51, both levels built in the working folder, both whole sign-off
-runs (the top's record check failing only on the figures recorded for
-release 1.2), flat timing with the budget report, the tree balance and
+Release 1.3 is the layout of commit f94846a (release commit 6b236b8), with
+the RTL frozen at commit 5578c20 and the outlines frozen in the layout
+settings. The figures come from run 53, `make signoff` from a clean checkout
+of the release commit: both levels rebuilt byte for byte as in the working
+folder's run 51, both whole sign-off runs (partition first, figures renewed
+with `--record`), flat timing with the budget report, the tree balance and
 clock-tree arc reports, and every own check and hand-off step. Run records
 are in `runs/`, with the figures before and after in record 51.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, partition | 1.111 ns | setup +2.9 ps, hold +9.4 ps (FF), extracted, 5% OCV | 51 | met |
-| Core clock, top | 1.111 ns | setup +93.4 ps, hold +9.4 ps (FF) | 51 | met |
-| Flat timing across both levels | closed at 900 MHz | func setup +44.1 ps (SS), hold +9.4 ps (FF); read pipeline of all 64 pairs +164.2 ps (SS) and +65.6 ps (FF), no exception | 51, `make flat-timing` | met |
-| Partition port budgets, all eight placed contexts | set once, held in every context and orientation | 768 figures (8 contexts, 12 port groups, setup at SS and hold at FF, both modes), none over budget; least margin 56.7 ps (hold at SS), 23.9 ps (hold at FF, `bank_wr` into `u_group4`), 135.6 ps (setup at SS) | 51, `make port-budgets` | met |
-| APB clock, asynchronous | 10 ns | met in both whole runs; crossings bounded by maximum delays | 51 | met |
-| Scan shift | 10 ns | shift setup +259.2 ps (top), +1.69 ns (partition); all 59 chains flushed in simulation, the 76 spare flip-flops checked tied off and on no chain | 51, `make scan-sim` | met |
-| Setup / hold uncertainty | 30 / 8 ps | in the constraints of both modes; sdc check passes | 51 | met |
-| Port budgets (smp 400, cpk 500, pts 610, APB 4 ns) | specification | sdc and clocks checks pass; port registers within 9.2 ps (top) and 19.1 ps (partition) of their mean clock | 51 | met |
-| Hand-off constraints | self-contained, timing as the flow's | 12 files (2 levels, 2 modes, 3 corners); each alone gives the flow's slack at every endpoint and input port | 51, `make sdc-readback` | met |
+| Core clock, SS 0.63 V 100 C, partition | 1.111 ns | setup +2.9 ps, hold +9.4 ps (FF), extracted, 5% OCV | 51, 53 | met |
+| Core clock, top | 1.111 ns | setup +93.4 ps, hold +9.4 ps (FF) | 51, 53 | met |
+| Flat timing across both levels | closed at 900 MHz | func setup +44.1 ps (SS), hold +9.4 ps (FF); read pipeline of all 64 pairs +164.2 ps (SS) and +65.6 ps (FF), no exception | 51, 53, `make flat-timing` | met |
+| Partition port budgets, all eight placed contexts | set once, held in every context and orientation | 768 figures (8 contexts, 12 port groups, setup at SS and hold at FF, both modes), none over budget; least margin 56.7 ps (hold at SS), 23.9 ps (hold at FF, `bank_wr` into `u_group4`), 135.6 ps (setup at SS) | 51, 53, `make port-budgets` | met |
+| APB clock, asynchronous | 10 ns | met in both whole runs; crossings bounded by maximum delays | 51, 53 | met |
+| Scan shift | 10 ns | shift setup +259.2 ps (top), +1.69 ns (partition); all 59 chains flushed in simulation, the 76 spare flip-flops checked tied off and on no chain | 51, 53, `make scan-sim` | met |
+| Setup / hold uncertainty | 30 / 8 ps | in the constraints of both modes; sdc check passes | 51, 53 | met |
+| Port budgets (smp 400, cpk 500, pts 610, APB 4 ns) | specification | sdc and clocks checks pass; port registers within 9.2 ps (top) and 19.1 ps (partition) of their mean clock | 51, 53 | met |
+| Hand-off constraints | self-contained, timing as the flow's | 12 files (2 levels, 2 modes, 3 corners); each alone gives the flow's slack at every endpoint and input port | 51, 53, `make sdc-readback` | met |
 | Bank read latency, every bank and group | at most 11 cycles, all equal | 8 cycles for all 64 pairs and both chirps | bench `test=latency`, `make latency-table` | met |
 | Sustained rate | at most 530 cycles a pair | 513 | bench `test=workload` | met |
 | 100 MS/s channels, descriptors at the 1,400-cycle bound | no pixel dropped | none dropped, a pair every 576 cycles (the samples' pace); drops begin at about 1,748 cycles | bench `test=rate` | met |
 | SLVT share | at most 32% of cells | 3.6% partition, 3.5% top, final netlists | 51 (`make slvt-zpr_group`, `slvt-zpr`) | met |
-| Static IR drop, partition | 1% | 0.42% | 51 | met |
-| Static IR drop, top | 2% | 0.94% | 51 | met |
-| DRC, LVS | clean | both levels clean (LVS traces metal and vias to the cells' pins; ASAP7 has no device-level deck) | 51 | met |
-| Coverage | 90% of lines and branches | 99.0% / 98.0% (top), 99.4% / 98.0% (partition) | 51 | met |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top 26 of 30 and 17 of 20, partition 28 of 30 and 19 of 20 | 51 | met |
+| Static IR drop, partition | 1% | 0.42% | 51, 53 | met |
+| Static IR drop, top | 2% | 0.94% | 51, 53 | met |
+| DRC, LVS | clean | both levels clean (LVS traces metal and vias to the cells' pins; ASAP7 has no device-level deck) | 51, 53 | met |
+| Coverage | 90% of lines and branches | 99.0% / 98.0% (top), 99.4% / 98.0% (partition) | 51, 53 | met |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top 26 of 30 and 17 of 20, partition 28 of 30 and 19 of 20 | 51, 53 | met |
 | Pairing unit turnaround | as the specification's Pairing section states | 55, 60, 52 and 56 cycles between the channel pairs 1 to 0, 3 to 2, 5 to 4 and 7 to 6, each as expected | bench `test=turnaround`, 48, 51 | met |
 | Die area | at most 11,930 um2 (partition) and 118,030 um2 (top), the outlines at RTL freeze | 11,925.3 and 118,022.6 um2, frozen in the layout settings | 51 (goals) | met |
 | Utilization | 56% at the floorplan | 56.1% of the partition core at the floorplan stage on the frozen outline (spares come after it); 61.2% at the end (cells and SRAMs), spine cells 29.7% of the area outside the partitions | 51 (floorplan and views stages, `make utilization`) | met |
 | Hold delay cells | reported | 836 in the partition (29 on scan paths) and 1,519 at the top (54), 8,207 over the die (721 and 584 in release 1.2) | 51 | - |
-| Clock insertion delay | reported | `clk` at SS: partition registers 205 to 229 ps from its clock pin; spine registers 368 to 380 ps from the top's clock pin, partition registers 368 to 399 ps flat, all with the 17.5 ps port driver; `pclk` 114 to 116 ps. SS, TT and FF in the integration notes | 51, `make clock-insertion` | - |
-| Clock balance between the levels | partitions' and spine's flip-flops within 10 ps at SS and FF | mean insertion flat, partitions less spine: +6.4 ps (SS), +4.4 ps (TT), +3.8 ps (FF); +4.5 ps and +2.3 ps at the clock tree stage | 51, `make clock-insertion`, `make tree-balance` | met |
-| Views' clock-tree arcs | each explained against the insertion table within 2 ps | 18 arcs (2 levels, 3 corners, min and max, both clocks at the top), largest residual 0.1 ps | 51, `make view-arcs` | met |
-| Spare cells | every placed cell within 20 um of a free spare of each kind | partition 26 clusters, 360 spares, farthest 17.5 um (AOI22); top 52 clusters, 728 spares, farthest 16.9 um (AO22); the spare flip-flop is not judged from the 2,190 cells in the SRAM channels (up to 48.8 um) | 51, `make spare-table` | met, but see open |
+| Clock insertion delay | reported | `clk` at SS: partition registers 205 to 229 ps from its clock pin; spine registers 368 to 380 ps from the top's clock pin, partition registers 368 to 399 ps flat, all with the 17.5 ps port driver; `pclk` 114 to 116 ps. SS, TT and FF in the integration notes | 51, 53, `make clock-insertion` | - |
+| Clock balance between the levels | partitions' and spine's flip-flops within 10 ps at SS and FF | mean insertion flat, partitions less spine: +6.4 ps (SS), +4.4 ps (TT), +3.8 ps (FF); +4.5 ps and +2.3 ps at the clock tree stage | 51, 53, `make clock-insertion`, `make tree-balance` | met |
+| Views' clock-tree arcs | each explained against the insertion table within 2 ps | 18 arcs (2 levels, 3 corners, min and max, both clocks at the top), largest residual 0.1 ps | 51, 53, `make view-arcs` | met |
+| Spare cells | every placed cell within 20 um of a free spare of each kind | partition 26 clusters, 360 spares, farthest 17.5 um (AOI22); top 52 clusters, 728 spares, farthest 16.9 um (AO22); the spare flip-flop is not judged from the 2,190 cells in the SRAM channels (up to 48.8 um) | 51, 53, `make spare-table` | met, but see open |
 | Size | about 214,000 cells, 32 SRAMs | 225,959 cells at synthesis over all levels, 32 SRAMs; 258,144 after layout, of which 3,868 spares (386 in each partition, 780 at the top) | 51 | - |
 
 The SRAM timing view is typical only, so the figures of paths through it are
@@ -109,9 +120,12 @@ Closed:
   router marker, the frozen check against the base passing, the spare table
   after the patch passing, and setup and hold through the spares at least
   93.7 and 104.4 ps. The trial changed the spare plan before release.
-- Both whole sign-off runs in the working folder (run 51): SIGNOFF PASS for
-  the partition; at the top every check passes but the comparison with the
-  figures recorded for release 1.2, which moved with the new layout. At the
+- Both levels signed off: SIGNOFF PASS in the whole runs of `make signoff`
+  from a clean checkout of the release commit, the partition and then the
+  top (run 53), every own check passing, exit 0 after 97 minutes; the
+  layouts came out byte for byte as in the working folder's run 51.
+- `.ci/run` from a fresh clone of the release commit (tag `v1.3`) with an
+  empty HOME: exit 0 in 18 minutes (record 53). At the
   top this covers LVS of the GDS merged with the partitions', the reset
   crossings, the gate-level runs from random starts, IR drop, DRC, timing in
   both modes at SS and FF, the goal on die area and the level check against
@@ -140,8 +154,12 @@ Closed:
 
 Open:
 
-- `make signoff` from a clean checkout of the release commit, with the
-  figures renewed by `--record`, and CI on the release commit (record 53).
+- Release 1.4: the ECO's record row (a whole run with `--record`), flat
+  timing and the read pipeline, the budgets in all eight contexts, the tree
+  balance and insertion table, the hand-off constraints and their read-back
+  and `make handoff` on the ECO's database; `make signoff` building the
+  patched copy, the ECO and its whole run; the integration notes for
+  software and the chip; CI and the tag (record 54).
 - The channel clusters hold no flip-flop, as the plan has it, so 205
   flip-flops in the partition's SRAM channels, most of them bank registers
   in the port gap, are more than 20 um from a spare flip-flop (up to
@@ -180,6 +198,7 @@ project's sign-off.
 |---|---|
 | `make ci` | the test command: model tests, four-state check, latency table, bench and mutants at both levels, the mutant equivalence proofs, the partition's flow through placement with its floorplan check and equivalence, and the early sign-off run of both levels |
 | `make signoff` | every level from a clean checkout to GDS and views, both whole sign-off runs, the top's tree balance, flat timing with the budget report, the clock insertion table and the clock-tree arc report, the scan chain table, the scan shift simulation, the spare table, the SLVT share, the hand-off constraints and their read-back, the utilization and the hand-off |
+| `make eco-source`, `make eco-synth`, `make eco-cases` | the sources patched with `eco/release_1_4.patch` in `build/eco/src`, their synthesis, and the patched cases checked against their generator |
 | `make eco ECO_FRAGMENT=FILE [ECO_LEVEL=zpr] [ECO_DIR=...]` | a metal-only ECO on a level's routed database: the fragment mapped onto free spares, only its nets routed, the comparison with the base and the GDS, in a build folder of its own |
 | `make synth-zpr_group`, `make synth-zpr` | synthesis |
 | `make gds-zpr_group`, `make gds-zpr` | every layout stage of a level to GDS |
