@@ -2,7 +2,7 @@
 
 ECO_LEVEL ?= zpr
 ECO_DIR ?= build/eco/$(ECO_LEVEL)
-ECO_FRAGMENT ?=
+ECO_FRAGMENT ?= eco/release_1_4.frag
 ECO_BASE ?= build/$(ECO_LEVEL)/layout
 ECO_THREADS ?= 4
 
@@ -151,3 +151,22 @@ eco-synth: $(ECO_DESIGN)
 
 # bench and mutants of the ECO's configuration read the patched copy
 bench-zpr_eco mutants-zpr_eco: $(ECO_DESIGN)
+
+# Flat timing and the partition's port budgets on the ECO's layout, which
+# can add no hold cell: the ECO's SPEF beside the partition's, read as the
+# base's flat timing reads them.
+ECO_FLAT_DIR ?= $(ECO_DIR)/flat
+ECO_FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_NETLIST=$(ECO_LAYOUT)/final.v GROUP_NETLIST=$(GROUP_LAYOUT)/final.v \
+	TOP_SPEF=$(ECO_FLAT_DIR)/zpr.spef GROUP_SPEF=$(FLAT_DIR)/zpr_group.spef FLAT_SDC=$(TOP_SDC)
+
+$(ECO_FLAT_DIR)/zpr.spef: $(ECO_LAYOUT)/final.odb $(FLOW_DIR)/flat_spef.tcl
+	@mkdir -p $(dir $@)
+	$(call run_stage,$(TOP_ENV) LAYOUT=$(ECO_LAYOUT) SPEF=$@,$(FLOW_DIR)/flat_spef.tcl,$(ECO_LAYOUT)/final.odb)
+$(ECO_FLAT_DIR)/zpr.spef: THREADS = $(TOP_THREADS)
+
+eco-flat-timing: $(ECO_FLAT_DIR)/zpr.spef $(FLAT_DIR)/zpr_group.spef $(SCRIPTS_DIR)/flat_timing.tcl $(TOP_SDC)
+	$(call flat_sessions,$(ECO_FLAT_ENV),$(ECO_FLAT_DIR))
+	$(PYTHON_EXE) $(SCRIPTS_DIR)/port_budgets.py --flat $(ECO_FLAT_DIR) --contexts $(BUDGET_CONTEXTS)
+
+.PHONY: eco-flat-timing
+

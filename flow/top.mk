@@ -111,21 +111,26 @@ FLAT_CORNERS = slow fast
 FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_NETLIST=$(TOP_LAYOUT)/final.v GROUP_NETLIST=$(GROUP_LAYOUT)/final.v \
 	TOP_SPEF=$(FLAT_DIR)/zpr.spef GROUP_SPEF=$(FLAT_DIR)/zpr_group.spef FLAT_SDC=$(TOP_SDC)
 
-flat-timing: $(FLAT_DIR)/zpr.spef $(FLAT_DIR)/zpr_group.spef $(SCRIPTS_DIR)/flat_timing.tcl $(TOP_SDC)
+# $(1): environment of the sessions, $(2): report folder
+define flat_sessions
 	@echo "flat timing: $(foreach m,$(FLAT_MODES),$(foreach c,$(FLAT_CORNERS),$(m)/$(c)))"
 	@status=0; pids=""; \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-	  mkdir -p $(FLAT_DIR)/$$mode/$$corner; \
-	  env $(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORTS=$(FLAT_DIR)/$$mode/$$corner \
-	    $(STA) -no_splash -exit $(SCRIPTS_DIR)/flat_timing.tcl > $(FLAT_DIR)/$$mode/$$corner/flat.log 2>&1 & \
+	  mkdir -p $(2)/$$mode/$$corner; \
+	  env $(1) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORTS=$(2)/$$mode/$$corner \
+	    $(STA) -no_splash -exit $(SCRIPTS_DIR)/flat_timing.tcl > $(2)/$$mode/$$corner/flat.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-	  if [ -s $(FLAT_DIR)/$$mode/$$corner/summary.rpt ]; then cat $(FLAT_DIR)/$$mode/$$corner/summary.rpt; \
-	  else echo "flat: $$mode $$corner did not finish, see $(FLAT_DIR)/$$mode/$$corner/flat.log"; status=1; fi; \
+	  if [ -s $(2)/$$mode/$$corner/summary.rpt ]; then cat $(2)/$$mode/$$corner/summary.rpt; \
+	  else echo "flat: $$mode $$corner did not finish, see $(2)/$$mode/$$corner/flat.log"; status=1; fi; \
 	done; done; \
 	if [ $$status != 0 ]; then echo "flat timing: FAIL"; exit 1; fi; echo "flat timing: PASS"
+endef
+
+flat-timing: $(FLAT_DIR)/zpr.spef $(FLAT_DIR)/zpr_group.spef $(SCRIPTS_DIR)/flat_timing.tcl $(TOP_SDC)
+	$(call flat_sessions,$(FLAT_ENV),$(FLAT_DIR))
 
 # bump feed points of the drop analysis into the sign-off configuration
 power-sources-zpr: $(TOP_LAYOUT)/2_power.odb flow/top_sources.py

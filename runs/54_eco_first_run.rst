@@ -48,7 +48,46 @@ The record check fails because ``runs/signoff.csv`` has no row for the
 ECO's configuration yet. A whole run with ``--record`` writes it; that run,
 and ``make signoff`` with the ECO's steps, were not made in this session.
 
-Not run on the ECO's database yet: flat timing and the read pipeline, the
-budgets in all eight contexts, the tree balance and insertion table, the
-hand-off constraints and their read-back, and ``make handoff`` with the
-ECO's netlist, SPEF and GDS. ``make signoff`` does not build the ECO yet.
+Flat timing across both levels and the budgets in all eight contexts were
+then made on the ECO's database (``make eco-flat-timing``: the ECO's SPEF
+beside the partition's), since a metal-only change can add no hold cell::
+
+   flat: func slow worst setup slack 44.1 ps, total 0.0 ps
+   flat: func fast worst hold slack 9.4 ps
+   flat: func slow read pipeline, 64 pairs, worst slack 164.2 ps
+   flat: func fast read pipeline, 64 pairs, worst slack 65.6 ps
+   flat: shift slow worst setup slack 248.7 ps, total 0.0 ps
+   port budgets: PASS, 768 figures in 4 of 4 reports, 0 over budget, 0 problems
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (run 53)
+     - ECO (run 54)
+   * - flat func setup (SS) / hold (FF)
+     - +44.1 / +9.4 ps
+     - +44.1 / +9.4 ps
+   * - flat shift setup (SS / FF)
+     - +249.8 / +673.8 ps
+     - +248.7 / +673.5 ps
+   * - read pipeline, SS / FF
+     - +164.2 / +65.6 ps
+     - +164.2 / +65.6 ps
+   * - budgets, least margin
+     - 56.7 ps (hold at SS), 23.9 ps (hold at FF)
+     - the same; none over
+   * - top setup (SS) / hold (FF), whole run
+     - +93.4 / +9.4 ps
+     - +93.4 / +9.4 ps
+   * - cells added / removed / moved; nets rerouted
+     - -
+     - 0 / 0 / 0; 51
+
+Only the shift setup moved, by 1.1 ps, on its worst path in both layouts,
+from ``u_apb.request_word[0]`` to ``u_regs.response_rdata[13]``: the
+fragment taps three gates of that address decode (not ``CTRL``, not
+``CFG``, not ``ID``), which adds their load to it. Not run on the ECO's database yet: the tree balance and
+insertion table, the hand-off constraints and their read-back, and ``make
+handoff`` with the ECO's netlist, SPEF and GDS. ``make signoff`` does not
+build the ECO yet.

@@ -42,9 +42,10 @@ bits 15 to 0 is set; `ID` reads 0x5A500101, revision 1) is in the
 specification's Registers section and the reference model, and as a patch
 of the RTL and bench in `eco/` with a fragment of 17 spare gates. The ECO on
 the release 1.3 layout passed every check of its first whole run but the
-record, which has no row for it yet (record 54); flat timing, the budgets,
-the tree balance and the hand-off on the ECO's database, and `make signoff`
-with the ECO's steps, are still to run.
+record, which has no row for it yet, and flat timing and the budgets in all
+eight contexts on the ECO's database equal the base's (record 54). The tree
+balance and the hand-off on the ECO's database, and `make signoff` with the
+ECO's steps, are still to run.
 
 ## Targets and results
 
@@ -154,8 +155,7 @@ Closed:
 
 Open:
 
-- Release 1.4: the ECO's record row (a whole run with `--record`), flat
-  timing and the read pipeline, the budgets in all eight contexts, the tree
+- Release 1.4: the ECO's record row (a whole run with `--record`), the tree
   balance and insertion table, the hand-off constraints and their read-back
   and `make handoff` on the ECO's database; `make signoff` building the
   patched copy, the ECO and its whole run; the integration notes for
@@ -199,6 +199,7 @@ project's sign-off.
 | `make ci` | the test command: model tests, four-state check, latency table, bench and mutants at both levels, the mutant equivalence proofs, the partition's flow through placement with its floorplan check and equivalence, and the early sign-off run of both levels |
 | `make signoff` | every level from a clean checkout to GDS and views, both whole sign-off runs, the top's tree balance, flat timing with the budget report, the clock insertion table and the clock-tree arc report, the scan chain table, the scan shift simulation, the spare table, the SLVT share, the hand-off constraints and their read-back, the utilization and the hand-off |
 | `make eco-source`, `make eco-synth`, `make eco-cases` | the sources patched with `eco/release_1_4.patch` in `build/eco/src`, their synthesis, and the patched cases checked against their generator |
+| `make eco-flat-timing` | flat timing and the port budget report on the ECO's layout |
 | `make eco ECO_FRAGMENT=FILE [ECO_LEVEL=zpr] [ECO_DIR=...]` | a metal-only ECO on a level's routed database: the fragment mapped onto free spares, only its nets routed, the comparison with the base and the GDS, in a build folder of its own |
 | `make synth-zpr_group`, `make synth-zpr` | synthesis |
 | `make gds-zpr_group`, `make gds-zpr` | every layout stage of a level to GDS |
