@@ -65,7 +65,7 @@ are in `runs/`, with the figures before and after in record 51.
 | Flat timing across both levels | closed at 900 MHz | func setup +44.1 ps (SS), hold +9.4 ps (FF); read pipeline of all 64 pairs +164.2 ps (SS) and +65.6 ps (FF), no exception | 51, 53, `make flat-timing` | met |
 | Partition port budgets, all eight placed contexts | set once, held in every context and orientation | 768 figures (8 contexts, 12 port groups, setup at SS and hold at FF, both modes), none over budget; least margin 56.7 ps (hold at SS), 23.9 ps (hold at FF, `bank_wr` into `u_group4`), 135.6 ps (setup at SS) | 51, 53, `make port-budgets` | met |
 | APB clock, asynchronous | 10 ns | met in both whole runs; crossings bounded by maximum delays | 51, 53 | met |
-| Scan shift | 10 ns | shift setup +259.2 ps (top), +1.69 ns (partition); all 59 chains flushed in simulation, the 76 spare flip-flops checked tied off and on no chain | 51, 53, `make scan-sim` | met |
+| Scan shift | 10 ns | shift setup +259.2 ps (top), +1.69 ns (partition); all 59 chains flushed in simulation, the spare flip-flops (22 in the partition, 52 at the top) checked tied off and on no chain | 51, 53, `make scan-sim` | met |
 | Setup / hold uncertainty | 30 / 8 ps | in the constraints of both modes; sdc check passes | 51, 53 | met |
 | Port budgets (smp 400, cpk 500, pts 610, APB 4 ns) | specification | sdc and clocks checks pass; port registers within 9.2 ps (top) and 19.1 ps (partition) of their mean clock | 51, 53 | met |
 | Hand-off constraints | self-contained, timing as the flow's | 12 files (2 levels, 2 modes, 3 corners); each alone gives the flow's slack at every endpoint and input port | 51, 53, `make sdc-readback` | met |
