@@ -47,7 +47,8 @@ equiv-placed: $(GROUP_LAYOUT)/4_place.odb
 	$(MAKE) equiv-zpr_group EQUIV_NETLIST=$(GROUP_LAYOUT)/4_place.v EQUIV_DIR=build/equiv/zpr_group_placed
 
 # everything that continuous integration runs
-check: model-test xcheck latency-table bench mutants mutant-proofs place-zpr_group check-floorplan-zpr_group equiv-placed early
+check: model-test xcheck latency-table bench mutants mutant-proofs place-zpr_group check-floorplan-zpr_group equiv-placed early \
+	eco-cases bench-zpr_eco
 
 ci: check
 
@@ -98,7 +99,18 @@ HANDOFF_REPORTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),
 	report:view_arcs.rpt=$(ARCS_DIR)/view_arcs.rpt \
 	report:scan_chains.rpt=$(SCAN_TABLE_DIR)/scan_chains.rpt \
 	report:sdc_readback.rpt=$(HANDOFF_SDC_DIR)/readback.rpt
-handoff: gds-zpr_group views-zpr_group gds-zpr views-zpr spef-zpr latency-table view-arcs spare-table
+# The top after the release 1.4 change stands beside the base as level
+# zpr_eco, with its own reports; the partition is the same for both.
+ECO_HANDOFF_REPORTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(foreach report,$(FLAT_REPORTS),\
+	report:flat_$(mode)_$(corner)_$(report).rpt=$(ECO_FLAT_DIR)/$(mode)/$(corner)/$(report).rpt))) \
+	report:budgets.rpt=$(ECO_FLAT_DIR)/budgets.rpt \
+	report:tree_balance.rpt=$(ECO_TREE_DIR)/eco.rpt \
+	report:clock_insertion.rpt=$(ECO_INSERTION_DIR)/insertion.rpt \
+	report:view_arcs.rpt=$(ECO_ARCS_DIR)/view_arcs.rpt \
+	report:sdc_readback.rpt=$(ECO_SDC_DIR)/readback.rpt \
+	report:spare_table.rpt=$(ECO_SPARE_DIR)/zpr.rpt
+handoff: gds-zpr_group views-zpr_group gds-zpr views-zpr spef-zpr latency-table view-arcs spare-table \
+		$(ECO_LAYOUT)/final.gds $(ECO_FLAT_DIR)/zpr.spef eco-views
 	python3 scripts/handoff.py --out $(HANDOFF_DIR) \
 	  --level zpr_group gds=$(GROUP_LAYOUT)/final.gds lef=$(GROUP_VIEWS)/zpr_group.lef \
 	    $(foreach corner,$(VIEW_CORNERS),lib=$(GROUP_VIEWS)/zpr_group_$(corner).lib) \
@@ -107,15 +119,23 @@ handoff: gds-zpr_group views-zpr_group gds-zpr views-zpr spef-zpr latency-table 
 	  --level zpr gds=$(TOP_LAYOUT)/final.gds lef=$(TOP_VIEWS)/zpr.lef \
 	    $(foreach corner,$(VIEW_CORNERS),lib=$(TOP_VIEWS)/zpr_$(corner).lib) \
 	    netlist=$(TOP_LAYOUT)/final.v spef=$(FLAT_DIR)/zpr.spef $(call handoff_sdc_of,zpr) \
-	    $(HANDOFF_REPORTS) report:spare_table.rpt=$(SPARE_TABLE_DIR)/zpr.rpt notes=doc/integration.rst
+	    $(HANDOFF_REPORTS) report:spare_table.rpt=$(SPARE_TABLE_DIR)/zpr.rpt notes=doc/integration.rst \
+	  --level zpr_eco gds=$(ECO_LAYOUT)/final.gds lef=$(ECO_VIEWS)/zpr.lef \
+	    $(foreach corner,$(VIEW_CORNERS),lib=$(ECO_VIEWS)/zpr_$(corner).lib) \
+	    netlist=$(ECO_LAYOUT)/final.v spef=$(ECO_FLAT_DIR)/zpr.spef \
+	    $(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),sdc=$(ECO_SDC_DIR)/zpr_$(mode)_$(corner).sdc)) \
+	    $(ECO_HANDOFF_REPORTS)
 
-# Every level from a clean checkout to GDS, both whole sign-off runs and the
-# project's own checks. Each step is a make of its own, so that the top is laid
-# out on the partition's routed views; every step runs, and any failure fails
-# the target at the end.
+# Every level from a clean checkout to GDS, the release 1.4 ECO on the top's
+# routed database, every whole sign-off run (partition, top, the top after the
+# ECO) and the project's own checks of the base and of the ECO. Each step is a
+# make of its own, so that the top is laid out on the partition's routed views;
+# every step runs, and any failure fails the target at the end.
 SIGNOFF_STEPS = "gds-zpr_group views-zpr_group" signoff-zpr_group "gds-zpr views-zpr" signoff-zpr \
 	tree-balance flat-timing port-budgets clock-insertion view-arcs scan-table scan-sim spare-table "slvt-zpr_group slvt-zpr" \
-	handoff-sdc sdc-readback utilization handoff
+	handoff-sdc sdc-readback utilization \
+	eco-cases signoff-zpr_eco eco-tree-balance eco-flat-timing eco-clock-insertion eco-view-arcs eco-spare-table \
+	eco-handoff-sdc eco-sdc-readback handoff
 
 signoff:
 	@status=0; \

@@ -157,16 +157,89 @@ bench-zpr_eco mutants-zpr_eco: $(ECO_DESIGN)
 # base's flat timing reads them.
 ECO_FLAT_DIR ?= $(ECO_DIR)/flat
 ECO_FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_NETLIST=$(ECO_LAYOUT)/final.v GROUP_NETLIST=$(GROUP_LAYOUT)/final.v \
-	TOP_SPEF=$(ECO_FLAT_DIR)/zpr.spef GROUP_SPEF=$(FLAT_DIR)/zpr_group.spef FLAT_SDC=$(TOP_SDC)
+	TOP_SPEF=$(ECO_FLAT_DIR)/zpr.spef GROUP_SPEF=$(ECO_FLAT_DIR)/zpr_group.spef FLAT_SDC=$(TOP_SDC)
 
 $(ECO_FLAT_DIR)/zpr.spef: $(ECO_LAYOUT)/final.odb $(FLOW_DIR)/flat_spef.tcl
 	@mkdir -p $(dir $@)
 	$(call run_stage,$(TOP_ENV) LAYOUT=$(ECO_LAYOUT) SPEF=$@,$(FLOW_DIR)/flat_spef.tcl,$(ECO_LAYOUT)/final.odb)
 $(ECO_FLAT_DIR)/zpr.spef: THREADS = $(TOP_THREADS)
 
-eco-flat-timing: $(ECO_FLAT_DIR)/zpr.spef $(FLAT_DIR)/zpr_group.spef $(SCRIPTS_DIR)/flat_timing.tcl $(TOP_SDC)
+eco-flat-timing: $(ECO_FLAT_DIR)/zpr.spef $(ECO_FLAT_DIR)/zpr_group.spef $(SCRIPTS_DIR)/flat_timing.tcl $(TOP_SDC)
 	$(call flat_sessions,$(ECO_FLAT_ENV),$(ECO_FLAT_DIR))
 	$(PYTHON_EXE) $(SCRIPTS_DIR)/port_budgets.py --flat $(ECO_FLAT_DIR) --contexts $(BUDGET_CONTEXTS)
 
 .PHONY: eco-flat-timing
 
+
+# Whole sign-off run of the top after the change: the patched copy, its
+# synthesis as the reference and the ECO's layout.
+signoff-zpr_eco: $(ECO_LAYOUT)/final.gds eco-synth
+	$(SIGNOFF) run signoff/zpr_eco.toml -j $(TOP_SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/zpr_eco
+
+.PHONY: signoff-zpr_eco
+
+# Reports on the ECO's database, each beside the base's figure where the
+# base has one. Each runs on what the ECO stage built and never lays out.
+ECO_VIEWS ?= $(ECO_DIR)/views
+ECO_INSERTION_DIR ?= $(ECO_DIR)/insertion
+ECO_ARCS_DIR ?= $(ECO_DIR)/view_arcs
+ECO_SDC_DIR ?= $(ECO_DIR)/handoff_sdc
+ECO_SPARE_DIR ?= $(ECO_DIR)/spare_table
+ECO_TREE_DIR ?= $(ECO_DIR)/tree_balance
+
+# The partition is not touched: its SPEF beside the ECO's, so that every
+# report reads one folder.
+$(ECO_FLAT_DIR)/zpr_group.spef: $(FLAT_DIR)/zpr_group.spef
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# the level's reports, pointed at the ECO's netlist, parasitics and views
+ECO_REPORT_VARS = TOP_LAYOUT=$(ECO_LAYOUT) FLAT_DIR=$(ECO_FLAT_DIR) TOP_VIEWS=$(ECO_VIEWS)
+
+.PHONY: eco-tree-balance eco-views eco-clock-insertion eco-view-arcs eco-handoff-sdc eco-sdc-readback eco-spare-table
+
+# Tree balance on the routed base and on the ECO's database, timed as the
+# clock tree stage times it; the ECO must leave the tree as it was.
+$(ECO_TREE_DIR)/base.rpt: $(ECO_BASE_COPY)/final.odb $(FLOW_DIR)/tree_balance.tcl
+	@mkdir -p $(dir $@)
+	$(call run_stage,$(TOP_REPAIR_ENV) LAYOUT=$(ECO_TREE_DIR) BALANCE_REPORT=$@ \
+	  BALANCE_STAGE="routing of the base",$(FLOW_DIR)/tree_balance.tcl,$(ECO_BASE_COPY)/final.odb)
+$(ECO_TREE_DIR)/eco.rpt: $(ECO_LAYOUT)/final.odb $(FLOW_DIR)/tree_balance.tcl
+	@mkdir -p $(dir $@)
+	$(call run_stage,$(TOP_REPAIR_ENV) LAYOUT=$(ECO_TREE_DIR) BALANCE_REPORT=$@ \
+	  BALANCE_STAGE="the ECO",$(FLOW_DIR)/tree_balance.tcl,$(ECO_LAYOUT)/final.odb)
+eco-tree-balance: $(ECO_TREE_DIR)/base.rpt $(ECO_TREE_DIR)/eco.rpt
+	@for role in base eco; do echo "tree balance, $$role:"; cat $(ECO_TREE_DIR)/$$role.rpt; done
+	@tail -n +2 $(ECO_TREE_DIR)/base.rpt > $(ECO_TREE_DIR)/base.fig; tail -n +2 $(ECO_TREE_DIR)/eco.rpt > $(ECO_TREE_DIR)/eco.fig; \
+	  if cmp -s $(ECO_TREE_DIR)/base.fig $(ECO_TREE_DIR)/eco.fig; then echo "tree balance: the ECO's figures equal the base's"; \
+	  else echo "tree balance: the ECO's figures differ from the base's"; fi
+
+# Timing views of the top after the change, one session a corner, as the
+# base's are written.
+$(ECO_VIEWS)/zpr_%.lib: $(ECO_LAYOUT)/final.odb $(FLOW_DIR)/views.tcl $(GROUP_VIEWS)/zpr_group_%.lib
+	@mkdir -p $(ECO_VIEWS)
+	$(call run_stage,$(TOP_ENV) LAYOUT=$(ECO_VIEWS) GROUP_LIB=$(GROUP_VIEWS)/zpr_group_$*.lib PORT_DRIVERS=0 \
+	  CORNERS=$* VIEW_CORNER=$*,$(FLOW_DIR)/views.tcl,$(ECO_LAYOUT)/final.odb)
+$(ECO_VIEWS)/zpr.lef: $(ECO_VIEWS)/zpr_slow.lib
+$(ECO_VIEWS)/%.lib: THREADS = $(TOP_THREADS)
+eco-views: $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/zpr_$(corner).lib) $(ECO_VIEWS)/zpr.lef
+	@if cmp -s $(TOP_VIEWS)/zpr.lef $(ECO_VIEWS)/zpr.lef; then echo "eco views: the abstract equals the base's"; \
+	  else echo "eco views: the abstract differs from the base's"; exit 1; fi
+
+# clock insertion and the views' clock-tree arcs
+eco-clock-insertion: $(ECO_FLAT_DIR)/zpr.spef $(ECO_FLAT_DIR)/zpr_group.spef
+	$(MAKE) --no-print-directory clock-insertion $(ECO_REPORT_VARS) INSERTION_DIR=$(ECO_INSERTION_DIR)
+eco-view-arcs: eco-views
+	$(MAKE) --no-print-directory view-arcs $(ECO_REPORT_VARS) INSERTION_DIR=$(ECO_INSERTION_DIR) ARCS_DIR=$(ECO_ARCS_DIR)
+
+# hand-off constraints of the top and their read-back
+eco-handoff-sdc: $(ECO_FLAT_DIR)/zpr.spef $(ECO_FLAT_DIR)/zpr_group.spef
+	$(MAKE) --no-print-directory handoff-sdc $(ECO_REPORT_VARS) HANDOFF_SDC_DIR=$(ECO_SDC_DIR) HANDOFF_SDC_LEVELS=zpr
+eco-sdc-readback: $(ECO_FLAT_DIR)/zpr.spef $(ECO_FLAT_DIR)/zpr_group.spef
+	$(MAKE) --no-print-directory sdc-readback $(ECO_REPORT_VARS) HANDOFF_SDC_DIR=$(ECO_SDC_DIR) HANDOFF_SDC_LEVELS=zpr
+
+# spare table after the change, naming the spares used
+eco-spare-table: $(ECO_LAYOUT)/final.odb $(GROUP_VIEWS)/zpr_group.lef $(TOP_SETTINGS) $(SCRIPTS_DIR)/spare_table.py
+	@mkdir -p $(ECO_SPARE_DIR)
+	$(call spare_table,zpr,$(ECO_LAYOUT),$(TOP_SETTINGS),$(GROUP_VIEWS)/zpr_group.lef)
+eco-spare-table: SPARE_TABLE_DIR = $(ECO_SPARE_DIR)

@@ -166,13 +166,16 @@ $(TOP_VIEWS)/%.lib: THREADS = $(TOP_THREADS)
 
 views-zpr: $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/zpr_$(corner).lib) $(TOP_VIEWS)/zpr.lef
 
-# sign-off of the top: timing between layouts, then the whole run
+# sign-off of the top: timing between layouts, then the whole run. The
+# sign-off command's own thread count is separate from the layout's, which
+# is pinned so that layouts repeat.
+TOP_SIGNOFF_THREADS ?= $(TOP_THREADS)
 signoff-timing-zpr: $(TOP_LAYOUT)/final.odb
 	$(SIGNOFF) run signoff/zpr.toml --only slack,electrical,clocks,sdc,constrained,exceptions,corners,parasitics \
-	  -j $(TOP_THREADS) --out build/signoff-timing/zpr
+	  -j $(TOP_SIGNOFF_THREADS) --out build/signoff-timing/zpr
 
 signoff-zpr: $(TOP_LAYOUT)/final.gds
-	$(SIGNOFF) run signoff/zpr.toml -j $(TOP_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/zpr
+	$(SIGNOFF) run signoff/zpr.toml -j $(TOP_SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/zpr
 
 # picture of the routed top
 $(TOP_LAYOUT)/zpr_final.png: $(TOP_LAYOUT)/final.odb $(FLOW_DIR)/picture.tcl

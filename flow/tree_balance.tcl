@@ -2,9 +2,11 @@
 
 source $::env(FLOW_DIR)/load.tcl
 
-set reports $layout/reports
-file mkdir $reports
-set path $reports/5_cts_balance.rpt
+# BALANCE_REPORT and BALANCE_STAGE name another report and the database it
+# reads, for a later database of the same tree
+set path [expr {[info exists ::env(BALANCE_REPORT)] ? $::env(BALANCE_REPORT) : "$layout/reports/5_cts_balance.rpt"}]
+set balance_stage [expr {[info exists ::env(BALANCE_STAGE)] ? $::env(BALANCE_STAGE) : "the clock tree stage"}]
+file mkdir [file dirname $path]
 
 # time the tree as the clock tree stage does
 set_wire_rc -clock -layer $clock_wire_layer
@@ -26,7 +28,7 @@ if {[dict size $spine_sinks] == 0} {
 
 # compare the means at each corner
 set report [open $path w]
-puts $report "# Mean clk arrival after the clock tree stage, ps, from the top's clock port with its driving cell"
+puts $report "# Mean clk arrival after $balance_stage, ps, from the top's clock port with its driving cell"
 puts $report "# spine: the spine's flip-flops. pins: the partitions' clock pins. partitions: pins plus the partition's"
 puts $report "# insertion from the settings (slow $partition_clock_insertion, fast $partition_clock_insertion_fast)."
 puts $report [format "%-8s  %10s  %10s  %10s  %10s" corner spine pins partitions difference]

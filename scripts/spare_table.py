@@ -678,6 +678,14 @@ def finish(args, problems, notes, table):
                     marks.append(short + "!")
             lines.append(f"{cluster:<8} {entry['class']:<8} {entry['x']:>8.2f} {entry['y']:>8.2f}  {' '.join(marks)}")
 
+        used = sorted((name, cell) for entry in clusters.values() for name, cell in entry["cells"].items()
+                      if cell["drives"])
+        lines += ["", f"Used spares ({len(used)}): the spares whose output drives a net" if used else "Used spares: none"]
+        if used:
+            lines += ["", f"{'spare':<36} {'master':<22} {'x':>8} {'y':>8}  net driven"]
+            lines += [f"{name:<36} {cell['master']:<22} {cell['x']:>8.2f} {cell['y']:>8.2f}  {unescape(cell['drives'])}"
+                      for name, cell in used]
+
         lines += ["", f"Reach of each kind, from {table['placed']} placed cells "
                   f"({table['in_channel']} of them in {len(table['channels'])} memory channels), limit {args.limit:g} um", ""]
         lines.append(f"{'kind':<6} {'spares':>6} {'free':>5} {'um':>7}  {'farthest cell':<48} {'at x, y':>15}  nearest free spare")
