@@ -48,7 +48,7 @@ equiv-placed: $(GROUP_LAYOUT)/4_place.odb
 
 # everything that continuous integration runs
 check: model-test xcheck latency-table bench mutants mutant-proofs place-zpr_group check-floorplan-zpr_group equiv-placed early \
-	eco-cases bench-zpr_eco
+	eco-cases bench-zpr_eco bench-seeds-zpr_eco
 
 ci: check
 
@@ -134,7 +134,7 @@ handoff: gds-zpr_group views-zpr_group gds-zpr views-zpr spef-zpr latency-table 
 SIGNOFF_STEPS = "gds-zpr_group views-zpr_group" signoff-zpr_group "gds-zpr views-zpr" signoff-zpr \
 	tree-balance flat-timing port-budgets clock-insertion view-arcs scan-table scan-sim spare-table "slvt-zpr_group slvt-zpr" \
 	handoff-sdc sdc-readback utilization \
-	eco-cases signoff-zpr_eco eco-tree-balance eco-flat-timing eco-clock-insertion eco-view-arcs eco-spare-table \
+	eco-cases bench-seeds-zpr_eco signoff-zpr_eco eco-tree-balance eco-flat-timing eco-clock-insertion eco-view-arcs eco-spare-table \
 	eco-handoff-sdc eco-sdc-readback handoff
 
 signoff:

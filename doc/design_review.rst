@@ -265,8 +265,8 @@ and the test or run that covers it.
      - bench run ``test=cfg_lock`` of release 1.4 (cases pairing only,
        enable again and procedure: ``enable`` cleared mid-pixel, ``CFG``
        refused, ``enable`` set, the pixel finished and the write taken; the
-       procedure under traffic), passing in the ECO's first whole run
-       (record 54); release 1.4 is not released yet
+       procedure under traffic), passing in the ECO's whole runs (records
+       54 and 55) and in ``make signoff`` of release 1.4 (record 56)
    * - E14
      - Resynthesizing the patched RTL changes whole cones, among them the
        read data multiplexer for ``ID``, in cell kinds that no cluster holds
@@ -278,9 +278,10 @@ and the test or run that covers it.
        mapper keeps every placed cell in reach of a free spare of each kind.
      - ECO trial, record 52: 17 gates of 7 kinds, each on a free spare
        within 18 um of its pins, every placed cell still within 20 um of a
-       free spare of each kind after the patch; the base with the fragment
-       was proved equivalent to the patched RTL and to its resynthesized
-       netlist outside the repository (release 1.4 brings the job in)
+       free spare of each kind after the patch; the ECO's whole run of
+       release 1.4 proves the ECO's netlist equivalent to the resynthesized
+       patched RTL (equiv check, records 55 and 56), and the spare table
+       after the ECO passes with the 17 used spares named (19.7 um, NOR3)
    * - E15
      - The ECO loads the ``gate_en`` net, which runs the spine's length and
        into all eight partitions, and an incremental route also moves
@@ -292,8 +293,11 @@ and the test or run that covers it.
        fixed wiring, and compares every other net's wiring with the base.
      - ECO trial, record 52: 51 nets rerouted, the other 43,128 unchanged,
        no router marker; the frozen check against the base (cells and
-       places, pins, pin order, outline, clock tree). Flat timing, the tree
-       balance and the budgets on the ECO's database are release 1.4's
+       places, pins, pin order, outline, clock tree). On release 1.4's
+       database (record 55): the frozen check passes, the tree balance
+       equals the base's, the insertion table is within 0.1 ps of it, flat
+       hold (+9.4 ps), the read pipeline and the 768 budget figures are the
+       base's, and the views' LEF is the base's file
    * - E16
      - A grid over the partition's logic area leaves the hold buffers in the
        channels between the SRAMs about 40 um from a cluster.

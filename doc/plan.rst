@@ -547,5 +547,9 @@ configuration with the same limits and a frozen table against the base
 (cells and their places, pins, pin order, outline, the clock tree unless a
 spare flip-flop is used, and the supply layers). Because no hold cell can be
 added, flat timing, the tree balance and the budgets are made again on the
-ECO's database.
+ECO's database, with the insertion table, the views, the hand-off
+constraints and their read-back, and the spare table, which names the
+spares used. ``make signoff`` builds the patched copy, its synthesis, the
+ECO, its whole run and these checks after the base's, and ``make handoff``
+gives the changed level beside the base's as a level of its own.
 

@@ -152,6 +152,34 @@ eco-synth: $(ECO_DESIGN)
 # bench and mutants of the ECO's configuration read the patched copy
 bench-zpr_eco mutants-zpr_eco: $(ECO_DESIGN)
 
+# Every bench run of the patched copy at seeds 1 to 3: a design file for
+# each seed beside the copy's, with +seed= added to every run, read by the
+# ECO's configuration through its variable source.
+ECO_SEEDS = 1 2 3
+ECO_SEED_DIR ?= build/eco/seeds
+define ECO_SEED_REWRITE
+import json, sys
+
+path, seed = sys.argv[1:]
+design = json.load(open(path))
+design["bench"]["plusargs"] = [run + " +seed=" + seed for run in design["bench"]["plusargs"]]
+json.dump(design, sys.stdout, indent=2)
+print()
+endef
+export ECO_SEED_REWRITE
+
+bench-seeds-zpr_eco: $(ECO_DESIGN)
+	@status=0; for seed in $(ECO_SEEDS); do \
+	  mkdir -p $(ECO_SEED_DIR)/seed$$seed/designs; \
+	  python3 -c "$$ECO_SEED_REWRITE" $(ECO_DESIGN) $$seed > $(ECO_SEED_DIR)/seed$$seed/designs/zpr.json || exit 1; \
+	  echo "bench of the patched copy at seed $$seed"; \
+	  $(SIGNOFF) run signoff/zpr_eco.toml --only lock,design,bench -D source=$(ECO_SEED_DIR)/seed$$seed \
+	    -j $(THREADS) --out build/signoff-bench/zpr_eco_seed$$seed || status=1; \
+	done; \
+	if [ $$status != 0 ]; then echo "bench seeds: FAIL"; exit 1; fi; echo "bench seeds: PASS, seeds $(ECO_SEEDS)"
+
+.PHONY: bench-seeds-zpr_eco
+
 # Flat timing and the partition's port budgets on the ECO's layout, which
 # can add no hold cell: the ECO's SPEF beside the partition's, read as the
 # base's flat timing reads them.

@@ -508,3 +508,13 @@ this table.
      - 0
      - 6,200.7 top cells
      - 54
+   * - release 1.4 ECO, whole run with --record and own checks on its database
+     - zpr (ECO)
+     - SIGNOFF PASS (zpr_eco); tree balance, insertion, arcs, hand-off constraints, read-back, spare table, seeds 1 to 3 and hand-off pass (flat timing and budgets of run 54)
+     - +93.4 (top), +44.1 (flat)
+     - 0
+     - +9.4, +9.4 (flat)
+     - -
+     - 0
+     - 6,200.7 top cells
+     - 55
