@@ -53,9 +53,10 @@ check: model-test xcheck latency-table bench mutants mutant-proofs place-zpr_gro
 ci: check
 
 # small layout pictures for the README, from the routed layout of each level
-doc-images: picture-routed-zpr_group picture-final-zpr
+doc-images: picture-routed-zpr_group picture-final-zpr eco-picture
 	convert $(TOP_LAYOUT)/zpr_final_cells.png -resize 640x doc/images/zpr.png
 	convert $(GROUP_LAYOUT)/zpr_group_routed_cells.png -resize 640x doc/images/zpr_group.png
+	convert $(ECO_DIR)/zpr_eco.png -resize 480x doc/images/zpr_eco.png
 
 .PHONY: doc-images
 
@@ -130,11 +131,13 @@ handoff: gds-zpr_group views-zpr_group gds-zpr views-zpr spef-zpr latency-table 
 # routed database, every whole sign-off run (partition, top, the top after the
 # ECO) and the project's own checks of the base and of the ECO. Each step is a
 # make of its own, so that the top is laid out on the partition's routed views;
-# every step runs, and any failure fails the target at the end.
+# every step runs, and any failure fails the target at the end. The ECO's
+# parasitics come first, with its flat timing, since the hand-off refuses a
+# report older than its level's netlist or SPEF.
 SIGNOFF_STEPS = "gds-zpr_group views-zpr_group" signoff-zpr_group "gds-zpr views-zpr" signoff-zpr \
 	tree-balance flat-timing port-budgets clock-insertion view-arcs scan-table scan-sim spare-table "slvt-zpr_group slvt-zpr" \
 	handoff-sdc sdc-readback utilization \
-	eco-cases bench-seeds-zpr_eco signoff-zpr_eco eco-tree-balance eco-flat-timing eco-clock-insertion eco-view-arcs eco-spare-table \
+	eco-cases bench-seeds-zpr_eco signoff-zpr_eco eco-flat-timing eco-tree-balance eco-clock-insertion eco-view-arcs eco-spare-table \
 	eco-handoff-sdc eco-sdc-readback handoff
 
 signoff:

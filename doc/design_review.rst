@@ -266,7 +266,8 @@ and the test or run that covers it.
        enable again and procedure: ``enable`` cleared mid-pixel, ``CFG``
        refused, ``enable`` set, the pixel finished and the write taken; the
        procedure under traffic), passing in the ECO's whole runs (records
-       54 and 55) and in ``make signoff`` of release 1.4 (record 56)
+       54 and 55) and in ``make signoff`` from clean checkouts (records 56
+       and 57)
    * - E14
      - Resynthesizing the patched RTL changes whole cones, among them the
        read data multiplexer for ``ID``, in cell kinds that no cluster holds

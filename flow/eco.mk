@@ -271,3 +271,14 @@ eco-spare-table: $(ECO_LAYOUT)/final.odb $(GROUP_VIEWS)/zpr_group.lef $(TOP_SETT
 	@mkdir -p $(ECO_SPARE_DIR)
 	$(call spare_table,zpr,$(ECO_LAYOUT),$(TOP_SETTINGS),$(GROUP_VIEWS)/zpr_group.lef)
 eco-spare-table: SPARE_TABLE_DIR = $(ECO_SPARE_DIR)
+
+# Picture of the changed area: cells, and the wiring of the rerouted nets only
+ECO_PICTURE_AREA ?= 150 140 210 225
+$(ECO_DIR)/zpr_eco.png: $(ECO_LAYOUT)/final.odb $(FLOW_DIR)/eco_picture.tcl
+	env $(PICTURE_ENV) SETTINGS=$(ECO_SETTINGS) PICTURE_DEF=$(ECO_LAYOUT)/final.def PICTURE_NETS=$(ECO_LAYOUT)/eco_nets.txt \
+	  PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE=$@ PICTURE_RESOLUTION=0.05 \
+	  $(OPENROAD) -exit -no_splash $(FLOW_DIR)/eco_picture.tcl > $(ECO_DIR)/picture.log 2>&1 \
+	  || { cat $(ECO_DIR)/picture.log; exit 1; }
+	@test -s $@ && echo "picture: $@"
+eco-picture: $(ECO_DIR)/zpr_eco.png
+.PHONY: eco-picture

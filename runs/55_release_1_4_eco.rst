@@ -156,4 +156,4 @@ wrote 87 files, the ECO's top as level ``zpr_eco`` with GDS, LEF, Liberty
 at three corners, netlist, SPEF, six constraint files and 22 reports.
 
 Not run here: ``make signoff`` with the ECO's steps from a clean checkout
-(record 56).
+(records 56 and 57).

@@ -16,10 +16,14 @@ registers.
 The picture shows the routed top level without its power grid, with the
 eight partitions drawn as their abstracts and the spine's cells and wiring
 between the columns (layout of run 51). The routed partition is in
-`doc/images/zpr_group.png`.
+`doc/images/zpr_group.png`, and release 1.4's change in
+`doc/images/zpr_eco.png`: the part of the spine from x = 150 to 210 um and
+y = 140 to 225 um, with only the cells on the 51 rerouted nets (the 17
+spares used among them) and those nets' wiring, between two partitions
+(`make eco-picture`, layout of run 55).
 
 **Release 1.4. Status: signed off (confirmation by the clean rebuild of
-record 56 pending at this commit).** The spine's registers now lock the
+record 57 pending at this commit).** The spine's registers now lock the
 configuration while jobs run: a write to `CFG`, or a write to `CTRL` that
 changes `gate_en`, ends with PSLVERR, read data 0 and no effect while any
 of `STATUS` bits 15 to 0 is set, and `ID` reads 0x5A500101, whose low byte
