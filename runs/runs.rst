@@ -518,3 +518,13 @@ this table.
      - 0
      - 6,200.7 top cells
      - 55
+   * - release 1.4, make signoff from a clean checkout of 18eee51
+     - all
+     - SIGNOFF PASS (zpr_group, zpr, zpr_eco); every own step passed but the hand-off (step order, fixed in 0ef8710); CI passed
+     - +2.9 (partition), +93.4 (top and ECO), +44.1 (flat)
+     - 0
+     - +9.4, +9.4, +9.4 (flat)
+     - -
+     - 0
+     - 4,122.2 partition cells, 6,200.7 top cells
+     - 56

@@ -42,6 +42,12 @@ the new runs. Flat timing, the read pipeline, the budgets in all eight
 contexts, the tree balance, the insertion table, the hand-off constraints
 and their read-back were run again on the ECO's database, and `make
 handoff` gives the ECO's top as the level `zpr_eco` beside release 1.3's.
+`make signoff` from a clean checkout of commit 18eee51 (run 56) rebuilt the
+partition, the base and the ECO byte for byte, and gave SIGNOFF PASS for
+`zpr_group`, `zpr` and `zpr_eco` and a pass in every own step but the last:
+the hand-off refused the ECO's tree balance report, which that step had
+written before the ECO's SPEF. Commit 0ef8710 orders the steps, and run 57
+is `make signoff` from a clean checkout of it. CI passed on 18eee51.
 
 **Release 1.3** (tag `v1.3`, commit 6b236b8, run 53) laid both levels out
 again from the frozen RTL with spare cells in their base layers: 26
