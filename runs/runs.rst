@@ -528,3 +528,13 @@ this table.
      - 0
      - 4,122.2 partition cells, 6,200.7 top cells
      - 56
+   * - release 1.4, make signoff from a clean checkout of 0ef8710 (tag v1.4)
+     - all
+     - SIGNOFF PASS (zpr_group, zpr, zpr_eco); every own step and the hand-off passed; CI passed
+     - +2.9 (partition), +93.4 (top and ECO), +44.1 (flat)
+     - 0
+     - +9.4, +9.4, +9.4 (flat)
+     - -
+     - 0
+     - 4,122.2 partition cells, 6,200.7 top cells
+     - 57

@@ -22,8 +22,10 @@ y = 140 to 225 um, with only the cells on the 51 rerouted nets (the 17
 spares used among them) and those nets' wiring, between two partitions
 (`make eco-picture`, layout of run 55).
 
-**Release 1.4. Status: signed off (confirmation by the clean rebuild of
-record 57 pending at this commit).** The spine's registers now lock the
+**Release 1.4. Status: signed off.** `make signoff` from a clean checkout
+of the release commit 0ef8710 (tag `v1.4`, run 57) gives SIGNOFF PASS for
+`zpr_group`, `zpr` and `zpr_eco`, every own step passes, and CI passes on
+that commit. The spine's registers now lock the
 configuration while jobs run: a write to `CFG`, or a write to `CTRL` that
 changes `gate_en`, ends with PSLVERR, read data 0 and no effect while any
 of `STATUS` bits 15 to 0 is set, and `ID` reads 0x5A500101, whose low byte
@@ -47,7 +49,9 @@ partition, the base and the ECO byte for byte, and gave SIGNOFF PASS for
 `zpr_group`, `zpr` and `zpr_eco` and a pass in every own step but the last:
 the hand-off refused the ECO's tree balance report, which that step had
 written before the ECO's SPEF. Commit 0ef8710 orders the steps, and run 57
-is `make signoff` from a clean checkout of it. CI passed on 18eee51.
+is `make signoff` from a clean checkout of it: exit 0 after 2 hours 28
+minutes, every layout byte for byte as before. CI passed on 18eee51 and on
+0ef8710.
 
 **Release 1.3** (tag `v1.3`, commit 6b236b8, run 53) laid both levels out
 again from the frozen RTL with spare cells in their base layers: 26
