@@ -32,6 +32,36 @@ mutants-%:
 bench: bench-zpr_group bench-zpr
 mutants: mutants-zpr_group mutants-zpr
 
+# Every bench run of a level at seeds 1 to 3: a design file for each seed
+# with +seed= added to every run, read through the configuration's variable
+# source.
+BENCH_SEEDS = 1 2 3
+SEED_DIR ?= build/seeds
+define SEED_REWRITE
+import json, sys
+
+path, seed = sys.argv[1:]
+design = json.load(open(path))
+design["bench"]["plusargs"] = [run + " +seed=" + seed for run in design["bench"]["plusargs"]]
+json.dump(design, sys.stdout, indent=2)
+print()
+endef
+export SEED_REWRITE
+
+bench-seeds-%:
+	@status=0; for seed in $(BENCH_SEEDS); do \
+	  mkdir -p $(SEED_DIR)/$*/seed$$seed/designs; \
+	  python3 -c "$$SEED_REWRITE" designs/$*.json $$seed > $(SEED_DIR)/$*/seed$$seed/designs/$*.json || exit 1; \
+	  echo "bench of $* at seed $$seed"; \
+	  $(SIGNOFF) run signoff/$*.toml --only lock,design,bench -D source=$(SEED_DIR)/$*/seed$$seed \
+	    -j $(THREADS) --out build/signoff-bench/$*_seed$$seed || status=1; \
+	done; \
+	if [ $$status != 0 ]; then echo "bench seeds of $*: FAIL"; exit 1; fi; echo "bench seeds of $*: PASS, seeds $(BENCH_SEEDS)"
+
+bench-seeds: bench-seeds-zpr_group bench-seeds-zpr
+
+.PHONY: bench-seeds
+
 # constraints and taps before routing: the placed partition, the synthesized top
 early-zpr_group: $(GROUP_LAYOUT)/4_place.odb
 	$(SIGNOFF) run signoff/zpr_group.toml --early $(GROUP_LAYOUT)/4_place.def -j $(THREADS) \
@@ -47,16 +77,15 @@ equiv-placed: $(GROUP_LAYOUT)/4_place.odb
 	$(MAKE) equiv-zpr_group EQUIV_NETLIST=$(GROUP_LAYOUT)/4_place.v EQUIV_DIR=build/equiv/zpr_group_placed
 
 # everything that continuous integration runs
-check: model-test xcheck latency-table bench mutants mutant-proofs place-zpr_group check-floorplan-zpr_group equiv-placed early \
-	eco-cases bench-zpr_eco bench-seeds-zpr_eco
+check: model-test xcheck latency-table bench mutants bench-seeds mutant-proofs place-zpr_group check-floorplan-zpr_group \
+	equiv-placed early
 
 ci: check
 
 # small layout pictures for the README, from the routed layout of each level
-doc-images: picture-routed-zpr_group picture-final-zpr eco-picture
+doc-images: picture-routed-zpr_group picture-final-zpr
 	convert $(TOP_LAYOUT)/zpr_final_cells.png -resize 640x doc/images/zpr.png
 	convert $(GROUP_LAYOUT)/zpr_group_routed_cells.png -resize 640x doc/images/zpr_group.png
-	convert $(ECO_DIR)/zpr_eco.png -resize 480x doc/images/zpr_eco.png
 
 .PHONY: doc-images
 
@@ -100,18 +129,7 @@ HANDOFF_REPORTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),
 	report:view_arcs.rpt=$(ARCS_DIR)/view_arcs.rpt \
 	report:scan_chains.rpt=$(SCAN_TABLE_DIR)/scan_chains.rpt \
 	report:sdc_readback.rpt=$(HANDOFF_SDC_DIR)/readback.rpt
-# The top after the release 1.4 change stands beside the base as level
-# zpr_eco, with its own reports; the partition is the same for both.
-ECO_HANDOFF_REPORTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(foreach report,$(FLAT_REPORTS),\
-	report:flat_$(mode)_$(corner)_$(report).rpt=$(ECO_FLAT_DIR)/$(mode)/$(corner)/$(report).rpt))) \
-	report:budgets.rpt=$(ECO_FLAT_DIR)/budgets.rpt \
-	report:tree_balance.rpt=$(ECO_TREE_DIR)/eco.rpt \
-	report:clock_insertion.rpt=$(ECO_INSERTION_DIR)/insertion.rpt \
-	report:view_arcs.rpt=$(ECO_ARCS_DIR)/view_arcs.rpt \
-	report:sdc_readback.rpt=$(ECO_SDC_DIR)/readback.rpt \
-	report:spare_table.rpt=$(ECO_SPARE_DIR)/zpr.rpt
-handoff: gds-zpr_group views-zpr_group gds-zpr views-zpr spef-zpr latency-table view-arcs spare-table \
-		$(ECO_LAYOUT)/final.gds $(ECO_FLAT_DIR)/zpr.spef eco-views
+handoff: gds-zpr_group views-zpr_group gds-zpr views-zpr spef-zpr latency-table view-arcs spare-table
 	python3 scripts/handoff.py --out $(HANDOFF_DIR) \
 	  --level zpr_group gds=$(GROUP_LAYOUT)/final.gds lef=$(GROUP_VIEWS)/zpr_group.lef \
 	    $(foreach corner,$(VIEW_CORNERS),lib=$(GROUP_VIEWS)/zpr_group_$(corner).lib) \
@@ -120,25 +138,15 @@ handoff: gds-zpr_group views-zpr_group gds-zpr views-zpr spef-zpr latency-table 
 	  --level zpr gds=$(TOP_LAYOUT)/final.gds lef=$(TOP_VIEWS)/zpr.lef \
 	    $(foreach corner,$(VIEW_CORNERS),lib=$(TOP_VIEWS)/zpr_$(corner).lib) \
 	    netlist=$(TOP_LAYOUT)/final.v spef=$(FLAT_DIR)/zpr.spef $(call handoff_sdc_of,zpr) \
-	    $(HANDOFF_REPORTS) report:spare_table.rpt=$(SPARE_TABLE_DIR)/zpr.rpt notes=doc/integration.rst \
-	  --level zpr_eco gds=$(ECO_LAYOUT)/final.gds lef=$(ECO_VIEWS)/zpr.lef \
-	    $(foreach corner,$(VIEW_CORNERS),lib=$(ECO_VIEWS)/zpr_$(corner).lib) \
-	    netlist=$(ECO_LAYOUT)/final.v spef=$(ECO_FLAT_DIR)/zpr.spef \
-	    $(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),sdc=$(ECO_SDC_DIR)/zpr_$(mode)_$(corner).sdc)) \
-	    $(ECO_HANDOFF_REPORTS)
+	    $(HANDOFF_REPORTS) report:spare_table.rpt=$(SPARE_TABLE_DIR)/zpr.rpt notes=doc/integration.rst
 
-# Every level from a clean checkout to GDS, the release 1.4 ECO on the top's
-# routed database, every whole sign-off run (partition, top, the top after the
-# ECO) and the project's own checks of the base and of the ECO. Each step is a
-# make of its own, so that the top is laid out on the partition's routed views;
-# every step runs, and any failure fails the target at the end. The ECO's
-# parasitics come first, with its flat timing, since the hand-off refuses a
-# report older than its level's netlist or SPEF.
+# Every level from a clean checkout to GDS, both whole sign-off runs
+# (partition first) and the project's own checks. Each step is a make of its
+# own, so that the top is laid out on the partition's routed views; every
+# step runs, and any failure fails the target at the end.
 SIGNOFF_STEPS = "gds-zpr_group views-zpr_group" signoff-zpr_group "gds-zpr views-zpr" signoff-zpr \
 	tree-balance flat-timing port-budgets clock-insertion view-arcs scan-table scan-sim spare-table "slvt-zpr_group slvt-zpr" \
-	handoff-sdc sdc-readback utilization \
-	eco-cases bench-seeds-zpr_eco signoff-zpr_eco eco-flat-timing eco-tree-balance eco-clock-insertion eco-view-arcs eco-spare-table \
-	eco-handoff-sdc eco-sdc-readback handoff
+	handoff-sdc sdc-readback utilization bench-seeds handoff
 
 signoff:
 	@status=0; \

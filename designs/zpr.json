@@ -67,7 +67,9 @@
       "+test=reset_cross",
       "+test=registers",
       "+test=rate",
-      "+test=turnaround"
+      "+test=turnaround",
+      "+test=cfg_lock",
+      "+test=cfg_lock_timing"
     ]
   },
   "spec": "doc/interface.rst",

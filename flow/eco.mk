@@ -2,7 +2,7 @@
 
 ECO_LEVEL ?= zpr
 ECO_DIR ?= build/eco/$(ECO_LEVEL)
-ECO_FRAGMENT ?= eco/release_1_4.frag
+ECO_FRAGMENT ?=
 ECO_BASE ?= build/$(ECO_LEVEL)/layout
 ECO_THREADS ?= 4
 
@@ -28,15 +28,7 @@ ECO_BASE_COPY := $(ECO_DIR)/base
 ECO_LAYOUT := $(ECO_DIR)/layout
 ECO_TABLE ?= $(ECO_DIR)/spares.tsv
 
-# patched sources and their synthesis
-ECO_PATCH ?= eco/release_1_4.patch
-ECO_SOURCE_DIR ?= build/eco/src
-ECO_SYNTH_DIR ?= build/eco/synth
-ECO_DESIGN = $(ECO_SOURCE_DIR)/designs/zpr.json
-ECO_CASES_DIR ?= build/eco/cases
-ECO_SOURCES = designs/zpr.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py tests/*.py tests/cases/*.hex))
-
-.PHONY: eco eco-map eco-check-fragment eco-source eco-synth eco-cases
+.PHONY: eco eco-map eco-check-fragment
 
 eco-check-fragment:
 	@test -n "$(ECO_FRAGMENT)" || { echo "eco: set ECO_FRAGMENT to the fragment file"; exit 1; }
@@ -108,78 +100,6 @@ endif
 eco-map: $(ECO_DIR)/patch.tcl
 eco: $(ECO_LAYOUT)/final.gds
 
-# Point the copy's design file into the copy. Every bench run starts in the
-# project's root, so each run also gets the copy's case folder (+cases=).
-define ECO_DESIGN_REWRITE
-import json, sys
-
-folder, path = sys.argv[1:]
-design = json.load(open(path))
-bench = design["bench"]
-for part, key in ((design, "files"), (design, "inc"), (bench, "files"), (bench, "inc"), (bench, "data")):
-    part[key] = [folder + "/" + name for name in part[key]]
-bench["plusargs"] = [run + " +cases=" + folder + "/tests/cases" for run in bench["plusargs"]]
-json.dump(design, sys.stdout, indent=2)
-print()
-endef
-export ECO_DESIGN_REWRITE
-
-# copy the frozen sources and apply the patch
-$(ECO_SOURCE_DIR)/source.md5: $(ECO_PATCH) $(ECO_SOURCES) $(FLOW_DIR)/eco.mk layout-stamp-force
-	$(stamp)
-$(ECO_DESIGN): $(ECO_SOURCE_DIR)/source.md5
-	@echo "eco: patched copy of the sources in $(ECO_SOURCE_DIR)"
-	@rm -rf $(addprefix $(ECO_SOURCE_DIR)/,designs model rtl tb tests)
-	@cp --parents $(ECO_SOURCES) $(ECO_SOURCE_DIR)/
-	@patch -p1 -F0 --no-backup-if-mismatch -d $(ECO_SOURCE_DIR) < $(ECO_PATCH) || { rm -f $@; exit 1; }
-	@python3 -c "$$ECO_DESIGN_REWRITE" $(ECO_SOURCE_DIR) $@ > $@.part || { rm -f $@ $@.part; exit 1; }
-	@mv $@.part $@
-
-eco-source: $(ECO_DESIGN)
-
-# The patch holds the case files that its generator writes: write them again
-# and compare.
-eco-cases: $(ECO_DESIGN)
-	@rm -rf $(ECO_CASES_DIR)
-	python3 $(ECO_SOURCE_DIR)/tests/gen_cases.py --out $(ECO_CASES_DIR)
-	diff -r $(ECO_CASES_DIR) $(ECO_SOURCE_DIR)/tests/cases
-	@echo "eco: the patched case files are the generator's"
-
-# synthesis of the patched top, the reference for the ECO's equivalence
-eco-synth: $(ECO_DESIGN)
-	$(MAKE) synth-zpr RTL_DIR=$(ECO_SOURCE_DIR)/rtl TOP_SYNTH=$(ECO_SYNTH_DIR)
-
-# bench and mutants of the ECO's configuration read the patched copy
-bench-zpr_eco mutants-zpr_eco: $(ECO_DESIGN)
-
-# Every bench run of the patched copy at seeds 1 to 3: a design file for
-# each seed beside the copy's, with +seed= added to every run, read by the
-# ECO's configuration through its variable source.
-ECO_SEEDS = 1 2 3
-ECO_SEED_DIR ?= build/eco/seeds
-define ECO_SEED_REWRITE
-import json, sys
-
-path, seed = sys.argv[1:]
-design = json.load(open(path))
-design["bench"]["plusargs"] = [run + " +seed=" + seed for run in design["bench"]["plusargs"]]
-json.dump(design, sys.stdout, indent=2)
-print()
-endef
-export ECO_SEED_REWRITE
-
-bench-seeds-zpr_eco: $(ECO_DESIGN)
-	@status=0; for seed in $(ECO_SEEDS); do \
-	  mkdir -p $(ECO_SEED_DIR)/seed$$seed/designs; \
-	  python3 -c "$$ECO_SEED_REWRITE" $(ECO_DESIGN) $$seed > $(ECO_SEED_DIR)/seed$$seed/designs/zpr.json || exit 1; \
-	  echo "bench of the patched copy at seed $$seed"; \
-	  $(SIGNOFF) run signoff/zpr_eco.toml --only lock,design,bench -D source=$(ECO_SEED_DIR)/seed$$seed \
-	    -j $(THREADS) --out build/signoff-bench/zpr_eco_seed$$seed || status=1; \
-	done; \
-	if [ $$status != 0 ]; then echo "bench seeds: FAIL"; exit 1; fi; echo "bench seeds: PASS, seeds $(ECO_SEEDS)"
-
-.PHONY: bench-seeds-zpr_eco
-
 # Flat timing and the partition's port budgets on the ECO's layout, which
 # can add no hold cell: the ECO's SPEF beside the partition's, read as the
 # base's flat timing reads them.
@@ -198,13 +118,6 @@ eco-flat-timing: $(ECO_FLAT_DIR)/zpr.spef $(ECO_FLAT_DIR)/zpr_group.spef $(SCRIP
 
 .PHONY: eco-flat-timing
 
-
-# Whole sign-off run of the top after the change: the patched copy, its
-# synthesis as the reference and the ECO's layout.
-signoff-zpr_eco: $(ECO_LAYOUT)/final.gds eco-synth
-	$(SIGNOFF) run signoff/zpr_eco.toml -j $(TOP_SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/zpr_eco
-
-.PHONY: signoff-zpr_eco
 
 # Reports on the ECO's database, each beside the base's figure where the
 # base has one. Each runs on what the ECO stage built and never lays out.

@@ -105,7 +105,7 @@ package zpr_pkg;
   localparam logic [11:0] REG_BANK_CONFLICTS = 12'h028;
   localparam logic [11:0] REG_LATENCY_BASE = 12'h040;
 
-  localparam logic [31:0] ID_VALUE = 32'h5A50_0100;
+  localparam logic [31:0] ID_VALUE = 32'h5A50_0101;
   localparam logic [3:0] STATE_SHIFT_RESET = 4'd12;
   localparam logic [3:0] COST_SHIFT_RESET = 4'd2;
 

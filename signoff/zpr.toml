@@ -1,7 +1,11 @@
 # Top level zpr, the spine with eight partitions
 
 include = "signoff/zpr_common.toml"
-design = "designs/zpr.json"
+# make bench-seeds-zpr points source at a copy of the design file per seed
+design = "$source/designs/zpr.json"
+
+[vars]
+source = "."
 
 [files]
 synth = "build/zpr/synth/zpr.v"

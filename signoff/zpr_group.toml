@@ -1,7 +1,11 @@
 # Lane-group partition zpr_group
 
 include = "signoff/zpr_group.limits.toml"
-design = "designs/zpr_group.json"
+# make bench-seeds-zpr_group points source at a copy of the design file per seed
+design = "$source/designs/zpr_group.json"
+
+[vars]
+source = "."
 
 [files]
 synth = "build/zpr_group/synth/zpr_group.v"

@@ -58,6 +58,12 @@ OP_APB_POLL = 0x3B
 OP_EXPECTED = 0x3C
 OP_SCAN_MODE = 0x3D
 OP_TURNAROUND = 0x3E
+OP_LABEL = 0x40
+OP_RACE = 0x41
+OP_RACE_CHECK = 0x42
+OP_APB_POLL_CLEAR = 0x43
+OP_PROCEDURE = 0x44
+OP_APB_BITS = 0x45
 
 # register map
 ID = 0x000
@@ -72,12 +78,24 @@ POINTS_SENT = 0x020
 JOBS_DONE = 0x024
 BANK_CONFLICTS = 0x028
 LATENCY = 0x040
-ID_VALUE = 0x5A500100
+ID_VALUE = 0x5A500101
 CTRL_RESET = 0x3
 CFG_RESET = 0x2C
 
 # APB flags
 EXPECT_ERROR = 1 << 32
+
+# STATUS bits that lock CFG and CTRL.gate_en
+STATUS_LOCK = 0xFFFF
+PTS_WAITING = 1 << 16
+
+# label operand
+LABEL_PIXEL = 0x8000
+LABEL_CHARACTERS = 12
+
+# race operands
+RACE_RECORDS = 0x8000
+RACE_READ = 1 << 28
 
 # reset flags
 RESET_APB_IN_FLIGHT = 1
@@ -246,6 +264,17 @@ class Run:
         flags = EXPECT_ERROR if error else 0
         self.control(OP_APB_READ, address, expected, mask | flags)
 
+    def label(self, text):
+        b, c = label_operands(text)
+        self.control(OP_LABEL, 0, b, c)
+
+    def pixel_label(self, ch, number, text):
+        b, c = label_operands(text)
+        self.control(OP_LABEL, LABEL_PIXEL | ch << 8 | number, b, c)
+
+    def poll_clear(self, address, mask, timeout):
+        self.control(OP_APB_POLL_CLEAR, address, mask, timeout)
+
     def read_counters(self, counters, points, jobs):
         self.read(PIXELS_DONE, counters["PIXELS_DONE"])
         self.read(PIXELS_DROPPED, counters["PIXELS_DROPPED"])
@@ -265,15 +294,25 @@ class Run:
 
     # expected records
 
-    def expect_pixel(self, pixel, may=False, segment=0):
-        """Expect a ready pixel's points; a channel's pixels leave in ready order."""
+    def expect_pixel(self, pixel, may=False, segment=0, alternative=0,
+                     configuration=None):
+        """Expect a ready pixel's points; a channel's pixels leave in ready order.
+
+        A raced pixel is expected twice, under the old and the new configuration,
+        with alternative 2k and 2k+1; the bench keeps the one that its write's
+        outcome selects.
+        """
         assert pixel.ready_index >= 0
-        records = m.pixel_results(pixel, self.state_shift, self.cost_shift)
+        state_shift, cost_shift = configuration or (self.state_shift,
+                                                     self.cost_shift)
+        records = m.pixel_results(pixel, state_shift, cost_shift)
         entries = self.expected[pixel.channel]
         for record in records:
-            entries.append((record, may, segment, pixel.ready_index))
+            entries.append((record, may, segment, pixel.ready_index,
+                            alternative))
         entries.sort(key=lambda e: (e[2], e[3]))
-        self.jobs += pixel.jobs
+        if alternative & 1 == 0:
+            self.jobs += pixel.jobs
         return len(records)
 
     def expected_count(self, ch):
@@ -283,7 +322,11 @@ class Run:
         return sum(len(e) for e in self.expected)
 
     def must_count(self):
-        return sum(1 for e in self.expected for _, may, _, _ in e if not may)
+        return sum(1 for e in self.expected for _, may, _, _, _ in e if not may)
+
+    def arriving(self):
+        """Records that arrive, counting one of each raced pixel's two sets."""
+        return sum(1 for e in self.expected for entry in e if entry[4] & 1 == 0)
 
     # files
 
@@ -296,16 +339,33 @@ class Run:
             out.write(HEADER + "\n")
             for thread, op, a, b, c in self.commands:
                 out.write("%02x%02x%04x%08x%016x\n" % (thread, op, a, b, c))
-        entries = [(ch, record, may, segment) for ch in range(m.CHANNELS)
-                   for record, may, segment, _ in self.expected[ch]]
+        entries = [(ch, record, may, segment, alternative)
+                   for ch in range(m.CHANNELS)
+                   for record, may, segment, _, alternative in self.expected[ch]]
         assert len(entries) <= EXPECT_DEPTH
         path = os.path.join(folder, self.name + "_expect.hex")
         with open(path, "w") as out:
             out.write(HEADER + "\n")
-            for ch, record, may, segment in entries:
+            for ch, record, may, segment, alternative in entries:
                 assert (record >> 61) == ch and segment < 16
-                out.write("%02x%016x\n" % (int(may) | segment << 4, record))
+                word = alternative << 72 | (int(may) | segment << 4) << 64 | record
+                out.write("%0*x\n" % (20 if alternative else 18, word))
         return path
+
+
+def label_operands(text):
+    """A label of up to twelve characters as the b and c operands."""
+    assert len(text) <= LABEL_CHARACTERS and text.isascii()
+    value = int.from_bytes(text.ljust(LABEL_CHARACTERS, "\0").encode(), "big")
+    return value >> 64, value & ((1 << 64) - 1)
+
+
+def cfg_value(state_shift, cost_shift):
+    return state_shift | cost_shift << 4
+
+
+def cfg_fields(value):
+    return value & 0xF, value >> 4 & 0xF
 
 
 def descriptors_for(ch, number, ups, downs):
@@ -1318,7 +1378,7 @@ def turnaround(waves):
             run.descriptor(ch, word)
             model.descriptor(word)
         run.expect_pixel(pixels[ch])
-        return [record for record, _, _, _ in run.expected[ch]]
+        return [entry[0] for entry in run.expected[ch]]
 
     # close the first held pixel at once
     held_records = close(*TURNAROUND_PAIRS[0][:3])
@@ -1359,6 +1419,329 @@ def turnaround(waves):
     return run
 
 
+# configuration lock
+
+LOCK_CONFIGURATIONS = (cfg_value(10, 5), cfg_value(9, 3), cfg_value(11, 1))
+
+
+def differ(pixel, old, new):
+    """A locked write must show in the pixel's records if it were taken."""
+    assert m.pixel_results(pixel, *cfg_fields(old)) != \
+        m.pixel_results(pixel, *cfg_fields(new)), pixel.number
+
+
+def cfg_lock(waves):
+    run = Run("cfg_lock", waves)
+    model = m.Dispatcher()
+    first_value, locked_value, procedure_value = LOCK_CONFIGURATIONS
+    run.control(OP_WATCHDOG, b=150000)
+    run.control(OP_PTS_READY, 1)
+
+    # name each pixel's case for the record checks
+    held_channel = 2
+    later_channel = 5
+    older, newer, later = 0x21, 0x22, 0x51
+    run.pixel_label(held_channel, older, "busy group")
+    run.pixel_label(held_channel, newer, "pairing only")
+    run.pixel_label(later_channel, later, "after unlock")
+    for ch in range(m.CHANNELS):
+        for number in (0x90 + ch, 0xA0 + ch):
+            run.pixel_label(ch, number, "before stop")
+        run.pixel_label(ch, 0xB0 + ch, "after stop")
+
+    # writes taken while idle, gate_en cleared
+    run.label("idle")
+    run.read(ID, ID_VALUE)
+    run.read(STATUS, 0)
+    run.write(CFG, first_value)
+    run.read(CFG, first_value, 0xFF)
+    run.write(CTRL, 0x1)
+    run.read(CTRL, 0x1, 0x3)
+    run.state_shift, run.cost_shift = cfg_fields(first_value)
+    started = run.token()
+    run.control(OP_SET_TOKEN, started)
+
+    # Two pixels of three pairs on one channel: the first takes three of the
+    # bank's four slot pairs, so only the second's first job is dispatched
+    # until the first pixel's reads end.
+    ch = held_channel
+    s = ChannelScript(run, model, ch)
+    run.channel(ch, OP_WAIT_TOKEN, started)
+    run.peaks(ch, OP_WAIT_TOKEN, started)
+    pixels = []
+    for number, w in ((older, 2), (newer, 3)):
+        first = s.pixel(number, w)
+        s.after(first + 16)
+        pixel = model.pixel_start(ch, number, waves[w].samples)
+        for word in descriptors_for(ch, number, waves[w].up_bins[:3],
+                                    waves[w].down_bins[:3]):
+            s.send(word)
+            model.descriptor(word)
+        model.pixel_complete(ch)
+        differ(pixel, first_value, locked_value)
+        pixels.append(pixel)
+    older_records = run.expected_count(ch) + run.expect_pixel(pixels[0])
+    newer_records = older_records + run.expect_pixel(pixels[1])
+    held_bit = 1 << (8 + ch)
+
+    # refused while groups run jobs
+    run.control(OP_WAIT_SAMPLES, ch, s.sent)
+    run.control(OP_WAIT_CYCLES, b=60)
+    run.label("busy group")
+    run.read(STATUS, held_bit, held_bit)
+    run.control(OP_APB_BITS, STATUS, 0xFF, 4)
+    run.write(CFG, first_value, error=True)
+    run.read(CFG, first_value, 0xFF)
+    run.write(CFG, locked_value, error=True)
+    run.read(CFG, first_value, 0xFF)
+    run.write(CTRL, 0x3, error=True)
+    run.read(CTRL, 0x1, 0x3)
+
+    # clearing enable keeps gate_en, so it is taken
+    run.label("enable clear")
+    run.write(CTRL, 0x0)
+    run.read(CTRL, 0x0, 0x3)
+
+    # refused while only the pairing unit holds the second pixel
+    run.control(OP_WAIT_EXPECT, ch, older_records)
+    run.control(OP_APB_POLL, JOBS_DONE, 4, 20000)
+    run.control(OP_WAIT_CYCLES, b=200)
+    run.label("pairing only")
+    run.read(STATUS, held_bit)
+    run.write(CFG, locked_value, error=True)
+    run.read(CFG, first_value, 0xFF)
+    run.write(CTRL, 0x2, error=True)
+    run.read(CTRL, 0x0, 0x3)
+    run.write(CTRL, 0x3, error=True)
+    run.read(CTRL, 0x0, 0x3)
+    run.control(OP_WAIT_CYCLES, b=300)
+    run.read(JOBS_DONE, 4)
+    run.read(STATUS, held_bit)
+
+    # enable again, the pixel finishes, then the writes are taken
+    run.label("enable again")
+    run.write(CTRL, 0x1)
+    run.read(CTRL, 0x1, 0x3)
+    run.control(OP_WAIT_EXPECT, ch, newer_records)
+    run.poll_clear(STATUS, STATUS_LOCK, 2000)
+    run.label("after unlock")
+    run.write(CFG, locked_value)
+    run.read(CFG, locked_value, 0xFF)
+    run.write(CTRL, 0x3)
+    run.read(CTRL, 0x3, 0x3)
+    for pixel in pixels:
+        model.release(pixel)
+    run.state_shift, run.cost_shift = cfg_fields(locked_value)
+    unlocked = run.token()
+    run.control(OP_SET_TOKEN, unlocked)
+
+    # a later pixel runs under the new value
+    ch = later_channel
+    s = ChannelScript(run, model, ch)
+    run.channel(ch, OP_WAIT_TOKEN, unlocked)
+    run.peaks(ch, OP_WAIT_TOKEN, unlocked)
+    w = 4
+    first = s.pixel(later, w)
+    s.after(first + 16)
+    pixel = model.pixel_start(ch, later, waves[w].samples)
+    for word in descriptors_for(ch, later, waves[w].up_bins[1:3],
+                                waves[w].down_bins[:2]):
+        s.send(word)
+        model.descriptor(word)
+    model.pixel_complete(ch)
+    differ(pixel, first_value, locked_value)
+    run.expect_pixel(pixel)
+    model.release(pixel)
+    run.control(OP_WAIT_RECORDS, b=run.total_expected())
+
+    # the stated procedure with traffic on every channel
+    procedure(run, model, waves, procedure_value)
+    run.control(OP_WAIT_RECORDS, b=run.total_expected())
+    run.control(OP_WAIT_CYCLES, b=100)
+    run.read_counters(model.counters, run.total_expected(), run.jobs)
+    run.read(STATUS, 0)
+    run.write(CFG, CFG_RESET)
+    run.end_threads()
+    return run
+
+
+def procedure(run, model, waves, value):
+    """Stop the streams, poll STATUS with enable kept, write, resume."""
+    traffic = run.token()
+    resume = run.token()
+    run.label("procedure")
+    run.control(OP_SET_TOKEN, traffic)
+    before = []
+    after = []
+    ends = []
+    for ch in range(m.CHANNELS):
+        s = ChannelScript(run, model, ch)
+        run.channel(ch, OP_WAIT_TOKEN, traffic)
+        run.peaks(ch, OP_WAIT_TOKEN, traffic)
+        s.idle(1 + 260 * ch)
+        for k, number in enumerate((0x90 + ch, 0xA0 + ch, 0xB0 + ch)):
+            if k == 2:
+                run.channel(ch, OP_WAIT_TOKEN, resume)
+                run.peaks(ch, OP_WAIT_TOKEN, resume)
+                for pixel in before[-2:]:
+                    model.release(pixel)
+            w = (ch + 3 * k) % TONE_WAVES
+            wave = waves[w]
+            first = s.pixel(number, w)
+            s.after(first + 16)
+            pixel = model.pixel_start(ch, number, wave.samples)
+            ups = wave.up_bins[:1 + (ch + k) % 2]
+            downs = wave.down_bins[1:2 + (ch + k + 1) % 2]
+            for word in descriptors_for(ch, number, ups, downs):
+                s.send(word)
+                model.descriptor(word)
+            model.pixel_complete(ch)
+            (after if k == 2 else before).append(pixel)
+            if k == 1:
+                ends.append(s.sent)
+    old = cfg_value(run.state_shift, run.cost_shift)
+    for pixel in before:
+        differ(pixel, old, value)
+        run.expect_pixel(pixel)
+    run.state_shift, run.cost_shift = cfg_fields(value)
+    for pixel in after:
+        differ(pixel, old, value)
+        run.expect_pixel(pixel)
+
+    # every stream stops at a pixel's end, with its descriptors sent
+    for ch in range(m.CHANNELS):
+        run.control(OP_WAIT_SAMPLES, ch, ends[ch])
+    run.control(OP_PROCEDURE, CFG, value, 20000)
+    run.read(CFG, value, 0xFF)
+    run.control(OP_SET_TOKEN, resume)
+    for pixel in after:
+        model.release(pixel)
+
+
+# Offsets in clk cycles, from a pclk edge, of the closing descriptor or the
+# rise of pts_ready, each with a read of STATUS and then a write. The access
+# starts two pclk periods after the same edge, and the registers take it
+# about 35 cycles after that edge, so each window holds the cycle of the event.
+DISPATCH_RACES = tuple((offset, register) for offset in range(32, 40)
+                       for register in (STATUS, CFG))
+RECORD_RACES = tuple((offset, register) for offset in range(31, 39)
+                     for register in (STATUS, CFG if offset % 2 == 0 else CTRL))
+
+# old and new value of each raced register
+RACE_VALUES = {CFG: (CFG_RESET, cfg_value(10, 5)), CTRL: (CTRL_RESET, 0x1)}
+
+
+def cfg_lock_timing(waves, dispatch_races=DISPATCH_RACES,
+                    record_races=RECORD_RACES):
+    run = Run("cfg_lock_timing", waves)
+    model = m.Dispatcher()
+    old_value, new_value = RACE_VALUES[CFG]
+    attempts = [("dispatch", offset, register)
+                for offset, register in dispatch_races]
+    attempts += [("last record", offset, register)
+                 for offset, register in record_races]
+    attempts.append(("pts held", 0, CFG))
+    run.control(OP_WATCHDOG, b=8000 * len(attempts) + 20000)
+    run.control(OP_PTS_READY, 1)
+
+    # one pixel an attempt, the channels in turn
+    plan = []
+    channel_pixels = [[] for _ in range(m.CHANNELS)]
+    for i, (kind, offset, register) in enumerate(attempts):
+        ch = i % m.CHANNELS
+        plan.append({"kind": kind, "offset": offset, "register": register,
+                     "channel": ch, "number": 1 + i,
+                     "wave": (3 * i + ch) % TONE_WAVES,
+                     "peaks": 2 if kind == "pts held" else 3})
+        channel_pixels[ch].append(plan[-1])
+        run.pixel_label(ch, 1 + i, kind)
+
+    # write each channel's pixels, two buffers ahead of the races
+    for ch in range(m.CHANNELS):
+        s = ChannelScript(run, model, ch)
+        pixels = channel_pixels[ch]
+        for k, attempt in enumerate(pixels):
+            if k >= 2:
+                earlier = pixels[k - 2]
+                run.channel(ch, OP_WAIT_EXPECT, ch, earlier["records"])
+                model.release(earlier["pixel"])
+            wave = waves[attempt["wave"]]
+            number = attempt["number"]
+            first = s.pixel(number, attempt["wave"])
+            s.after(first + 16)
+            words = descriptors_for(ch, number, wave.up_bins[:attempt["peaks"]],
+                                    wave.down_bins[:attempt["peaks"]])
+            pixel = model.pixel_start(ch, number, wave.samples)
+            for word in words[:-1]:
+                s.send(word)
+                model.descriptor(word)
+            model.pixel_complete(ch)
+            attempt["end"] = s.sent
+            attempt["closing"] = words[-1]
+            attempt["pixel"] = pixel
+            if attempt["kind"] != "dispatch":
+                attempt["token"] = run.token()
+                run.peaks(ch, OP_WAIT_TOKEN, attempt["token"])
+                s.send(words[-1])
+            model.descriptor(words[-1])
+            if attempt["kind"] == "dispatch" and attempt["register"] == CFG:
+                differ(pixel, old_value, new_value)
+                alternative = 2 * (1 + plan.index(attempt))
+                run.expect_pixel(pixel, alternative=alternative,
+                                 configuration=cfg_fields(old_value))
+                run.expect_pixel(pixel, alternative=alternative + 1,
+                                 configuration=cfg_fields(new_value))
+            else:
+                run.expect_pixel(pixel)
+            attempt["records"] = run.expected_count(ch)
+
+    # race each write against its pixel's dispatch or last record
+    jobs = 0
+    for i, attempt in enumerate(plan):
+        ch = attempt["channel"]
+        kind = attempt["kind"]
+        if i == 0 or plan[i - 1]["kind"] != kind:
+            run.label(kind)
+        run.control(OP_WAIT_SAMPLES, ch, attempt["end"])
+        run.poll_clear(STATUS, STATUS_LOCK, 20000)
+        jobs += attempt["peaks"]
+        register = attempt["register"]
+        old, new = RACE_VALUES.get(register, (0, 0))
+        operands = new | old << 8 | register << 16
+        if register == STATUS:
+            operands |= RACE_READ
+        alternative = 1 + i if register == CFG and kind == "dispatch" else 0
+        if kind == "dispatch":
+            run.control(OP_RACE, alternative | attempt["offset"] << 8, operands,
+                        attempt["closing"])
+        else:
+            run.control(OP_PTS_READY, 0)
+            run.control(OP_SET_TOKEN, attempt["token"])
+            run.control(OP_APB_POLL, JOBS_DONE, jobs, 20000)
+            run.control(OP_WAIT_CYCLES, b=200)
+        if kind == "last record":
+            run.read(STATUS, PTS_WAITING | 1 << (8 + ch))
+            run.control(OP_RACE, RACE_RECORDS | attempt["offset"] << 8, operands)
+        elif kind == "pts held":
+            # two records fit in the port and skid registers, so the pixel is finished
+            run.read(STATUS, PTS_WAITING)
+            run.write(CFG, new_value)
+            run.read(CFG, new_value, 0xFF)
+            run.control(OP_PTS_READY, 1)
+        run.control(OP_WAIT_EXPECT, ch, attempt["records"])
+        run.poll_clear(STATUS, STATUS_LOCK, 20000)
+        if register != STATUS:
+            run.write(register, old)
+        if i + 1 == len(plan) or plan[i + 1]["kind"] != kind:
+            if kind != "pts held":
+                run.control(OP_RACE_CHECK)
+    run.control(OP_WAIT_RECORDS, b=run.arriving())
+    run.control(OP_WAIT_CYCLES, b=100)
+    run.read_counters(model.counters, run.arriving(), run.jobs)
+    run.end_threads()
+    return run
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Write the testbench's stimulus and expected points.")
@@ -1381,11 +1764,13 @@ def main():
         lambda: reset_cross(waves),
         lambda: registers(waves),
         lambda: turnaround(waves),
+        lambda: cfg_lock(waves),
+        lambda: cfg_lock_timing(waves),
     )
     for build in builders:
         run = build()
         run.save(args.out)
-        print("%-12s %5d commands %4d records (%d may) %3d jobs" % (
+        print("%-15s %5d commands %4d records (%d may) %3d jobs" % (
             run.name, len(run.commands), run.total_expected(),
             run.total_expected() - run.must_count(), run.jobs))
 

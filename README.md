@@ -16,11 +16,19 @@ registers.
 The picture shows the routed top level without its power grid, with the
 eight partitions drawn as their abstracts and the spine's cells and wiring
 between the columns (layout of run 51). The routed partition is in
-`doc/images/zpr_group.png`, and release 1.4's change in
-`doc/images/zpr_eco.png`: the part of the spine from x = 150 to 210 um and
-y = 140 to 225 um, with only the cells on the 51 rerouted nets (the 17
-spares used among them) and those nets' wiring, between two partitions
-(`make eco-picture`, layout of run 55).
+`doc/images/zpr_group.png`.
+
+**Main builds release 1.5,** the next full-layer revision, which has
+release 1.4's register change in its RTL (`ID` stays 0x5A500101, since the
+register behaviour is the same). The RTL freeze moved to the commit that
+folded the change in. Release 1.4 is built from its tag: check out `v1.4`
+beside this checkout and run `make signoff` there. Retired from main with
+the fold-in: release 1.4's patch and fragment in `eco/`, its patched copy
+(`eco-source`, `eco-cases`, `eco-synth`, `bench-seeds-zpr_eco`), its
+sign-off configuration `signoff/zpr_eco.toml` and the level `zpr_eco` of
+the hand-off. The ECO stage (`make eco ECO_FRAGMENT=...`), the reports on
+an ECO's database and the spare table stay in the flow. The table below is
+still release 1.4's until release 1.5 is signed off.
 
 **Release 1.4. Status: signed off.** `make signoff` from a clean checkout
 of the release commit 0ef8710 (tag `v1.4`, run 57) gives SIGNOFF PASS for
