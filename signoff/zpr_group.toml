@@ -6,6 +6,8 @@ design = "$source/designs/zpr_group.json"
 
 [vars]
 source = "."
+# make power-ss sets SS for the chip's worst case
+power_corner = "TT"
 
 [files]
 synth = "build/zpr_group/synth/zpr_group.v"
@@ -50,3 +52,22 @@ load_ff = 4
 what = "unread_input"
 names = ["scan_mode"]
 reason = "the partition has no reset synchronizer to bypass and its clock gates open on scan_en, so scan_mode is read only at the top; the port keeps every partition's test interface the same as the top's scan controls"
+
+# Power at the typical corner on the bench's workload
+[power]
+corner = "$power_corner"
+
+# Release 1.5 goals against release 1.4's layout (run 53): the logic's power
+# 10% below 12.229 mW, no more cell area than 4,122.2 um2, setup +10 ps
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 11.006
+
+[[goal]]
+figure = "cell_area_um2"
+max = 4122.2
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
