@@ -100,6 +100,18 @@ slvt-zpr:
 
 .PHONY: slvt-zpr_group slvt-zpr
 
+# Hold delay cells of each final netlist; the top's goal is at most half of
+# release 1.3's 1,519
+TOP_HOLD_CELLS_MAX = 760
+
+hold-cells:
+	@python3 scripts/cell_count.py $(GROUP_LAYOUT)/final.v --hold-cells > $(GROUP_LAYOUT)/hold_cells.rpt; \
+	  status=$$?; grep "^hold delay cells" $(GROUP_LAYOUT)/hold_cells.rpt; exit $$status
+	@python3 scripts/cell_count.py $(TOP_LAYOUT)/final.v --max-hold-cells $(TOP_HOLD_CELLS_MAX) > $(TOP_LAYOUT)/hold_cells.rpt; \
+	  status=$$?; tail -n 2 $(TOP_LAYOUT)/hold_cells.rpt; exit $$status
+
+.PHONY: hold-cells
+
 # Utilization of the partition core at the floorplan, held to the target by
 # the floorplan checks, and of both levels at the end
 utilization: check-floorplan-zpr_group check-floorplan-zpr
@@ -145,7 +157,7 @@ handoff: gds-zpr_group views-zpr_group gds-zpr views-zpr spef-zpr latency-table 
 # own, so that the top is laid out on the partition's routed views; every
 # step runs, and any failure fails the target at the end.
 SIGNOFF_STEPS = "gds-zpr_group views-zpr_group" signoff-zpr_group "gds-zpr views-zpr" signoff-zpr \
-	tree-balance flat-timing port-budgets clock-insertion view-arcs scan-table scan-sim spare-table "slvt-zpr_group slvt-zpr" \
+	tree-balance flat-timing port-budgets clock-insertion view-arcs scan-table scan-sim spare-table "slvt-zpr_group slvt-zpr" hold-cells \
 	handoff-sdc sdc-readback utilization bench-seeds handoff
 
 signoff:

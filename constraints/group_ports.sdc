@@ -15,6 +15,15 @@ set wide [expr {0.75 * $clk_period}]
 set middle [expr {0.70 * $clk_period}]
 set narrow [expr {0.55 * $clk_period}]
 
+# The registered outputs change no earlier than the partition's clock-to-output
+# at FF: 40 ps past the mean arrival for group reads, 42 ps for bank read data
+# and 26 ps for the job handshake's ready (views of release 1.4). Less the 8 ps
+# hold uncertainty and a 10 ps margin, rounded down to 5 ps, these give the
+# min output budgets below, so that the top's hold repair, which reads the
+# fast view held to them, does not pad paths that the partition already holds.
+set read_hold -20
+set ready_hold -5
+
 # bank writes from the ingest
 set_input_delay {*}$outside -max $narrow [get_ports bank_wr_*]
 set_input_delay {*}$outside -min 0 [get_ports bank_wr_*]
@@ -23,11 +32,11 @@ set_input_delay {*}$outside -min 0 [get_ports bank_wr_*]
 set_input_delay {*}$outside -max $wide [get_ports {bank_rd_valid bank_rd_sel* bank_rd_addr*}]
 set_input_delay {*}$outside -min 0 [get_ports {bank_rd_valid bank_rd_sel* bank_rd_addr*}]
 set_output_delay {*}$outside -max $middle [get_ports bank_rd_data*]
-set_output_delay {*}$outside -min 0 [get_ports bank_rd_data*]
+set_output_delay {*}$outside -min $read_hold [get_ports bank_rd_data*]
 
 # group reads and returned words
 set_output_delay {*}$outside -max $middle [get_ports grp_rd_*]
-set_output_delay {*}$outside -min 0 [get_ports grp_rd_*]
+set_output_delay {*}$outside -min $read_hold [get_ports grp_rd_*]
 set_input_delay {*}$outside -max $middle [get_ports grp_word*]
 set_input_delay {*}$outside -min 0 [get_ports grp_word*]
 
@@ -35,7 +44,7 @@ set_input_delay {*}$outside -min 0 [get_ports grp_word*]
 set_input_delay {*}$outside -max $job_budget [get_ports {job_valid job_data*}]
 set_input_delay {*}$outside -min 0 [get_ports {job_valid job_data*}]
 set_output_delay {*}$outside -max $job_ready_budget [get_ports job_ready]
-set_output_delay {*}$outside -min 0 [get_ports job_ready]
+set_output_delay {*}$outside -min $ready_hold [get_ports job_ready]
 
 # results to the pairing unit
 # Hold the results 25 ps past the mean arrival, because the pairing unit's

@@ -23,6 +23,26 @@ if {!$guided} {
 detailed_route -output_drc $reports/7_route_drc.rpt -verbose 1
 save_stage 7_route
 
+# Recover power on the extracted routes: cells with setup slack beyond the
+# margin move to a higher threshold or a smaller drive of the same footprint,
+# and the few nets whose pins moved are routed again.
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+set_wire_rc -clock -layer $clock_wire_layer
+read_constraints_after_tree
+set recover_report $reports/7_recover.rpt
+tee -file $recover_report {report_worst_slack -max -digits 1}
+tee -file $recover_report -append {report_worst_slack -min -digits 1}
+tee -file $recover_report -append report_design_area
+repair_timing -recover_power $recover_power -match_cell_footprint -setup_margin $recover_setup_margin
+restore_spare_flops
+restore_planned_vt
+tee -file $recover_report -append {report_worst_slack -max -digits 1}
+tee -file $recover_report -append {report_worst_slack -min -digits 1}
+tee -file $recover_report -append report_design_area
+report_hold_kinds "after power recovery" $hold_margin
+detailed_route -output_drc $reports/7_recover_drc.rpt -verbose 1
+save_stage 7_recover
+
 # fill the rows and connect every supply pin
 filler_placement $fill_cells
 connect_supplies

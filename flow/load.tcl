@@ -154,6 +154,37 @@ proc restore_spare_flops {} {
   puts "spares: $restored spare flip-flops put back on [$master getName]"
 }
 
+# Put the registers that the plan gives a threshold voltage back on it after
+# each repair, which may have swapped them.
+proc restore_planned_vt {} {
+  if {![info exists ::planned_vt] || [llength $::planned_vt] == 0} {
+    return
+  }
+  set db [ord::get_db]
+  set restored 0
+  set matched 0
+  foreach {pattern vt} $::planned_vt {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match $pattern [$inst getName]]} {
+        continue
+      }
+      incr matched
+      set master [[$inst getMaster] getName]
+      if {![regsub {_ASAP7_75t_(L|R|SL)$} $master "_ASAP7_75t_$vt" planned]} {
+        error "planned vt: [$inst getName] has master $master, which has no threshold suffix"
+      }
+      if {$planned ne $master} {
+        $inst swapMaster [$db findMaster $planned]
+        incr restored
+      }
+    }
+  }
+  if {$matched == 0} {
+    error "planned vt: no instance matches $::planned_vt"
+  }
+  puts "planned vt: $matched registers, $restored put back on their planned threshold"
+}
+
 proc save_stage {name} {
   write_db $::layout/$name.odb
   write_def $::layout/$name.def

@@ -26,6 +26,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold_by_mode
 restore_spare_flops
+restore_planned_vt
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/6_congestion_repaired.rpt

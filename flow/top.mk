@@ -84,7 +84,7 @@ $(TOP_LAYOUT)/6_groute.odb: $(TOP_LAYOUT)/6_groute.md5
 $(TOP_LAYOUT)/final.md5: $(TOP_LAYOUT)/6_groute.odb $(TOP_COMMON) $(FLOW_DIR)/finish.tcl layout-stamp-force
 	$(stamp)
 $(TOP_LAYOUT)/final.odb: $(TOP_LAYOUT)/final.md5
-	$(call run_stage,$(TOP_ENV),$(FLOW_DIR)/finish.tcl,$(TOP_LAYOUT)/6_groute.odb)
+	$(call run_stage,$(TOP_REPAIR_ENV),$(FLOW_DIR)/finish.tcl,$(TOP_LAYOUT)/6_groute.odb)
 
 ports-zpr: $(TOP_LAYOUT)/4_ports.odb
 spares-zpr: $(TOP_LAYOUT)/4_spares.odb

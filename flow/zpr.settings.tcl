@@ -126,6 +126,10 @@ set hold_margin 15
 # estimate to extraction.
 set shift_hold_margin 8
 set hold_buffer_percent 30
+# Give the slack beyond this setup margin to power after detailed routing,
+# on every path that has it, keeping each cell's footprint.
+set recover_power 100
+set recover_setup_margin 15
 
 # routing
 set signal_layers M2-M7

@@ -100,7 +100,9 @@ set memories_on_register_tree 1
 set sram_clock_pin clk
 
 # timing repair, ps
-set setup_margin 10
+# Aim setup repair 20 ps past the edge: detailed routing took up to 13 ps of
+# it on release 1.5's first layout, and the goal is +10 ps at sign-off.
+set setup_margin 20
 # Keep hold margin in the block, because flat timing across both levels read
 # hold inside a block some 5 ps worse than the block alone.
 set hold_margin 15
@@ -110,6 +112,13 @@ set hold_margin 15
 # the tree, and their slack barely moves from estimate to extraction.
 set shift_hold_margin 8
 set hold_buffer_percent 30
+# Give the slack beyond this setup margin to power after detailed routing,
+# on every path that has it, keeping each cell's footprint.
+set recover_power 100
+set recover_setup_margin 12
+# The job port registers take SLVT from the plan: repair had left them RVT,
+# which cut the partition's setup on the job inputs to +2.9 ps.
+set planned_vt {u_ctrl.job_data_port* SL u_ctrl.job_valid_port* SL}
 
 # global route
 # Hold back more of the lower layers, which carry the pin access; with these

@@ -72,6 +72,7 @@ def main():
     parser.add_argument("--by-unit-only", action="store_true")
     parser.add_argument("--max-slvt", type=float, help="fail when SLVT cells exceed this share, in percent")
     parser.add_argument("--hold-cells", action="store_true", help="count the hold repair's delay cells")
+    parser.add_argument("--max-hold-cells", type=int, help="fail when the hold delay cells exceed this count")
     args = parser.parse_args()
 
     with open(args.netlist) as handle:
@@ -114,9 +115,14 @@ def main():
     print("threshold shares: " + ", ".join(f"{vt} {100.0 * vts[vt] / cells:.1f}%" for vt in ("LVT", "RVT", "SLVT")))
 
     # Count hold delay cells, and those that feed scan inputs.
-    if args.hold_cells:
+    if args.hold_cells or args.max_hold_cells is not None:
         count, scan = hold_cells(text)
         print(f"hold delay cells: {count}, {scan} of them on the way to a scan input")
+        if args.max_hold_cells is not None:
+            verdict = "PASS" if count <= args.max_hold_cells else "FAIL"
+            print(f"{verdict} hold delay cells {count}, goal at most {args.max_hold_cells}")
+            if verdict == "FAIL":
+                sys.exit(1)
 
     # Hold the SLVT share to its limit.
     if args.max_slvt is not None:
