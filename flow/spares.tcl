@@ -4,8 +4,7 @@
 # grid over the level's standard-cell area, after global placement and before
 # the clock tree, for metal-only changes later. Settings (the level's
 # settings file):
-#   spare_cluster        {KIND master count ...}: a full cluster
-#   spare_channel        {KIND master count ...}: a cluster in a memory channel
+#   spare_cluster        {KIND master count ...}: the cells of every cluster
 #   spare_tie            tie-low cell that holds every input of a cluster
 #   spare_pitch          {x y} grid pitch in um over spare_area
 #   spare_area           {x0 y0 x1 y1} in um, or empty for the core
@@ -15,6 +14,9 @@
 #                        edge, or empty for no channel clusters
 #   spare_channel_width  widest gap in um between memories, or between the
 #                        last memory and the core edge, that is a channel
+#   spare_gap_reach      greatest distance in um from a point of the gap
+#                        between the last memory and the core edge to one of
+#                        its clusters, which sets how many it gets
 #   spare_keepout        distance in um from a macro within which no grid
 #                        cluster is placed
 # Cells are named spare_CLUSTER_KIND_N and drive nothing. The gates and the
@@ -94,28 +96,50 @@ for {set row 0} {$row < $rows} {incr row} {
 puts [format "spares: grid %d x %d over %.1f x %.1f um, pitch %.2f x %.2f um, %d points at macros dropped, %d doubled" \
   $cols $rows [expr {$area_x1 - $area_x0}] [expr {$area_y1 - $area_y0}] $step_x $step_y $dropped $doubled]
 
-# channel clusters: between neighbouring memories and between the last one
-# and the core edge, at spare_channel_y over the core edge
+# channel clusters: one between neighbouring memories at spare_channel_y
+# over their lower edge, and in the gap between the last memory and the core
+# edge as many as keep its every point within spare_gap_reach of one, spread
+# over the memory's height
 set channels 0
+set gaps 0
 if {[info exists spare_channel_y] && $spare_channel_y ne ""} {
   set sorted [lsort -real -index 0 $macros]
-  set edges {}
   for {set i 0} {$i < [llength $sorted]} {incr i} {
-    set right [lindex $sorted $i 2]
+    lassign [lindex $sorted $i] left bottom right top
     if {$i + 1 < [llength $sorted]} {
       set next [lindex $sorted [expr {$i + 1}] 0]
     } else {
       set next $area_x1
     }
     set gap [expr {$next - $right}]
-    if {$gap > 0.5 && $gap <= $spare_channel_width} {
-      set y [expr {[lindex $sorted $i 1] + $spare_channel_y}]
-      lappend clusters [list "ch$channels" [expr {($right + $next) / 2.0}] $y $spare_channel]
-      incr channels
+    if {$gap <= 0.5 || $gap > $spare_channel_width} {
+      continue
     }
+    set x [expr {($right + $next) / 2.0}]
+    if {$i + 1 < [llength $sorted]} {
+      lappend clusters [list "ch$channels" $x [expr {$bottom + $spare_channel_y}] $spare_cluster]
+      incr channels
+      continue
+    }
+
+    # Each gap cluster covers the height over which the gap's far edge,
+    # half the gap's width away, stays in reach.
+    set half_width [expr {$gap / 2.0}]
+    if {$spare_gap_reach <= $half_width} {
+      error "spares: spare_gap_reach $spare_gap_reach um is no more than half the $gap um gap"
+    }
+    set span [expr {2.0 * sqrt($spare_gap_reach ** 2 - $half_width ** 2)}]
+    set count [expr {int(ceil(($top - $bottom) / $span))}]
+    for {set n 0} {$n < $count} {incr n} {
+      set y [expr {$bottom + ($n + 0.5) * ($top - $bottom) / $count}]
+      lappend clusters [list "gap$n" $x $y $spare_cluster]
+    }
+    set gaps $count
+    puts [format "spares: gap of %.2f um beside the memories, %d clusters over %.1f um, each covering %.1f um" \
+      $gap $count [expr {$top - $bottom}] $span]
   }
 }
-puts "spares: [llength $clusters] clusters, $channels of them in memory channels"
+puts "spares: [llength $clusters] clusters, $channels of them in memory channels, $gaps in the gap before the memories"
 
 # rows by their lower edge, for orientation and legal sites
 set row_list {}

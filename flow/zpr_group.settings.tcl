@@ -62,7 +62,7 @@ set macro_lefs [list $platform/lef/fakeram_256x64.lef]
 set macro_libs [list $platform/lib/NLDM/fakeram_256x64.lib]
 
 # spare cells, placed after global placement and before the clock tree
-# A full cluster: two NAND2, two NOR2, one NAND3, one NOR3, two inverters,
+# A cluster: two NAND2, two NOR2, one NAND3, one NOR3, two inverters,
 # one AOI22, one OAI22, one AO22 (with an inverter it makes the 2:1 mux that
 # the kit lacks), one XNOR2, one buffer of drive 4 and one scan flip-flop of
 # the design's kind, all LVT, and one tie-low cell for all their inputs.
@@ -70,24 +70,26 @@ set spare_cluster {NAND2 NAND2xp5_ASAP7_75t_L 2 NOR2 NOR2xp33_ASAP7_75t_L 2 NAND
   NOR3 NOR3xp33_ASAP7_75t_L 1 INV INVx1_ASAP7_75t_L 2 AOI22 AOI22xp5_ASAP7_75t_L 1 OAI22 OAI22xp5_ASAP7_75t_L 1
   AO22 AO22x1_ASAP7_75t_L 1 XNOR2 XNOR2xp5_ASAP7_75t_L 1 BUF BUFx4_ASAP7_75t_L 1 SDFF SDFHx1_ASAP7_75t_L 1}
 set spare_tie TIELOx1_ASAP7_75t_L
-# A channel cluster: the gates and the buffer, no flip-flop.
-set spare_channel {NAND2 NAND2xp5_ASAP7_75t_L 2 NOR2 NOR2xp33_ASAP7_75t_L 2 NAND3 NAND3xp33_ASAP7_75t_L 1
-  NOR3 NOR3xp33_ASAP7_75t_L 1 INV INVx1_ASAP7_75t_L 2 AOI22 AOI22xp5_ASAP7_75t_L 1 OAI22 OAI22xp5_ASAP7_75t_L 1
-  AO22 AO22x1_ASAP7_75t_L 1 XNOR2 XNOR2xp5_ASAP7_75t_L 1 BUF BUFx4_ASAP7_75t_L 1}
 # A grid of 8 x 4 points at 18.9 um over the 151.2 x 75.6 um core leaves no
 # point of the logic area more than 13.4 um from a grid point (half the
 # diagonal), which keeps the 20 um reach with room for the cluster's own
 # extent and the legalizer. The eight points on the memories, and the two in
-# the 12 um gap before them, are dropped (3 um keep-out): 22 full clusters.
-# Each of the three channels between the memories and the gap before them
-# gets a channel cluster 16 um over the memories' lower edge; the
-# channels' upper part is in reach of the grid clusters above the memories.
+# the 12 um gap before them, are dropped (3 um keep-out): 22 grid clusters.
+# Each of the three channels between the memories gets a cluster 16 um over
+# the memories' lower edge; the channels' upper part is in reach of the grid
+# clusters above the memories. The bank logic in the 12 um gap between the
+# memories and the ports runs the memories' whole 42 um height. A cluster on
+# the gap's centre line reaches 6 um to either side, so with a reach of
+# 17 um (the 20 um less 3 um for the cluster's extent and the legalizer) it
+# covers 31.8 um of the height: two clusters, at a quarter and three quarters
+# of it. Every cluster holds the flip-flop: 27 clusters, 405 cells.
 set spare_pitch {18.9 18.9}
 set spare_area {}
 set spare_double {}
 set spare_keepout 3.0
 set spare_channel_y 16.0
 set spare_channel_width 13.0
+set spare_gap_reach 17.0
 
 # clock tree
 set clock_wire_layer M5

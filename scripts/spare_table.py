@@ -8,9 +8,8 @@ import re
 import sys
 
 KINDS = ["NAND2", "NOR2", "NAND3", "NOR3", "INV", "AOI22", "OAI22", "AO22", "XNOR2", "BUF", "SDFF"]
-FLOP_KIND = "SDFF"
 TIE_KIND = "TIELO"
-SPARE_NAME = re.compile(r"^spare_(r\d+c\d+d?|ch\d+)_([A-Z0-9]+)_(\d+)$")
+SPARE_NAME = re.compile(r"^spare_(r\d+c\d+d?|ch\d+|gap\d+)_([A-Z0-9]+)_(\d+)$")
 FLAVOUR = re.compile(r"_(L|R|SL)$")
 NOT_PLACED = ("FILLER", "TAPCELL", "DECAP")
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
@@ -82,6 +81,11 @@ def cluster_contents(value, name, path, problems):
             problems.append(f"{path}: {name}: bad entry {kind} {master} {count}")
             continue
         contents[kind] = (master, int(count))
+
+    # Fail on a kind left out, which would otherwise go unjudged.
+    missing = [kind for kind in KINDS if kind not in contents]
+    if missing:
+        problems.append(f"{path}: {name} has no {', '.join(missing)}")
     return contents
 
 
@@ -350,11 +354,20 @@ def read_def(path, problems):
 
 # geometry
 
+def cluster_class(name):
+    if name.startswith("ch"):
+        return "channel"
+    if name.startswith("gap"):
+        return "gap"
+    return "grid"
+
+
 def cluster_order(name):
     match = re.match(r"^r(\d+)c(\d+)(d?)$", name)
     if match:
         return (0, int(match.group(1)), int(match.group(2)), match.group(3))
-    return (1, int(name[2:]), 0, "")
+    classes = ("channel", "gap")
+    return (1 + classes.index(cluster_class(name)), int(re.sub(r"^\D+", "", name)), 0, "")
 
 
 def farthest(bins, spares):
@@ -417,7 +430,6 @@ def main():
     settings = read_settings(args.settings, problems)
     expected = {}
     tie_master = None
-    channel_width = None
     if settings is not None:
         value = setting(settings, "spare_cluster", args.settings, problems)
         if value is not None:
@@ -425,18 +437,12 @@ def main():
         tie_master = setting(settings, "spare_tie", args.settings, problems)
         channel_y = setting(settings, "spare_channel_y", args.settings, problems)
 
-        # A level without channel clusters (an empty spare_channel_y) needs no
-        # channel settings, and a chN cluster in its DEF is an unknown one.
-        if channel_y:
-            value = setting(settings, "spare_channel", args.settings, problems)
-            if value is not None:
-                expected["channel"] = cluster_contents(value, "spare_channel", args.settings, problems)
-            value = setting(settings, "spare_channel_width", args.settings, problems)
-            if value is not None:
-                try:
-                    channel_width = float(value)
-                except ValueError:
-                    problems.append(f"{args.settings}: spare_channel_width is not a number: {value}")
+        # Every cluster holds the same cells. On a level without channel
+        # clusters (an empty spare_channel_y) a chN or gapN cluster in the DEF
+        # is an unknown one.
+        if channel_y and "grid" in expected:
+            expected["channel"] = expected["grid"]
+            expected["gap"] = expected["grid"]
 
     # read the views and the layout
     say(f"reading {len(args.lef)} LEF files")
@@ -446,10 +452,9 @@ def main():
     say(f"{len(layout['components'])} components, {layout['statements']['NETS']} nets")
     if layout["design"] is not None and layout["design"] != args.level:
         problems.append(f"{args.def_path}: design {layout['design']}, not {args.level}")
-    for contents in expected.values():
-        for kind, (master, _) in contents.items():
-            if master not in masters:
-                problems.append(f"{args.settings}: no LEF for the {kind} master {master}")
+    for kind, (master, _) in expected.get("grid", {}).items():
+        if master not in masters:
+            problems.append(f"{args.settings}: no LEF for the {kind} master {master}")
     if tie_master is not None and tie_master not in masters:
         problems.append(f"{args.settings}: no LEF for the tie cell {tie_master}")
     if problems:
@@ -487,7 +492,7 @@ def main():
             problems.append(f"{name}: unknown spare (not spare_CLUSTER_KIND_N)")
             continue
         cluster, kind, index = match.group(1), match.group(2), int(match.group(3))
-        kind_class = "channel" if cluster.startswith("ch") else "grid"
+        kind_class = cluster_class(cluster)
         if kind_class not in expected:
             problems.append(f"{name}: unknown spare (no {kind_class} clusters on this level)")
             continue
@@ -566,79 +571,44 @@ def main():
     free_count = sum(cell["free"] for entry in clusters.values() for cell in entry["cells"].values())
     say(f"{len(clusters)} clusters, {spare_count} spares, {free_count} free")
 
-    # memory channels: between neighbouring macros, and from the last one to the core edge
-    macros = sorted(boxes[name] for name, (master, *_) in layout["components"].items()
-                    if name in boxes and masters[master]["class"] == "BLOCK")
-    channels = []
-    if channel_width is not None:
-        core_right = max(row[2] for row in layout["rows"]) / units
-        for index, box in enumerate(macros):
-            neighbours = [other for other in macros[index + 1:] if other[1] < box[3] and box[1] < other[3]]
-            if neighbours:
-                other = min(neighbours)
-                right = other[0]
-                low, high = min(box[1], other[1]), max(box[3], other[3])
-            else:
-                right = core_right
-                low, high = box[1], box[3]
-            if 0 < right - box[2] <= channel_width:
-                channels.append((box[2], low, right, high))
-        say(f"{len(channels)} memory channels of at most {channel_width:g} um")
-
-    # placed cells, split by channel
+    # placed cells
     placed = []
-    in_channel = set()
     for name, (master, *_) in layout["components"].items():
         if name.startswith("spare_") or name not in boxes or master.startswith(NOT_PLACED):
             continue
         if masters[master]["class"] == "BLOCK":
             continue
         box = boxes[name]
-        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
-        placed.append((name, x, y))
-        if any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in channels):
-            in_channel.add(name)
+        placed.append((name, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
     centres = {name: (x, y) for name, x, y in placed}
     if not placed:
         problems.append(f"{args.def_path}: no placed standard cells")
-    say(f"{len(placed)} placed cells, {len(in_channel)} of them in memory channels")
+    say(f"{len(placed)} placed cells")
 
     # farthest placed cell from a free spare of each kind
-    all_bins = make_bins(placed)
-    outside_bins = make_bins([cell for cell in placed if cell[0] not in in_channel])
-    channel_bins = make_bins([cell for cell in placed if cell[0] in in_channel])
-    kinds = [kind for kind in KINDS if kind in expected["grid"] or kind in expected.get("channel", {})]
+    bins = make_bins(placed)
     reach = []
-    for kind in kinds:
+    for kind in KINDS:
         cells = [cell for entry in clusters.values() for cell in entry["cells"].values() if cell["kind"] == kind]
         free = [(name, cell["x"], cell["y"]) for entry in clusters.values()
                 for name, cell in entry["cells"].items() if cell["kind"] == kind and cell["free"]]
         row = {"kind": kind, "spares": len(cells), "free": len(free)}
         if not free:
             problems.append(f"kind {kind}: no free spare")
-            reach.append(dict(row, scope="all", judged=True, distance=None))
+            reach.append(dict(row, distance=None))
             say(f"{kind}: {len(cells)} spares, none free")
             continue
-        # The channel clusters hold no flip-flop, so a flip-flop change in a
-        # channel is reported but not held to the limit.
-        if kind == FLOP_KIND and channels:
-            scopes = [("outside channels", True, outside_bins), ("in channels", False, channel_bins)]
-        else:
-            scopes = [("all", True, all_bins)]
-        for scope, judged, bins in scopes:
-            if not bins:
-                continue
-            distance, cell, spare = farthest(bins, free)
-            x, y = centres[cell]
-            reach.append(dict(row, scope=scope, judged=judged, distance=distance, cell=cell, spare=spare, x=x, y=y))
-            say(f"{kind}: {len(free)} of {len(cells)} free, farthest cell {distance:.2f} um "
-                f"({scope}{'' if judged else ', not judged'})")
-            if judged and distance > args.limit:
-                problems.append(f"kind {kind}: {unescape(cell)} lies {distance:.2f} um from the nearest free spare "
-                                f"({spare}), over {args.limit:g} um")
+        if not bins:
+            continue
+        distance, cell, spare = farthest(bins, free)
+        x, y = centres[cell]
+        reach.append(dict(row, distance=distance, cell=cell, spare=spare, x=x, y=y))
+        say(f"{kind}: {len(free)} of {len(cells)} free, farthest cell {distance:.2f} um")
+        if distance > args.limit:
+            problems.append(f"kind {kind}: {unescape(cell)} lies {distance:.2f} um from the nearest free spare "
+                            f"({spare}), over {args.limit:g} um")
 
-    return finish(args, problems, notes, {"clusters": clusters, "reach": reach, "channels": channels,
-                                          "placed": len(placed), "in_channel": len(in_channel)})
+    return finish(args, problems, notes, {"clusters": clusters, "reach": reach, "placed": len(placed)})
 
 
 def finish(args, problems, notes, table):
@@ -686,8 +656,7 @@ def finish(args, problems, notes, table):
             lines += [f"{name:<36} {cell['master']:<22} {cell['x']:>8.2f} {cell['y']:>8.2f}  {unescape(cell['drives'])}"
                       for name, cell in used]
 
-        lines += ["", f"Reach of each kind, from {table['placed']} placed cells "
-                  f"({table['in_channel']} of them in {len(table['channels'])} memory channels), limit {args.limit:g} um", ""]
+        lines += ["", f"Reach of each kind, from {table['placed']} placed cells, limit {args.limit:g} um", ""]
         lines.append(f"{'kind':<6} {'spares':>6} {'free':>5} {'um':>7}  {'farthest cell':<48} {'at x, y':>15}  nearest free spare")
         for item in table["reach"]:
             if item["distance"] is None:
@@ -696,10 +665,6 @@ def finish(args, problems, notes, table):
             place = f"{item['x']:.2f}, {item['y']:.2f}"
             lines.append(f"{item['kind']:<6} {item['spares']:>6} {item['free']:>5} {item['distance']:>7.2f}  "
                          f"{unescape(item['cell']):<48} {place:>15}  {item['spare']}")
-            if item["scope"] != "all":
-                lines[-1] += f"  ({item['scope']})"
-            if not item["judged"]:
-                lines[-1] += ", not judged: the channel clusters hold no flip-flop"
 
     lines += ["", f"Faults ({len(problems)})" if problems else "Faults: none"]
     lines += [f"  {problem}" for problem in problems]
@@ -734,12 +699,7 @@ def finish(args, problems, notes, table):
         heads = ["Kind", "Spares", "Free", "Farthest placed cell (um)"]
         cells = []
         for item in table["reach"]:
-            figure = f"{item['distance']:.1f}"
-            if item["scope"] == "in channels":
-                figure += " (in the memory channels, not judged)"
-            elif item["scope"] != "all":
-                figure += f" ({item['scope']})"
-            cells.append([item["kind"], str(item["spares"]), str(item["free"]), figure])
+            cells.append([item["kind"], str(item["spares"]), str(item["free"]), f"{item['distance']:.1f}"])
         widths = [max(len(heads[i]), *(len(row[i]) for row in cells)) for i in range(len(heads))]
         rule = "  ".join("=" * width for width in widths)
         text = [f".. Generated by scripts/spare_table.py from {args.def_path}.", "", rule,
@@ -750,8 +710,8 @@ def finish(args, problems, notes, table):
             handle.write("\n".join(text) + "\n")
         say(f"wrote {args.rst}")
 
-    worst = max((item for item in table["reach"] if item["judged"]), key=lambda item: item["distance"])
-    say(f"PASS, {len(table['clusters'])} clusters, farthest judged cell {worst['distance']:.2f} um "
+    worst = max(table["reach"], key=lambda item: item["distance"])
+    say(f"PASS, {len(table['clusters'])} clusters, farthest cell {worst['distance']:.2f} um "
         f"from a free {worst['kind']}, limit {args.limit:g} um")
     return 0
 
