@@ -19,7 +19,17 @@ INSTANCE = re.compile(r"^\s*([A-Za-z]\w*)\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(", re.
 PORT = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", re.M)
 SPARE_FLOP = re.compile(r"^\s*SDFH\w*\s+(spare_\w+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*([^()\s]*)\s*\)")
+STATEMENT = re.compile(r"^\s*([A-Za-z]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.M | re.S)
+CONSTANT = re.compile(r"^\d*'[bBhHdD]")
+FLAVOUR = re.compile(r"_ASAP7_75t_(?:L|R|SL)$")
 RESULT = re.compile(r"^chain (\d+): listed (\d+), measured (-?\d+), inverting (\d+) of (\d+), mismatches (\d+) -> (PASS|FAIL)$", re.M)
+
+# Clock gates, the buffers and inverters allowed between scan_en and a
+# gate's test enable, and the output pins named in a failure
+GATE = re.compile(r"^ICG")
+BUFFER = re.compile(r"^(?:BUFx|HB\d)")
+INVERTER = re.compile(r"^INVx")
+OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 
 # Held ports in shift mode
 HELD_HIGH = ["scan_mode", "scan_en", "rst_n", "presetn"]
@@ -103,6 +113,94 @@ def check_spare_flops(where, spares):
             if connections.get(pin) != tie:
                 fail(f"{where}: spare flip-flop {name} has {pin} on {connections.get(pin)}, not its tie-low net")
     say(f"{where}: {len(spares)} spare flip-flops off the chains, clock, data and scan inputs tied low")
+
+
+def module_body(text, module):
+    match = re.search(rf"^module\s+{module}\b(.*?)^endmodule", text, re.M | re.S)
+    if not match:
+        fail(f"module {module} is missing")
+    return match.group(1)
+
+
+def test_enable_source(net, port, ports, buffers, drivers):
+    """Follow a net back through buffers; give the cell count on reaching the port, or why not."""
+    seen = set()
+    inverters = 0
+    while net != port:
+        if net in buffers:
+            if net in seen:
+                return None, f"{net} is in a loop of buffers"
+            seen.add(net)
+            _, master, net = buffers[net]
+            inverters += bool(INVERTER.match(master))
+            continue
+        if not net:
+            reason = "unconnected"
+        elif CONSTANT.match(net):
+            reason = f"tied to {net}"
+        elif net.split("[")[0] in ports:
+            reason = f"on port {net}"
+        elif net in drivers:
+            name, master, pin = drivers[net][0]
+            reason = f"on {net}, driven by {name} ({master} pin {pin})"
+        else:
+            reason = f"on {net}, which no cell output drives"
+        if seen:
+            reason += f", after {len(seen)} buffer stage{'s' if len(seen) != 1 else ''}"
+        return None, reason
+    if inverters % 2:
+        return None, f"on the inverse of scan_en, through {inverters} inverter{'s' if inverters != 1 else ''}"
+    return len(seen), None
+
+
+# A clock gate whose test enable is not scan_en stays closed in shift, so
+# the chains through its registers stop. Check each gate's SE, and at the top
+# each partition's scan_en pin, back to the level's scan_en port through
+# buffers only. Repair builds the scan_en tree of buffers and inverter pairs,
+# so an inverter counts as a buffer when the path holds an even number.
+def check_clock_gates(where, text, module, ports):
+    body = module_body(text, module)
+    buffers = {}
+    drivers = {}
+    gates = []
+    partitions = []
+    for master, name, pins in STATEMENT.findall(body):
+        connections = dict(PIN.findall(pins))
+        kind = FLAVOUR.sub("", master)
+        for pin, net in connections.items():
+            if pin in OUTPUT_PINS:
+                drivers.setdefault(net, []).append((name, master, pin))
+        if (BUFFER.match(kind) or INVERTER.match(kind)) and FLAVOUR.search(master) and connections.get("Y"):
+            buffers[connections["Y"]] = (name, master, connections.get("A", ""))
+        elif GATE.match(kind) and FLAVOUR.search(master):
+            gates.append((name, master, connections.get("SE", "")))
+        elif master == "zpr_group":
+            partitions.append((name, master, connections.get("scan_en", "")))
+
+    # Compare with a plain count, so that a statement the pattern misses fails.
+    listed = sum(1 for master in INSTANCE.findall(body) if GATE.match(master) and FLAVOUR.search(master))
+    if listed != len(gates):
+        fail(f"{where}: {listed} clock gates in the netlist, {len(gates)} read")
+
+    # Trace every gate and partition pin.
+    faults = []
+    depths = []
+    for name, master, net in gates + partitions:
+        pin = "scan_en" if master == "zpr_group" else "SE"
+        depth, reason = test_enable_source(net, "scan_en", ports, buffers, drivers)
+        if reason:
+            faults.append(f"{where}: {name} ({master}) has {pin} {reason}, not on scan_en")
+        else:
+            depths.append(depth)
+    for fault in faults:
+        say(f"clock gate {fault}")
+    if faults:
+        fail(f"{where}: {len(faults)} of {len(gates) + len(partitions)} test enables not on scan_en")
+    text = f"{where}: {len(gates)} clock gates"
+    if partitions:
+        text += f" and {len(partitions)} partition scan_en pins"
+    say(f"{text} on scan_en, through at most {max(depths, default=0)} buffers and inverters")
+    return len(gates)
 
 
 def copy_netlist(source, target, masters):
@@ -363,16 +461,23 @@ def main():
     if sorted(chains) != list(range(width)):
         fail(f"chains listed are {sorted(chains)}, the netlist has {width}")
 
-    # every scan flop on a listed chain
+    # every scan flop on a listed chain, every clock gate open in shift
     if partition_level:
         counts = [("partition", scan_flop_count(text, "zpr_group"), sum(chain["length"] for chain in group_chains.values()))]
+        check_clock_gates("partition", text, "zpr_group", ports)
     else:
-        with open(group_netlist) as handle:
-            group_text = handle.read()
+        group_ports, group_text = module_ports(group_netlist, "zpr_group")
         counts = [
             ("top", scan_flop_count(text, "zpr"), sum(chain["length"] for chain in top_chains.values())),
             ("partition", scan_flop_count(group_text, "zpr_group"), sum(chain["length"] for chain in group_chains.values())),
         ]
+        if "scan_en" not in group_ports:
+            fail(f"{group_netlist}: port scan_en is missing")
+        top_gates = check_clock_gates("top", text, "zpr", ports)
+        group_gates = check_clock_gates("partition", group_text, "zpr_group", group_ports)
+        say(f"top: {top_gates + GROUPS * group_gates} clock gates in all, {top_gates} in the spine "
+            f"and {group_gates} in each of {GROUPS} partitions")
+        del group_text
     del text
     for where, (flops, spares), listed in counts:
         check_spare_flops(where, spares)
@@ -395,7 +500,12 @@ def main():
 
     # testbench
     longest = max(chain["length"] for chain in chains.values())
-    parameters = {"fill": longest + 16, "burst": 96}
+
+    # Make the burst twice the longest chain, so that for a whole chain length
+    # every flop holds random data at once. A gate whose functional enable is
+    # then low (its reset and gate_en flops at 1, its unit idle) must be held
+    # open by scan_en, or its registers drop bits.
+    parameters = {"fill": longest + 16, "burst": 2 * longest}
     parameters["cycles"] = parameters["fill"] + longest + parameters["burst"] + 16
     bench = os.path.join(args.out, "scan_tb.sv")
     testbench(bench, args.level, ports, chains, parameters)
