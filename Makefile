@@ -12,6 +12,7 @@ include flow/insertion.mk
 include flow/budgets.mk
 include flow/spare_table.mk
 include flow/eco.mk
+include flow/power.mk
 
 .PHONY: ci model-test cases bench mutants early equiv-placed check
 
