@@ -102,8 +102,9 @@ set memories_on_register_tree 1
 set sram_clock_pin clk
 
 # timing repair, ps
-# Aim setup repair 20 ps past the edge: detailed routing took up to 13 ps of
-# it on release 1.5's first layout, and the goal is +10 ps at sign-off.
+# Aim setup repair 20 ps past the edge, since the goal is +10 ps at sign-off
+# and the first layout of release 1.5 ended at +6.6 ps in the flow's own
+# timing with repair aimed at 10 ps.
 set setup_margin 20
 # Keep hold margin in the block, because flat timing across both levels read
 # hold inside a block some 5 ps worse than the block alone.
