@@ -5,6 +5,7 @@ module zpr_fetch
 (
   input  logic                       clk,
   input  logic                       reset_n,
+  input  logic                       scan_en,
 
   // returned words
   input  logic                       grp_word_valid,
@@ -40,6 +41,10 @@ module zpr_fetch
   logic              pass_last_pair;
   logic [1:0]        end_delay;
   logic [1:0]        end_pass_delay;
+  logic              up_hold_load;
+  logic              down_hold_load;
+  logic              up_hold_clk;
+  logic              down_hold_clk;
 
   // port registers, without reset gates
   always_ff @(posedge clk) begin
@@ -105,21 +110,41 @@ module zpr_fetch
     end
   end
 
-  // sample data and hold registers
+  // sample data
   always_ff @(posedge clk) begin
-    if (up_arrival) begin
+    if (up_arrival || down_arrival) begin
       sample <= word[SAMPLE_W-1:0];
-      up_hold <= word[WORD_W-1:SAMPLE_W];
-    end else if (down_arrival) begin
-      sample <= word[SAMPLE_W-1:0];
-      down_hold <= word[WORD_W-1:SAMPLE_W];
     end else if (draining && step[0]) begin
       sample <= down_hold[SAMPLE_W-1:0];
-      down_hold <= down_hold >> SAMPLE_W;
     end else if (draining) begin
       sample <= up_hold[SAMPLE_W-1:0];
-      up_hold <= up_hold >> SAMPLE_W;
     end
+  end
+
+  // gate the hold registers
+  assign up_hold_load = up_arrival || (!word_valid && draining && !step[0]);
+  assign down_hold_load = down_arrival || (!word_valid && draining && step[0]);
+
+  zpr_clock_gate u_up_hold_gate (
+    .clk        (clk),
+    .enable     (up_hold_load),
+    .test_enable(scan_en),
+    .gated_clk  (up_hold_clk)
+  );
+
+  zpr_clock_gate u_down_hold_gate (
+    .clk        (clk),
+    .enable     (down_hold_load),
+    .test_enable(scan_en),
+    .gated_clk  (down_hold_clk)
+  );
+
+  always_ff @(posedge up_hold_clk) begin
+    up_hold <= up_arrival ? word[WORD_W-1:SAMPLE_W] : up_hold >> SAMPLE_W;
+  end
+
+  always_ff @(posedge down_hold_clk) begin
+    down_hold <= down_arrival ? word[WORD_W-1:SAMPLE_W] : down_hold >> SAMPLE_W;
   end
 
   // Delay the end of a pass until the last down state has left the lane adder

@@ -63,6 +63,12 @@ module zpr_fit
 
   fit_state_t                       state;
   logic                             unit_clk;
+  logic                             snapshot_clk;
+  logic                             job_clk;
+  logic                             track_clk;
+  logic                             finish_clk;
+  logic                             result_clk;
+  logic                             finishing;
   logic                             res_ready_port;
 
   // snapshot
@@ -154,9 +160,17 @@ module zpr_fit
   assign last_entry = (entry == ENTRY_W'(ENTRIES - 1));
   assign advance = ((state == FIT_LOAD) && head_unused) || (state == FIT_TRACK);
 
+  // gate the snapshot registers
+  zpr_clock_gate u_snapshot_gate (
+    .clk        (clk),
+    .enable     (pass_end || advance),
+    .test_enable(scan_en),
+    .gated_clk  (snapshot_clk)
+  );
+
   // Capture the final states of every lane in the cycle after the last down
   // sample leaves the adders, then read them out one entry at a time
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge snapshot_clk) begin
     if (pass_end) begin
       for (int lane = 0; lane < LANES; lane++) begin
         snapshot_state1[2 * lane] <= lane_up_state1[lane];
@@ -166,7 +180,7 @@ module zpr_fit
         snapshot_state2[2 * lane + 1] <= lane_down_state2[lane];
         snapshot_coef[2 * lane + 1] <= lane_down_coef[lane];
       end
-    end else if (advance) begin
+    end else begin
       for (int index = 0; index < ENTRIES - 1; index++) begin
         snapshot_state1[index] <= snapshot_state1[index + 1];
         snapshot_state2[index] <= snapshot_state2[index + 1];
@@ -205,20 +219,26 @@ module zpr_fit
                                   (pass_end && !pass_end_pass) |-> (state == FIT_IDLE));
 `endif
 
+  // gate the job fields
+  zpr_clock_gate u_job_gate (
+    .clk        (clk),
+    .enable     (pass_end && !pass_end_pass),
+    .test_enable(scan_en),
+    .gated_clk  (job_clk)
+  );
+
   // job fields, taken at the end of its first pass
-  always_ff @(posedge unit_clk) begin
-    if (pass_end && !pass_end_pass) begin
-      job_up_bin <= run_job[JOB_UP_VALID] ? run_job[JOB_UP_BIN_LSB +: BIN_W] : '0;
-      job_down_bin <= run_job[JOB_DN_VALID] ? run_job[JOB_DN_BIN_LSB +: BIN_W] : '0;
-      job_up_valid <= run_job[JOB_UP_VALID];
-      job_down_valid <= run_job[JOB_DN_VALID];
-      job_index <= run_job[JOB_INDEX_LSB +: 2];
-      job_pixel <= run_job[JOB_PIXEL_LSB +: PIXEL_W];
-      job_bank <= run_job[JOB_BANK_LSB +: 3];
-      job_buffer <= run_job[JOB_BUFFER];
-      job_latency_up <= latency_up;
-      job_latency_down <= latency_down;
-    end
+  always_ff @(posedge job_clk) begin
+    job_up_bin <= run_job[JOB_UP_VALID] ? run_job[JOB_UP_BIN_LSB +: BIN_W] : '0;
+    job_down_bin <= run_job[JOB_DN_VALID] ? run_job[JOB_DN_BIN_LSB +: BIN_W] : '0;
+    job_up_valid <= run_job[JOB_UP_VALID];
+    job_down_valid <= run_job[JOB_DN_VALID];
+    job_index <= run_job[JOB_INDEX_LSB +: 2];
+    job_pixel <= run_job[JOB_PIXEL_LSB +: PIXEL_W];
+    job_bank <= run_job[JOB_BANK_LSB +: 3];
+    job_buffer <= run_job[JOB_BUFFER];
+    job_latency_up <= latency_up;
+    job_latency_down <= latency_down;
   end
 
   // reduce a final state to 24 bits
@@ -254,18 +274,24 @@ module zpr_fit
   // track the peak of each chirp as its bins arrive in order
   assign new_peak = (head_bin == '0) || (power > peak_power[head_chirp]);
 
-  always_ff @(posedge unit_clk) begin
-    if (state == FIT_TRACK) begin
-      last_power[head_chirp] <= power;
-      if (new_peak) begin
-        peak_power[head_chirp] <= power;
-        peak_bin[head_chirp] <= head_bin;
-        below_power[head_chirp] <= last_power[head_chirp];
-        need_above[head_chirp] <= 1'b1;
-      end else if (need_above[head_chirp]) begin
-        above_power[head_chirp] <= power;
-        need_above[head_chirp] <= 1'b0;
-      end
+  // gate the peak tracking registers
+  zpr_clock_gate u_track_gate (
+    .clk        (clk),
+    .enable     (state == FIT_TRACK),
+    .test_enable(scan_en),
+    .gated_clk  (track_clk)
+  );
+
+  always_ff @(posedge track_clk) begin
+    last_power[head_chirp] <= power;
+    if (new_peak) begin
+      peak_power[head_chirp] <= power;
+      peak_bin[head_chirp] <= head_bin;
+      below_power[head_chirp] <= last_power[head_chirp];
+      need_above[head_chirp] <= 1'b1;
+    end else if (need_above[head_chirp]) begin
+      above_power[head_chirp] <= power;
+      need_above[head_chirp] <= 1'b0;
     end
   end
 
@@ -359,7 +385,7 @@ module zpr_fit
     end
   end
 
-  // arithmetic registers
+  // multiplier registers
   always_ff @(posedge unit_clk) begin
     case (state)
       FIT_LOAD: begin
@@ -392,6 +418,29 @@ module zpr_fit
         multiplier <= multiplier >>> 1;
         count <= count - COUNT_W'(1);
       end
+      FIT_SETUP: begin
+        count <= COUNT_W'(QUOTIENT_W - 1);
+      end
+      FIT_DIVIDE: begin
+        count <= count - COUNT_W'(1);
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // gate the interpolation registers
+  assign finishing = (state inside {FIT_SPREAD, FIT_CURVE, FIT_SLOPE, FIT_SETUP, FIT_DIVIDE, FIT_POSITION, FIT_NORMALIZE});
+
+  zpr_clock_gate u_finish_gate (
+    .clk        (clk),
+    .enable     (finishing),
+    .test_enable(scan_en),
+    .gated_clk  (finish_clk)
+  );
+
+  always_ff @(posedge finish_clk) begin
+    case (state)
       // D = 2P[j] - P[j-1] - P[j+1] and N = P[j+1] - P[j-1], over two cycles
       FIT_SPREAD: begin
         curvature <= (ACCUMULATOR_W'(peak_power[final_chirp]) << 1) - ACCUMULATOR_W'(below_power[final_chirp]);
@@ -411,7 +460,6 @@ module zpr_fit
         remainder <= (REMAINDER_W'(slope) << 3) + REMAINDER_W'(curvature >> 1);
         divisor_shifted <= SHIFTED_W'(curvature) << 4;
         quotient <= '0;
-        count <= COUNT_W'(QUOTIENT_W - 1);
       end
       FIT_DIVIDE: begin
         if (difference >= 0) begin
@@ -419,7 +467,6 @@ module zpr_fit
         end
         quotient <= {quotient[QUOTIENT_W-2:0], difference >= 0};
         divisor_shifted <= divisor_shifted >> 1;
-        count <= count - COUNT_W'(1);
       end
       FIT_POSITION: begin
         final_position[final_chirp] <= position;
@@ -448,23 +495,36 @@ module zpr_fit
   always_ff @(posedge unit_clk) begin
     if (!reset_n) begin
       res_valid <= 1'b0;
-      res_data <= '0;
     end else begin
       res_valid <= result_valid_next;
-      if (load_result) begin
-        res_data[RES_UP_POS_LSB +: POS_W] <= final_position[0];
-        res_data[RES_UP_MAG_LSB +: MAG_W] <= final_magnitude[0];
-        res_data[RES_UP_VALID] <= job_up_valid;
-        res_data[RES_DN_POS_LSB +: POS_W] <= final_position[1];
-        res_data[RES_DN_MAG_LSB +: MAG_W] <= final_magnitude[1];
-        res_data[RES_DN_VALID] <= job_down_valid;
-        res_data[RES_INDEX_LSB +: 2] <= job_index;
-        res_data[RES_PIXEL_LSB +: PIXEL_W] <= job_pixel;
-        res_data[RES_CHANNEL_LSB +: 3] <= job_bank;
-        res_data[RES_BUFFER] <= job_buffer;
-        res_data[RES_LAT_UP_LSB +: LAT_W] <= job_latency_up;
-        res_data[RES_LAT_DN_LSB +: LAT_W] <= job_latency_down;
-      end
+    end
+  end
+
+  // Gate the result data, and open the gate in reset so that its
+  // synchronous clear still takes effect
+  zpr_clock_gate u_result_gate (
+    .clk        (clk),
+    .enable     (!reset_n || load_result),
+    .test_enable(scan_en),
+    .gated_clk  (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    if (!reset_n) begin
+      res_data <= '0;
+    end else begin
+      res_data[RES_UP_POS_LSB +: POS_W] <= final_position[0];
+      res_data[RES_UP_MAG_LSB +: MAG_W] <= final_magnitude[0];
+      res_data[RES_UP_VALID] <= job_up_valid;
+      res_data[RES_DN_POS_LSB +: POS_W] <= final_position[1];
+      res_data[RES_DN_MAG_LSB +: MAG_W] <= final_magnitude[1];
+      res_data[RES_DN_VALID] <= job_down_valid;
+      res_data[RES_INDEX_LSB +: 2] <= job_index;
+      res_data[RES_PIXEL_LSB +: PIXEL_W] <= job_pixel;
+      res_data[RES_CHANNEL_LSB +: 3] <= job_bank;
+      res_data[RES_BUFFER] <= job_buffer;
+      res_data[RES_LAT_UP_LSB +: LAT_W] <= job_latency_up;
+      res_data[RES_LAT_DN_LSB +: LAT_W] <= job_latency_down;
     end
   end
 

@@ -113,6 +113,7 @@ module zpr_group
   zpr_group_ctrl u_ctrl (
     .clk              (clk),
     .reset_n          (reset_n),
+    .scan_en          (scan_en),
     .job_valid        (job_valid),
     .job_data         (job_data),
     .job_ready        (job_ready),
@@ -140,6 +141,7 @@ module zpr_group
   zpr_fetch u_fetch (
     .clk           (clk),
     .reset_n       (reset_n),
+    .scan_en       (scan_en),
     .grp_word_valid(grp_word_valid),
     .grp_word      (grp_word),
     .sample_valid  (sample_valid),

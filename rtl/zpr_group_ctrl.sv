@@ -5,6 +5,7 @@ module zpr_group_ctrl
 (
   input  logic                clk,
   input  logic                reset_n,
+  input  logic                scan_en,
 
   // job port
   input  logic                job_valid,
@@ -79,6 +80,9 @@ module zpr_group_ctrl
   logic [JOB_W-1:0]    request_job;
   logic                first_up_sample;
   logic                first_down_sample;
+  logic                run_job_clk;
+  logic                queue_job_clk;
+  logic                coef_request_clk;
 
   // job port registers, without reset gates
   always_ff @(posedge clk) begin
@@ -161,10 +165,16 @@ module zpr_group_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start_job) begin
-      run_job <= queue_job;
-    end
+  // gate the running job
+  zpr_clock_gate u_run_job_gate (
+    .clk        (clk),
+    .enable     (start_job),
+    .test_enable(scan_en),
+    .gated_clk  (run_job_clk)
+  );
+
+  always_ff @(posedge run_job_clk) begin
+    run_job <= queue_job;
   end
 
   // queued job
@@ -180,10 +190,16 @@ module zpr_group_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      queue_job <= job_data_port;
-    end
+  // gate the queued job
+  zpr_clock_gate u_queue_job_gate (
+    .clk        (clk),
+    .enable     (accept),
+    .test_enable(scan_en),
+    .gated_clk  (queue_job_clk)
+  );
+
+  always_ff @(posedge queue_job_clk) begin
+    queue_job <= job_data_port;
   end
 
   // Simulation only: the check below starts after a reset of at least eight
@@ -264,13 +280,21 @@ module zpr_group_ctrl
     end
   end
 
+  // gate the coefficient request
+  zpr_clock_gate u_coef_request_gate (
+    .clk        (clk),
+    .enable     (start_coef),
+    .test_enable(scan_en),
+    .gated_clk  (coef_request_clk)
+  );
+
   // Mask the bin of an absent chirp, which is computed at bin 0
-  always_ff @(posedge clk) begin
-    if (start_coef && prepare_second) begin
+  always_ff @(posedge coef_request_clk) begin
+    if (prepare_second) begin
       coef_pass <= 1'b1;
       coef_bin_up <= run_job[JOB_UP_VALID] ? run_job[JOB_UP_BIN_LSB +: BIN_W] : '0;
       coef_bin_down <= run_job[JOB_DN_VALID] ? run_job[JOB_DN_BIN_LSB +: BIN_W] : '0;
-    end else if (start_coef) begin
+    end else begin
       coef_pass <= 1'b0;
       coef_bin_up <= queue_job[JOB_UP_VALID] ? queue_job[JOB_UP_BIN_LSB +: BIN_W] : '0;
       coef_bin_down <= queue_job[JOB_DN_VALID] ? queue_job[JOB_DN_BIN_LSB +: BIN_W] : '0;

@@ -35,6 +35,8 @@ module zpr_lane
   localparam int DIGITS = COEF_W / 2;
 
   logic                              lane_clk;
+  logic                              shadow_up_clk;
+  logic                              shadow_down_clk;
   logic                              shadow_active;
   logic signed [COEF_W-1:0]          shadow_up;
   logic signed [COEF_W-1:0]          shadow_down;
@@ -91,13 +93,27 @@ module zpr_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (coef_write && coef_select && !coef_chirp) begin
-      shadow_up <= coef_value;
-    end
-    if (coef_write && coef_select && coef_chirp) begin
-      shadow_down <= coef_value;
-    end
+  // gate the shadow coefficients
+  zpr_clock_gate u_shadow_up_gate (
+    .clk        (clk),
+    .enable     (coef_write && coef_select && !coef_chirp),
+    .test_enable(scan_en),
+    .gated_clk  (shadow_up_clk)
+  );
+
+  zpr_clock_gate u_shadow_down_gate (
+    .clk        (clk),
+    .enable     (coef_write && coef_select && coef_chirp),
+    .test_enable(scan_en),
+    .gated_clk  (shadow_down_clk)
+  );
+
+  always_ff @(posedge shadow_up_clk) begin
+    shadow_up <= coef_value;
+  end
+
+  always_ff @(posedge shadow_down_clk) begin
+    shadow_down <= coef_value;
   end
 
   // decide at the first up sample whether this pass has a bin here
