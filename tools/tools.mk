@@ -117,15 +117,15 @@ xcheck:
 
 # Equivalence after reset of a mutant that the sign-off draw left as a
 # survivor, and of a different mutant of the same term, which must fail.
-MUTANT_EQUIV = python3 tools/mutant_equiv.py --package $(PACKAGE_RTL) $(addprefix --lib ,$(SYNTH_LIBS)) \
+MUTANT_EQUIV = python3 tools/mutant_equiv.py --package $(PACKAGE_RTL) --package $(RTL_DIR)/zpr_clock_gate.sv $(addprefix --lib ,$(SYNTH_LIBS)) \
 	--threads $(THREADS) --reset reset_n=0 --clock clk
 
 mutant-proofs: $(SYNTH_LIBS)
-	$(MUTANT_EQUIV) --module zpr_group_ctrl --file $(RTL_DIR)/zpr_group_ctrl.sv --line 106 \
-	  --change "run_valid && !run_down" "run_valid && 1'b1" --out build/mutant_proofs/group_ctrl_106
-	$(MUTANT_EQUIV) --module zpr_group_ctrl --file $(RTL_DIR)/zpr_group_ctrl.sv --line 106 \
+	$(MUTANT_EQUIV) --module zpr_group_ctrl --file $(RTL_DIR)/zpr_group_ctrl.sv --line 110 \
+	  --change "run_valid && !run_down" "run_valid && 1'b1" --out build/mutant_proofs/group_ctrl_110
+	$(MUTANT_EQUIV) --module zpr_group_ctrl --file $(RTL_DIR)/zpr_group_ctrl.sv --line 110 \
 	  --change "run_valid && !run_down" "run_valid && 1'b0" --expect different \
-	  --out build/mutant_proofs/group_ctrl_106_different
+	  --out build/mutant_proofs/group_ctrl_110_different
 
 .PHONY: mutant-proofs
 
