@@ -3,16 +3,17 @@
 set design zpr
 
 # floorplan
-# Keep the outline frozen at RTL freeze: the partition rows step by a whole
-# number of M4 and M6 track pitches (0.192 um), which gives 5.184 um channels,
-# and the spine is 50 um rounded up to a site.
+# Keep the outline frozen: the partition rows step by a whole number of M4
+# and M6 track pitches (0.192 um), which gives 5.034 um channels, and the
+# spine is 50 um rounded up to a site (scripts/outline.py). Derived again
+# with the partition's outline for release 1.5.
 set core_margin 1.08
-set die_width 358.884
-set die_height 328.860
+set die_width 354.996
+set die_height 325.350
 set port_edge spine
 set pin_layers {M5 M7}
 set partition_master zpr_group
-set partition_channel 5.184
+set partition_channel 5.034
 set spine_width 50.004
 set spine_halo 1.0
 set track_step 0.192
@@ -69,7 +70,7 @@ set spare_cluster {NAND2 NAND2xp5_ASAP7_75t_L 2 NOR2 NOR2xp33_ASAP7_75t_L 2 NAND
   AO22 AO22x1_ASAP7_75t_L 1 XNOR2 XNOR2xp5_ASAP7_75t_L 1 BUF BUFx4_ASAP7_75t_L 1 SDFF SDFHx1_ASAP7_75t_L 1}
 set spare_tie TIELOx1_ASAP7_75t_L
 # The grid covers the spine's rows between the partition columns, from one
-# port end to the other (47.95 x 326.7 um): 2 x 15 points at 24.0 x 21.8 um
+# port end to the other (47.95 x 323.2 um): 2 x 15 points at 24.0 x 21.8 um
 # leave no point more than 16.2 um from a grid point. Each point from 95 um
 # to the top port end gets a second cluster half a pitch above it: the
 # registers, the APB bridge and the pairing unit lie above 164 um, and the
@@ -79,8 +80,8 @@ set spare_tie TIELOx1_ASAP7_75t_L
 # pairing unit's cells below it were then 29.5 um from a free one. 52
 # clusters, 780 cells.
 set spare_pitch {24.0 21.8}
-set spare_area {155.466 1.08 203.418 327.78}
-set spare_double {{95 328}}
+set spare_area {153.522 1.08 201.474 324.27}
+set spare_double {{95 325}}
 set spare_keepout 0.5
 set spare_channel_y {}
 
