@@ -538,3 +538,13 @@ this table.
      - 0
      - 4,122.2 partition cells, 6,200.7 top cells
      - 57
+   * - power baseline on release 1.4's layout (runs 53 and 55)
+     - zpr_group, zpr
+     - power report by unit and class
+     - -
+     - -
+     - -
+     - -
+     - -
+     - logic power 12.229 mW (partition), 9.875 mW (top)
+     - 58
