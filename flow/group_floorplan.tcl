@@ -88,8 +88,16 @@ foreach inst [dict values $srams] {
 
 # place the ports on the spine edge
 set pin_file $layout/pins.tcl
+# Keep M6 pins off the supply straps, which run to the edge as the block's
+# supply pins: a pin over a strap pair or in the gap between its two nets
+# found no access point once the outline changed. Such a pin takes M4 in the
+# same place, so the order stays.
+set strap_keepout 0.08
+set band_start [expr {$core_margin + $m6_offset - $m6_width / 2 - $strap_keepout}]
+set band_width [expr {2 * $m6_width + $m6_spacing + 2 * $strap_keepout}]
 exec python3 $::env(SCRIPTS_DIR)/pin_order.py --netlist $::env(NETLIST) --module $design \
-  --edge $port_edge --die [list 0 0 $die_width $die_height] --layers $pin_layers --output $pin_file
+  --edge $port_edge --die [list 0 0 $die_width $die_height] --layers $pin_layers \
+  --blocked M6 $band_start $m6_pitch $band_width --output $pin_file
 source $pin_file
 
 # insert taps, keeping rows off the memory halos

@@ -127,6 +127,10 @@ def top_pins(ports, die, layers, spine):
     return head + bottom
 
 
+def in_band(value, start, pitch, width):
+    return (value - start) % pitch < width
+
+
 def check_all_used(ports, used):
     left = sorted(set(ports) - used)
     if left:
@@ -142,6 +146,8 @@ def main():
     parser.add_argument("--layers", required=True)
     parser.add_argument("--spine", default="", help="x0 x1 of the spine in um")
     parser.add_argument("--pitch", type=float, default=0.384)
+    parser.add_argument("--blocked", nargs=4, metavar=("LAYER", "START", "PITCH", "WIDTH"),
+                        help="bands of a layer that supply straps shut in, in um; a pin there moves to the other layer")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -150,13 +156,20 @@ def main():
     layers = args.layers.split()
     lines = []
     if args.edge == "right":
+        moved = 0
         for bit, layer, y in partition_pins(ports, die, layers, args.pitch):
+            if args.blocked and layer == args.blocked[0] and in_band(y, *[float(value) for value in args.blocked[1:]]):
+                layer = next(other for other in layers if other != layer)
+                y = snap(y, layer)
+                moved += 1
             lines.append(f"place_pin -pin_name {{{bit}}} -layer {layer} -location {{{die[2]:.3f} {y:.3f}}} -force_to_die_boundary")
     else:
         spine = [float(value) for value in args.spine.split()]
         for bit, layer, x, side in top_pins(ports, die, layers, spine):
             y = die[3] if side == "top" else die[1]
             lines.append(f"place_pin -pin_name {{{bit}}} -layer {layer} -location {{{x:.3f} {y:.3f}}} -force_to_die_boundary")
+    if args.edge == "right" and args.blocked:
+        print(f"pin_order: {moved} pins moved off the {args.blocked[0]} straps to the other layer, in place")
     with open(args.output, "w") as output:
         output.write("\n".join(lines) + "\n")
     print(f"pin_order: {len(lines)} pins of {args.module} written to {args.output}")
