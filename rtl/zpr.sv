@@ -171,6 +171,7 @@ module zpr
     .clk            (clk),
     .rst_n          (core_rst_n),
     .port_rst_n     (core_port_rst_n),
+    .scan_en        (scan_en),
     .cpk_data       (cpk_data),
     .cpk_valid      (cpk_valid),
     .cpk_ready      (cpk_ready),
@@ -204,6 +205,7 @@ module zpr
   zpr_xbar u_xbar (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .grp_rd_valid  (grp_rd_valid),
     .grp_rd_bank   (grp_rd_bank),
     .grp_rd_sel    (grp_rd_sel),
@@ -275,6 +277,7 @@ module zpr
   zpr_regs u_regs (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .request            (request),
     .request_word       (request_word),
     .request_write      (request_write),

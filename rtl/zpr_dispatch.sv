@@ -6,6 +6,7 @@ module zpr_dispatch
   input  logic                             clk,
   input  logic                             rst_n,
   input  logic                             port_rst_n,
+  input  logic                             scan_en,
 
   // coarse-peak port
   input  logic [31:0]                      cpk_data,
@@ -105,6 +106,11 @@ module zpr_dispatch
   logic                     desc_matched;
   logic                     desc_overflow;
 
+  // gated clocks
+  logic                     desc_clk;
+  logic                     bin_clk;
+  logic                     job_clk;
+
   // head of the ready order and its job
   logic [BUFFERS-1:0]       head_q;
   logic [3:0]               head_encoded;
@@ -171,6 +177,17 @@ module zpr_dispatch
 
   always_ff @(posedge clk) begin
     cpk_word <= cpk_data;
+  end
+
+  // gate the descriptor fields
+  zpr_clock_gate u_desc_gate (
+    .clk        (clk),
+    .enable     (cpk_taken),
+    .test_enable(scan_en),
+    .gated_clk  (desc_clk)
+  );
+
+  always_ff @(posedge desc_clk) begin
     desc_bin <= cpk_word[CPK_BIN_LSB +: BIN_W];
     desc_chirp <= cpk_word[CPK_CHIRP];
     desc_peak <= cpk_word[CPK_PEAK];
@@ -301,11 +318,26 @@ module zpr_dispatch
 
   assign buffer_owned = owned;
 
+  // gate each buffer's pixel number
+  for (genvar b = 0; b < BUFFERS; b++) begin : gen_pixel
+    logic pixel_clk;
+
+    zpr_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (claim_hit[b]),
+      .test_enable(scan_en),
+      .gated_clk  (pixel_clk)
+    );
+
+    always_ff @(posedge pixel_clk) begin
+      pixel[b] <= claim_pixel[b / 2];
+    end
+  end
+
   // Count peaks, jobs and reads
   always_ff @(posedge clk) begin
     for (int b = 0; b < BUFFERS; b++) begin
       if (claim_hit[b]) begin
-        pixel[b] <= claim_pixel[b / 2];
         up_count[b] <= '0;
         down_count[b] <= '0;
         issued[b] <= '0;
@@ -336,7 +368,15 @@ module zpr_dispatch
     end
   end
 
-  always_ff @(posedge clk) begin
+  // gate the bin staging
+  zpr_clock_gate u_bin_gate (
+    .clk        (clk),
+    .enable     (desc_valid),
+    .test_enable(scan_en),
+    .gated_clk  (bin_clk)
+  );
+
+  always_ff @(posedge bin_clk) begin
     bin_value <= desc_bin;
     bin_chirp <= desc_chirp;
     for (int b = 0; b < BUFFERS; b++) begin
@@ -347,12 +387,39 @@ module zpr_dispatch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (bin_write) begin
-      if (bin_chirp) begin
-        down_bin[bin_buffer][bin_slot] <= bin_value;
-      end else begin
-        up_bin[bin_buffer][bin_slot] <= bin_value;
+  // gate each bin entry on its own write
+  for (genvar b = 0; b < BUFFERS; b++) begin : gen_buffer
+    for (genvar s = 0; s < PEAKS; s++) begin : gen_slot
+      logic entry_write;
+      logic up_load;
+      logic down_load;
+      logic up_clk;
+      logic down_clk;
+
+      assign entry_write = bin_write && bin_buffer == 4'(b) && bin_slot == 2'(s);
+      assign up_load = entry_write && !bin_chirp;
+      assign down_load = entry_write && bin_chirp;
+
+      zpr_clock_gate u_up_gate (
+        .clk        (clk),
+        .enable     (up_load),
+        .test_enable(scan_en),
+        .gated_clk  (up_clk)
+      );
+
+      zpr_clock_gate u_down_gate (
+        .clk        (clk),
+        .enable     (down_load),
+        .test_enable(scan_en),
+        .gated_clk  (down_clk)
+      );
+
+      always_ff @(posedge up_clk) begin
+        up_bin[b][s] <= bin_value;
+      end
+
+      always_ff @(posedge down_clk) begin
+        down_bin[b][s] <= bin_value;
       end
     end
   end
@@ -524,10 +591,16 @@ module zpr_dispatch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (go) begin
-      job_data <= info_job;
-    end
+  // gate the job word and the pixel notice
+  zpr_clock_gate u_job_gate (
+    .clk        (clk),
+    .enable     (go),
+    .test_enable(scan_en),
+    .gated_clk  (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    job_data <= info_job;
   end
 
   // Tell the pairing unit each pixel at its first job
@@ -539,13 +612,11 @@ module zpr_dispatch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (go) begin
-      notify_channel <= info_buffer[3:1];
-      notify_buffer <= info_buffer[0];
-      notify_pixel <= info_job[JOB_PIXEL_LSB +: PIXEL_W];
-      notify_jobs <= info_jobs;
-    end
+  always_ff @(posedge job_clk) begin
+    notify_channel <= info_buffer[3:1];
+    notify_buffer <= info_buffer[0];
+    notify_pixel <= info_job[JOB_PIXEL_LSB +: PIXEL_W];
+    notify_jobs <= info_jobs;
   end
 
   // Take one group's last read per cycle

@@ -114,8 +114,10 @@ module zpr_pair
   logic [RES_W-1:0]                      accept_word;
   logic [2:0]                            accept_channel;
   logic [1:0]                            accept_index;
+  logic                                  accept_load;
+  logic                                  accept_clk;
 
-  // result store and search engine, on the gated clock
+  // result store, and the search engine on the gated clock
   logic                                  gate_open;
   logic                                  gated_clk;
   logic [CHANNELS-1:0][PEAKS-1:0][PEAK_W-1:0] up_store;
@@ -254,8 +256,18 @@ module zpr_pair
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int g = 0; g < GROUPS; g++) begin
+  // gate each group's result tag on its valid
+  for (genvar g = 0; g < GROUPS; g++) begin : gen_result
+    logic result_clk;
+
+    zpr_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (res_valid[g]),
+      .test_enable(scan_en),
+      .gated_clk  (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
       result_channel[g] <= res_data[g][RES_CHANNEL_LSB +: 3];
       result_pixel[g] <= res_data[g][RES_PIXEL_LSB +: PIXEL_W];
       result_buffer[g] <= res_data[g][RES_BUFFER];
@@ -320,7 +332,16 @@ module zpr_pair
   end
 
   // Capture the granted result from the group's port
-  always_ff @(posedge clk) begin
+  assign accept_load = |grant;
+
+  zpr_clock_gate u_accept_gate (
+    .clk        (clk),
+    .enable     (accept_load),
+    .test_enable(scan_en),
+    .gated_clk  (accept_clk)
+  );
+
+  always_ff @(posedge accept_clk) begin
     logic [RES_W-1:0] word;
     logic [2:0] group;
     word = '0;
@@ -356,7 +377,7 @@ module zpr_pair
     end
   end
 
-  // Gate the store and engine while idle
+  // Gate the engine while idle
   assign gate_open = accept_valid | busy | (|full_q) | record_valid | !rst_n | !gate_en;
 
   zpr_clock_gate u_gate (
@@ -366,18 +387,33 @@ module zpr_pair
     .gated_clk  (gated_clk)
   );
 
-  always_ff @(posedge gated_clk) begin
-    if (accept_valid) begin
-      up_store[accept_channel][accept_index] <= {
-        accept_word[RES_UP_VALID],
-        accept_word[RES_UP_MAG_LSB +: MAG_W],
-        accept_word[RES_UP_POS_LSB +: POS_W]
-      };
-      down_store[accept_channel][accept_index] <= {
-        accept_word[RES_DN_VALID],
-        accept_word[RES_DN_MAG_LSB +: MAG_W],
-        accept_word[RES_DN_POS_LSB +: POS_W]
-      };
+  // gate each store entry on its own write
+  for (genvar c = 0; c < CHANNELS; c++) begin : gen_store
+    for (genvar i = 0; i < PEAKS; i++) begin : gen_entry
+      logic store_load;
+      logic store_clk;
+
+      assign store_load = accept_valid && accept_channel == 3'(c) && accept_index == 2'(i);
+
+      zpr_clock_gate u_gate (
+        .clk        (clk),
+        .enable     (store_load),
+        .test_enable(scan_en),
+        .gated_clk  (store_clk)
+      );
+
+      always_ff @(posedge store_clk) begin
+        up_store[c][i] <= {
+          accept_word[RES_UP_VALID],
+          accept_word[RES_UP_MAG_LSB +: MAG_W],
+          accept_word[RES_UP_POS_LSB +: POS_W]
+        };
+        down_store[c][i] <= {
+          accept_word[RES_DN_VALID],
+          accept_word[RES_DN_MAG_LSB +: MAG_W],
+          accept_word[RES_DN_POS_LSB +: POS_W]
+        };
+      end
     end
   end
 

@@ -5,6 +5,7 @@ module zpr_regs
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // access from the APB side
   input  logic                   request,
@@ -75,6 +76,7 @@ module zpr_regs
   logic [31:0]                  status;
   logic                         busy;
   logic                         refused;
+  logic                         latency_in_clk;
 
   // Synchronize the request
   zpr_sync u_request_sync (
@@ -233,21 +235,33 @@ module zpr_regs
   assign step_in[CONFLICTS] = {3'd0, bank_conflict};
 
   // Count events in two halves with a registered carry, cleared by a write
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      counter_low <= '0;
-      counter_high <= '0;
-      carry <= '0;
-    end else begin
-      for (int k = 0; k < COUNTERS; k++) begin
-        if (access && request_write && counter_clear[k]) begin
-          counter_low[k] <= '0;
-          counter_high[k] <= '0;
-          carry[k] <= 1'b0;
-        end else begin
-          {carry[k], counter_low[k]} <= 17'(counter_low[k]) + 17'(step_in[k]);
-          counter_high[k] <= counter_high[k] + 16'(carry[k]);
-        end
+  for (genvar k = 0; k < COUNTERS; k++) begin : gen_counter
+    logic counter_load;
+    logic counter_clk;
+
+    // Open the gate on every access rather than on a decoded clear, so that
+    // no APB-side signal reaches its enable.
+    assign counter_load = step_in[k] != 4'd0 || carry[k] || access || !rst_n;
+
+    zpr_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (counter_load),
+      .test_enable(scan_en),
+      .gated_clk  (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk) begin
+      if (!rst_n) begin
+        counter_low[k] <= '0;
+        counter_high[k] <= '0;
+        carry[k] <= 1'b0;
+      end else if (access && request_write && counter_clear[k]) begin
+        counter_low[k] <= '0;
+        counter_high[k] <= '0;
+        carry[k] <= 1'b0;
+      end else begin
+        {carry[k], counter_low[k]} <= 17'(counter_low[k]) + 17'(step_in[k]);
+        counter_high[k] <= counter_high[k] + 16'(carry[k]);
       end
     end
   end
@@ -269,28 +283,47 @@ module zpr_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  // gate the accepted result's fields
+  zpr_clock_gate u_latency_in_gate (
+    .clk        (clk),
+    .enable     (accept_valid),
+    .test_enable(scan_en),
+    .gated_clk  (latency_in_clk)
+  );
+
+  always_ff @(posedge latency_in_clk) begin
     latency_up_in <= accept_latency_up;
     latency_down_in <= accept_latency_down;
     latency_bank_in <= accept_bank;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      latency_up <= '0;
-      latency_down <= '0;
-      latency_bank <= '0;
-      latency_seen <= '0;
-      latency_count <= '0;
-    end else begin
-      for (int g = 0; g < GROUPS; g++) begin
-        if (latency_hit[g]) begin
-          latency_up[g] <= latency_up_in;
-          latency_down[g] <= latency_down_in;
-          latency_bank[g] <= latency_bank_in;
-          latency_seen[g] <= 1'b1;
-          latency_count[g] <= latency_count[g] + 16'd1;
-        end
+  // gate each group's latency record
+  for (genvar g = 0; g < GROUPS; g++) begin : gen_latency
+    logic latency_load;
+    logic latency_clk;
+
+    assign latency_load = latency_hit[g] || !rst_n;
+
+    zpr_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (latency_load),
+      .test_enable(scan_en),
+      .gated_clk  (latency_clk)
+    );
+
+    always_ff @(posedge latency_clk) begin
+      if (!rst_n) begin
+        latency_up[g] <= '0;
+        latency_down[g] <= '0;
+        latency_bank[g] <= '0;
+        latency_seen[g] <= 1'b0;
+        latency_count[g] <= '0;
+      end else begin
+        latency_up[g] <= latency_up_in;
+        latency_down[g] <= latency_down_in;
+        latency_bank[g] <= latency_bank_in;
+        latency_seen[g] <= 1'b1;
+        latency_count[g] <= latency_count[g] + 16'd1;
       end
     end
   end

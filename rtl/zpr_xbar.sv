@@ -5,6 +5,7 @@ module zpr_xbar
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_en,
 
   // group requests
   input  logic [GROUPS-1:0]              grp_rd_valid,
@@ -53,9 +54,21 @@ module zpr_xbar
     end
   end
 
-  always_ff @(posedge clk) begin
-    request_sel <= grp_rd_sel;
-    request_addr <= grp_rd_addr;
+  // gate each group's request address on its valid
+  for (genvar g = 0; g < GROUPS; g++) begin : gen_request
+    logic request_clk;
+
+    zpr_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (grp_rd_valid[g]),
+      .test_enable(scan_en),
+      .gated_clk  (request_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
+      request_sel[g] <= grp_rd_sel[g];
+      request_addr[g] <= grp_rd_addr[g];
+    end
   end
 
   assign last_valid = request_last;
@@ -121,8 +134,21 @@ module zpr_xbar
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int g = 0; g < GROUPS; g++) begin
+  // gate each returned word on its valid
+  for (genvar g = 0; g < GROUPS; g++) begin : gen_word
+    logic word_load;
+    logic word_clk;
+
+    assign word_load = |return_hit4[g];
+
+    zpr_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (word_load),
+      .test_enable(scan_en),
+      .gated_clk  (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
       logic [WORD_W-1:0] word;
       word = '0;
       for (int b = 0; b < GROUPS; b++) begin
