@@ -94,8 +94,8 @@ set clock_cluster_diameter 40
 set clock_max_skew 30
 # Balance each partition by its flip-flops' mean clock insertion from its
 # clock pin, without derates, at the slew that the top's tree gives the pin
-# (13.5 ps at SS, 7.5 ps at FF): 187.0 ps at SS and 114.7 ps at FF, measured
-# on the release 1.3 partition, with its spares, by the clock-tree arc
+# (12.1 ps at SS, 6.8 ps at FF on the release 1.4 top): 170.0 ps at SS and
+# 104.3 ps at FF, measured on the release 1.5 partition by the clock-tree arc
 # sessions of make view-arcs.
 # The tree builder reads a block's insertion from the maximum clock-tree arc
 # of its view, which is the latest memory clock pin; from that it left the
@@ -104,8 +104,8 @@ set clock_max_skew 30
 # a tree level. So the tree is built for a partition 30 ps slower, one level
 # at SS, and each pin is then trimmed with buffers to the measured figure at
 # SS. The FF figure is for the balance report.
-set partition_clock_insertion 187.0
-set partition_clock_insertion_fast 114.7
+set partition_clock_insertion 170.0
+set partition_clock_insertion_fast 104.3
 set partition_clock_headroom 30
 set clock_trim_cells {BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_trim_steps 4

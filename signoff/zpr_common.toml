@@ -94,5 +94,5 @@ load_ff = 4
 
 [power]
 # Bump feed points on M9, written by flow/top_sources.py from the power grid stage.
-sources.VDD = [["M9", 25.000, 17.000], ["M9", 25.000, 21.000], ["M9", 25.000, 25.000], ["M9", 25.000, 29.000], ["M9", 25.000, 33.000], ["M9", 25.000, 67.000], ["M9", 25.000, 71.000], ["M9", 25.000, 75.000], ["M9", 25.000, 79.000], ["M9", 25.000, 83.000], ["M9", 25.000, 117.000], ["M9", 25.000, 121.000], ["M9", 25.000, 125.000], ["M9", 25.000, 129.000], ["M9", 25.000, 133.000], ["M9", 25.000, 167.000], ["M9", 25.000, 171.000], ["M9", 25.000, 175.000], ["M9", 25.000, 179.000], ["M9", 25.000, 183.000], ["M9", 25.000, 217.000], ["M9", 25.000, 221.000], ["M9", 25.000, 225.000], ["M9", 25.000, 229.000], ["M9", 25.000, 233.000], ["M9", 25.000, 267.000], ["M9", 25.000, 271.000], ["M9", 25.000, 275.000], ["M9", 25.000, 279.000], ["M9", 25.000, 283.000], ["M9", 25.000, 317.000], ["M9", 25.000, 321.000], ["M9", 25.000, 325.000], ["M9", 75.000, 17.000], ["M9", 75.000, 21.000], ["M9", 75.000, 25.000], ["M9", 75.000, 29.000], ["M9", 75.000, 33.000], ["M9", 75.000, 67.000], ["M9", 75.000, 71.000], ["M9", 75.000, 75.000], ["M9", 75.000, 79.000], ["M9", 75.000, 83.000], ["M9", 75.000, 117.000], ["M9", 75.000, 121.000], ["M9", 75.000, 125.000], ["M9", 75.000, 129.000], ["M9", 75.000, 133.000], ["M9", 75.000, 167.000], ["M9", 75.000, 171.000], ["M9", 75.000, 175.000], ["M9", 75.000, 179.000], ["M9", 75.000, 183.000], ["M9", 75.000, 217.000], ["M9", 75.000, 221.000], ["M9", 75.000, 225.000], ["M9", 75.000, 229.000], ["M9", 75.000, 233.000], ["M9", 75.000, 267.000], ["M9", 75.000, 271.000], ["M9", 75.000, 275.000], ["M9", 75.000, 279.000], ["M9", 75.000, 283.000], ["M9", 75.000, 317.000], ["M9", 75.000, 321.000], ["M9", 75.000, 325.000], ["M9", 125.000, 17.000], ["M9", 125.000, 21.000], ["M9", 125.000, 25.000], ["M9", 125.000, 29.000], ["M9", 125.000, 33.000], ["M9", 125.000, 67.000], ["M9", 125.000, 71.000], ["M9", 125.000, 75.000], ["M9", 125.000, 79.000], ["M9", 125.000, 83.000], ["M9", 125.000, 117.000], ["M9", 125.000, 121.000], ["M9", 125.000, 125.000], ["M9", 125.000, 129.000], ["M9", 125.000, 133.000], ["M9", 125.000, 167.000], ["M9", 125.000, 171.000], ["M9", 125.000, 175.000], ["M9", 125.000, 179.000], ["M9", 125.000, 183.000], ["M9", 125.000, 217.000], ["M9", 125.000, 221.000], ["M9", 125.000, 225.000], ["M9", 125.000, 229.000], ["M9", 125.000, 233.000], ["M9", 125.000, 267.000], ["M9", 125.000, 271.000], ["M9", 125.000, 275.000], ["M9", 125.000, 279.000], ["M9", 125.000, 283.000], ["M9", 125.000, 317.000], ["M9", 125.000, 321.000], ["M9", 125.000, 325.000], ["M9", 175.000, 17.000], ["M9", 175.000, 21.000], ["M9", 175.000, 25.000], ["M9", 175.000, 29.000], ["M9", 175.000, 33.000], ["M9", 175.000, 67.000], ["M9", 175.000, 71.000], ["M9", 175.000, 75.000], ["M9", 175.000, 79.000], ["M9", 175.000, 83.000], ["M9", 175.000, 117.000], ["M9", 175.000, 121.000], ["M9", 175.000, 125.000], ["M9", 175.000, 129.000], ["M9", 175.000, 133.000], ["M9", 175.000, 167.000], ["M9", 175.000, 171.000], ["M9", 175.000, 175.000], ["M9", 175.000, 179.000], ["M9", 175.000, 183.000], ["M9", 175.000, 217.000], ["M9", 175.000, 221.000], ["M9", 175.000, 225.000], ["M9", 175.000, 229.000], ["M9", 175.000, 233.000], ["M9", 175.000, 267.000], ["M9", 175.000, 271.000], ["M9", 175.000, 275.000], ["M9", 175.000, 279.000], ["M9", 175.000, 283.000], ["M9", 175.000, 317.000], ["M9", 175.000, 321.000], ["M9", 175.000, 325.000], ["M9", 225.000, 17.000], ["M9", 225.000, 21.000], ["M9", 225.000, 25.000], ["M9", 225.000, 29.000], ["M9", 225.000, 33.000], ["M9", 225.000, 67.000], ["M9", 225.000, 71.000], ["M9", 225.000, 75.000], ["M9", 225.000, 79.000], ["M9", 225.000, 83.000], ["M9", 225.000, 117.000], ["M9", 225.000, 121.000], ["M9", 225.000, 125.000], ["M9", 225.000, 129.000], ["M9", 225.000, 133.000], ["M9", 225.000, 167.000], ["M9", 225.000, 171.000], ["M9", 225.000, 175.000], ["M9", 225.000, 179.000], ["M9", 225.000, 183.000], ["M9", 225.000, 217.000], ["M9", 225.000, 221.000], ["M9", 225.000, 225.000], ["M9", 225.000, 229.000], ["M9", 225.000, 233.000], ["M9", 225.000, 267.000], ["M9", 225.000, 271.000], ["M9", 225.000, 275.000], ["M9", 225.000, 279.000], ["M9", 225.000, 283.000], ["M9", 225.000, 317.000], ["M9", 225.000, 321.000], ["M9", 225.000, 325.000], ["M9", 275.000, 17.000], ["M9", 275.000, 21.000], ["M9", 275.000, 25.000], ["M9", 275.000, 29.000], ["M9", 275.000, 33.000], ["M9", 275.000, 67.000], ["M9", 275.000, 71.000], ["M9", 275.000, 75.000], ["M9", 275.000, 79.000], ["M9", 275.000, 83.000], ["M9", 275.000, 117.000], ["M9", 275.000, 121.000], ["M9", 275.000, 125.000], ["M9", 275.000, 129.000], ["M9", 275.000, 133.000], ["M9", 275.000, 167.000], ["M9", 275.000, 171.000], ["M9", 275.000, 175.000], ["M9", 275.000, 179.000], ["M9", 275.000, 183.000], ["M9", 275.000, 217.000], ["M9", 275.000, 221.000], ["M9", 275.000, 225.000], ["M9", 275.000, 229.000], ["M9", 275.000, 233.000], ["M9", 275.000, 267.000], ["M9", 275.000, 271.000], ["M9", 275.000, 275.000], ["M9", 275.000, 279.000], ["M9", 275.000, 283.000], ["M9", 275.000, 317.000], ["M9", 275.000, 321.000], ["M9", 275.000, 325.000], ["M9", 325.000, 17.000], ["M9", 325.000, 21.000], ["M9", 325.000, 25.000], ["M9", 325.000, 29.000], ["M9", 325.000, 33.000], ["M9", 325.000, 67.000], ["M9", 325.000, 71.000], ["M9", 325.000, 75.000], ["M9", 325.000, 79.000], ["M9", 325.000, 83.000], ["M9", 325.000, 117.000], ["M9", 325.000, 121.000], ["M9", 325.000, 125.000], ["M9", 325.000, 129.000], ["M9", 325.000, 133.000], ["M9", 325.000, 167.000], ["M9", 325.000, 171.000], ["M9", 325.000, 175.000], ["M9", 325.000, 179.000], ["M9", 325.000, 183.000], ["M9", 325.000, 217.000], ["M9", 325.000, 221.000], ["M9", 325.000, 225.000], ["M9", 325.000, 229.000], ["M9", 325.000, 233.000], ["M9", 325.000, 267.000], ["M9", 325.000, 271.000], ["M9", 325.000, 275.000], ["M9", 325.000, 279.000], ["M9", 325.000, 283.000], ["M9", 325.000, 317.000], ["M9", 325.000, 321.000], ["M9", 325.000, 325.000]]
+sources.VDD = [["M9", 25.000, 17.000], ["M9", 25.000, 21.000], ["M9", 25.000, 25.000], ["M9", 25.000, 29.000], ["M9", 25.000, 33.000], ["M9", 25.000, 67.000], ["M9", 25.000, 71.000], ["M9", 25.000, 75.000], ["M9", 25.000, 79.000], ["M9", 25.000, 83.000], ["M9", 25.000, 117.000], ["M9", 25.000, 121.000], ["M9", 25.000, 125.000], ["M9", 25.000, 129.000], ["M9", 25.000, 133.000], ["M9", 25.000, 167.000], ["M9", 25.000, 171.000], ["M9", 25.000, 175.000], ["M9", 25.000, 179.000], ["M9", 25.000, 183.000], ["M9", 25.000, 217.000], ["M9", 25.000, 221.000], ["M9", 25.000, 225.000], ["M9", 25.000, 229.000], ["M9", 25.000, 233.000], ["M9", 25.000, 267.000], ["M9", 25.000, 271.000], ["M9", 25.000, 275.000], ["M9", 25.000, 279.000], ["M9", 25.000, 283.000], ["M9", 25.000, 317.000], ["M9", 25.000, 321.000], ["M9", 75.000, 17.000], ["M9", 75.000, 21.000], ["M9", 75.000, 25.000], ["M9", 75.000, 29.000], ["M9", 75.000, 33.000], ["M9", 75.000, 67.000], ["M9", 75.000, 71.000], ["M9", 75.000, 75.000], ["M9", 75.000, 79.000], ["M9", 75.000, 83.000], ["M9", 75.000, 117.000], ["M9", 75.000, 121.000], ["M9", 75.000, 125.000], ["M9", 75.000, 129.000], ["M9", 75.000, 133.000], ["M9", 75.000, 167.000], ["M9", 75.000, 171.000], ["M9", 75.000, 175.000], ["M9", 75.000, 179.000], ["M9", 75.000, 183.000], ["M9", 75.000, 217.000], ["M9", 75.000, 221.000], ["M9", 75.000, 225.000], ["M9", 75.000, 229.000], ["M9", 75.000, 233.000], ["M9", 75.000, 267.000], ["M9", 75.000, 271.000], ["M9", 75.000, 275.000], ["M9", 75.000, 279.000], ["M9", 75.000, 283.000], ["M9", 75.000, 317.000], ["M9", 75.000, 321.000], ["M9", 125.000, 17.000], ["M9", 125.000, 21.000], ["M9", 125.000, 25.000], ["M9", 125.000, 29.000], ["M9", 125.000, 33.000], ["M9", 125.000, 67.000], ["M9", 125.000, 71.000], ["M9", 125.000, 75.000], ["M9", 125.000, 79.000], ["M9", 125.000, 83.000], ["M9", 125.000, 117.000], ["M9", 125.000, 121.000], ["M9", 125.000, 125.000], ["M9", 125.000, 129.000], ["M9", 125.000, 133.000], ["M9", 125.000, 167.000], ["M9", 125.000, 171.000], ["M9", 125.000, 175.000], ["M9", 125.000, 179.000], ["M9", 125.000, 183.000], ["M9", 125.000, 217.000], ["M9", 125.000, 221.000], ["M9", 125.000, 225.000], ["M9", 125.000, 229.000], ["M9", 125.000, 233.000], ["M9", 125.000, 267.000], ["M9", 125.000, 271.000], ["M9", 125.000, 275.000], ["M9", 125.000, 279.000], ["M9", 125.000, 283.000], ["M9", 125.000, 317.000], ["M9", 125.000, 321.000], ["M9", 175.000, 17.000], ["M9", 175.000, 21.000], ["M9", 175.000, 25.000], ["M9", 175.000, 29.000], ["M9", 175.000, 33.000], ["M9", 175.000, 67.000], ["M9", 175.000, 71.000], ["M9", 175.000, 75.000], ["M9", 175.000, 79.000], ["M9", 175.000, 83.000], ["M9", 175.000, 117.000], ["M9", 175.000, 121.000], ["M9", 175.000, 125.000], ["M9", 175.000, 129.000], ["M9", 175.000, 133.000], ["M9", 175.000, 167.000], ["M9", 175.000, 171.000], ["M9", 175.000, 175.000], ["M9", 175.000, 179.000], ["M9", 175.000, 183.000], ["M9", 175.000, 217.000], ["M9", 175.000, 221.000], ["M9", 175.000, 225.000], ["M9", 175.000, 229.000], ["M9", 175.000, 233.000], ["M9", 175.000, 267.000], ["M9", 175.000, 271.000], ["M9", 175.000, 275.000], ["M9", 175.000, 279.000], ["M9", 175.000, 283.000], ["M9", 175.000, 317.000], ["M9", 175.000, 321.000], ["M9", 225.000, 17.000], ["M9", 225.000, 21.000], ["M9", 225.000, 25.000], ["M9", 225.000, 29.000], ["M9", 225.000, 33.000], ["M9", 225.000, 67.000], ["M9", 225.000, 71.000], ["M9", 225.000, 75.000], ["M9", 225.000, 79.000], ["M9", 225.000, 83.000], ["M9", 225.000, 117.000], ["M9", 225.000, 121.000], ["M9", 225.000, 125.000], ["M9", 225.000, 129.000], ["M9", 225.000, 133.000], ["M9", 225.000, 167.000], ["M9", 225.000, 171.000], ["M9", 225.000, 175.000], ["M9", 225.000, 179.000], ["M9", 225.000, 183.000], ["M9", 225.000, 217.000], ["M9", 225.000, 221.000], ["M9", 225.000, 225.000], ["M9", 225.000, 229.000], ["M9", 225.000, 233.000], ["M9", 225.000, 267.000], ["M9", 225.000, 271.000], ["M9", 225.000, 275.000], ["M9", 225.000, 279.000], ["M9", 225.000, 283.000], ["M9", 225.000, 317.000], ["M9", 225.000, 321.000], ["M9", 275.000, 17.000], ["M9", 275.000, 21.000], ["M9", 275.000, 25.000], ["M9", 275.000, 29.000], ["M9", 275.000, 33.000], ["M9", 275.000, 67.000], ["M9", 275.000, 71.000], ["M9", 275.000, 75.000], ["M9", 275.000, 79.000], ["M9", 275.000, 83.000], ["M9", 275.000, 117.000], ["M9", 275.000, 121.000], ["M9", 275.000, 125.000], ["M9", 275.000, 129.000], ["M9", 275.000, 133.000], ["M9", 275.000, 167.000], ["M9", 275.000, 171.000], ["M9", 275.000, 175.000], ["M9", 275.000, 179.000], ["M9", 275.000, 183.000], ["M9", 275.000, 217.000], ["M9", 275.000, 221.000], ["M9", 275.000, 225.000], ["M9", 275.000, 229.000], ["M9", 275.000, 233.000], ["M9", 275.000, 267.000], ["M9", 275.000, 271.000], ["M9", 275.000, 275.000], ["M9", 275.000, 279.000], ["M9", 275.000, 283.000], ["M9", 275.000, 317.000], ["M9", 275.000, 321.000], ["M9", 325.000, 17.000], ["M9", 325.000, 21.000], ["M9", 325.000, 25.000], ["M9", 325.000, 29.000], ["M9", 325.000, 33.000], ["M9", 325.000, 67.000], ["M9", 325.000, 71.000], ["M9", 325.000, 75.000], ["M9", 325.000, 79.000], ["M9", 325.000, 83.000], ["M9", 325.000, 117.000], ["M9", 325.000, 121.000], ["M9", 325.000, 125.000], ["M9", 325.000, 129.000], ["M9", 325.000, 133.000], ["M9", 325.000, 167.000], ["M9", 325.000, 171.000], ["M9", 325.000, 175.000], ["M9", 325.000, 179.000], ["M9", 325.000, 183.000], ["M9", 325.000, 217.000], ["M9", 325.000, 221.000], ["M9", 325.000, 225.000], ["M9", 325.000, 229.000], ["M9", 325.000, 233.000], ["M9", 325.000, 267.000], ["M9", 325.000, 271.000], ["M9", 325.000, 275.000], ["M9", 325.000, 279.000], ["M9", 325.000, 283.000], ["M9", 325.000, 317.000], ["M9", 325.000, 321.000]]
 sources.VSS = [["M9", 50.000, 42.000], ["M9", 50.000, 46.000], ["M9", 50.000, 50.000], ["M9", 50.000, 54.000], ["M9", 50.000, 58.000], ["M9", 50.000, 92.000], ["M9", 50.000, 96.000], ["M9", 50.000, 100.000], ["M9", 50.000, 104.000], ["M9", 50.000, 108.000], ["M9", 50.000, 142.000], ["M9", 50.000, 146.000], ["M9", 50.000, 150.000], ["M9", 50.000, 154.000], ["M9", 50.000, 158.000], ["M9", 50.000, 192.000], ["M9", 50.000, 196.000], ["M9", 50.000, 200.000], ["M9", 50.000, 204.000], ["M9", 50.000, 208.000], ["M9", 50.000, 242.000], ["M9", 50.000, 246.000], ["M9", 50.000, 250.000], ["M9", 50.000, 254.000], ["M9", 50.000, 258.000], ["M9", 50.000, 292.000], ["M9", 50.000, 296.000], ["M9", 50.000, 300.000], ["M9", 50.000, 304.000], ["M9", 50.000, 308.000], ["M9", 100.000, 42.000], ["M9", 100.000, 46.000], ["M9", 100.000, 50.000], ["M9", 100.000, 54.000], ["M9", 100.000, 58.000], ["M9", 100.000, 92.000], ["M9", 100.000, 96.000], ["M9", 100.000, 100.000], ["M9", 100.000, 104.000], ["M9", 100.000, 108.000], ["M9", 100.000, 142.000], ["M9", 100.000, 146.000], ["M9", 100.000, 150.000], ["M9", 100.000, 154.000], ["M9", 100.000, 158.000], ["M9", 100.000, 192.000], ["M9", 100.000, 196.000], ["M9", 100.000, 200.000], ["M9", 100.000, 204.000], ["M9", 100.000, 208.000], ["M9", 100.000, 242.000], ["M9", 100.000, 246.000], ["M9", 100.000, 250.000], ["M9", 100.000, 254.000], ["M9", 100.000, 258.000], ["M9", 100.000, 292.000], ["M9", 100.000, 296.000], ["M9", 100.000, 300.000], ["M9", 100.000, 304.000], ["M9", 100.000, 308.000], ["M9", 150.000, 42.000], ["M9", 150.000, 46.000], ["M9", 150.000, 50.000], ["M9", 150.000, 54.000], ["M9", 150.000, 58.000], ["M9", 150.000, 92.000], ["M9", 150.000, 96.000], ["M9", 150.000, 100.000], ["M9", 150.000, 104.000], ["M9", 150.000, 108.000], ["M9", 150.000, 142.000], ["M9", 150.000, 146.000], ["M9", 150.000, 150.000], ["M9", 150.000, 154.000], ["M9", 150.000, 158.000], ["M9", 150.000, 192.000], ["M9", 150.000, 196.000], ["M9", 150.000, 200.000], ["M9", 150.000, 204.000], ["M9", 150.000, 208.000], ["M9", 150.000, 242.000], ["M9", 150.000, 246.000], ["M9", 150.000, 250.000], ["M9", 150.000, 254.000], ["M9", 150.000, 258.000], ["M9", 150.000, 292.000], ["M9", 150.000, 296.000], ["M9", 150.000, 300.000], ["M9", 150.000, 304.000], ["M9", 150.000, 308.000], ["M9", 200.000, 42.000], ["M9", 200.000, 46.000], ["M9", 200.000, 50.000], ["M9", 200.000, 54.000], ["M9", 200.000, 58.000], ["M9", 200.000, 92.000], ["M9", 200.000, 96.000], ["M9", 200.000, 100.000], ["M9", 200.000, 104.000], ["M9", 200.000, 108.000], ["M9", 200.000, 142.000], ["M9", 200.000, 146.000], ["M9", 200.000, 150.000], ["M9", 200.000, 154.000], ["M9", 200.000, 158.000], ["M9", 200.000, 192.000], ["M9", 200.000, 196.000], ["M9", 200.000, 200.000], ["M9", 200.000, 204.000], ["M9", 200.000, 208.000], ["M9", 200.000, 242.000], ["M9", 200.000, 246.000], ["M9", 200.000, 250.000], ["M9", 200.000, 254.000], ["M9", 200.000, 258.000], ["M9", 200.000, 292.000], ["M9", 200.000, 296.000], ["M9", 200.000, 300.000], ["M9", 200.000, 304.000], ["M9", 200.000, 308.000], ["M9", 250.000, 42.000], ["M9", 250.000, 46.000], ["M9", 250.000, 50.000], ["M9", 250.000, 54.000], ["M9", 250.000, 58.000], ["M9", 250.000, 92.000], ["M9", 250.000, 96.000], ["M9", 250.000, 100.000], ["M9", 250.000, 104.000], ["M9", 250.000, 108.000], ["M9", 250.000, 142.000], ["M9", 250.000, 146.000], ["M9", 250.000, 150.000], ["M9", 250.000, 154.000], ["M9", 250.000, 158.000], ["M9", 250.000, 192.000], ["M9", 250.000, 196.000], ["M9", 250.000, 200.000], ["M9", 250.000, 204.000], ["M9", 250.000, 208.000], ["M9", 250.000, 242.000], ["M9", 250.000, 246.000], ["M9", 250.000, 250.000], ["M9", 250.000, 254.000], ["M9", 250.000, 258.000], ["M9", 250.000, 292.000], ["M9", 250.000, 296.000], ["M9", 250.000, 300.000], ["M9", 250.000, 304.000], ["M9", 250.000, 308.000], ["M9", 300.000, 42.000], ["M9", 300.000, 46.000], ["M9", 300.000, 50.000], ["M9", 300.000, 54.000], ["M9", 300.000, 58.000], ["M9", 300.000, 92.000], ["M9", 300.000, 96.000], ["M9", 300.000, 100.000], ["M9", 300.000, 104.000], ["M9", 300.000, 108.000], ["M9", 300.000, 142.000], ["M9", 300.000, 146.000], ["M9", 300.000, 150.000], ["M9", 300.000, 154.000], ["M9", 300.000, 158.000], ["M9", 300.000, 192.000], ["M9", 300.000, 196.000], ["M9", 300.000, 200.000], ["M9", 300.000, 204.000], ["M9", 300.000, 208.000], ["M9", 300.000, 242.000], ["M9", 300.000, 246.000], ["M9", 300.000, 250.000], ["M9", 300.000, 254.000], ["M9", 300.000, 258.000], ["M9", 300.000, 292.000], ["M9", 300.000, 296.000], ["M9", 300.000, 300.000], ["M9", 300.000, 304.000], ["M9", 300.000, 308.000], ["M9", 350.000, 42.000], ["M9", 350.000, 46.000], ["M9", 350.000, 50.000], ["M9", 350.000, 54.000], ["M9", 350.000, 58.000], ["M9", 350.000, 92.000], ["M9", 350.000, 96.000], ["M9", 350.000, 100.000], ["M9", 350.000, 104.000], ["M9", 350.000, 108.000], ["M9", 350.000, 142.000], ["M9", 350.000, 146.000], ["M9", 350.000, 150.000], ["M9", 350.000, 154.000], ["M9", 350.000, 158.000], ["M9", 350.000, 192.000], ["M9", 350.000, 196.000], ["M9", 350.000, 200.000], ["M9", 350.000, 204.000], ["M9", 350.000, 208.000], ["M9", 350.000, 242.000], ["M9", 350.000, 246.000], ["M9", 350.000, 250.000], ["M9", 350.000, 254.000], ["M9", 350.000, 258.000], ["M9", 350.000, 292.000], ["M9", 350.000, 296.000], ["M9", 350.000, 300.000], ["M9", 350.000, 304.000], ["M9", 350.000, 308.000]]
