@@ -303,10 +303,90 @@ and the test or run that covers it.
      - A grid over the partition's logic area leaves the hold buffers in the
        channels between the SRAMs about 40 um from a cluster.
      - moderate
-     - A cluster of gates and a buffer stands in each channel between the
-       SRAMs and in the gap before them.
+     - A cluster stands in each channel between the SRAMs, and two in the
+       gap before them. From release 1.5 every cluster holds a spare
+       flip-flop.
      - the spare table: every placed cell of both levels within 20 um of a
-       free spare of each kind (17.5 um in the partition, 16.9 um at the
-       top), except the spare flip-flop from cells in the SRAM channels,
-       which is reported (up to 48.8 um) and not judged, since the channel
-       clusters hold none
+       free spare of each kind, the flip-flop included, judged from every
+       cell with no exclusion (17.1 um on release 1.5's first partition
+       layout, 16.9 um on release 1.4's top); in release 1.4 the flip-flop
+       was not judged from the cells in the SRAM channels (up to 48.8 um)
+
+The plan's section Power and area recovery (release 1.5) had a review of
+its own, with five findings, each entered below with its fix and the test
+or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R17
+     - The sign-off command counts each SRAM at its Liberty power plus
+       3 mW, and each partition at the top at its own run's figure, so the
+       top's 285.4 mW is eight partitions at 34.4 mW and about 10 mW of
+       spine cells. A target of the level's power less its SRAMs', taken
+       from the project's report, mixed these constants into the logic and
+       could never add up to the judged figure.
+     - serious
+     - The logic power of a level is ``power_mw`` less ``macro_power_mw``
+       of the command's power check at TT, which each configuration names.
+       The power report sums the command's per-instance table by unit and
+       class.
+     - run 58: both levels' reports of release 1.4's layout add up to
+       ``power_mw`` within 0.001 mW with every instance placed; release
+       1.5's report «FIG: release 1.5 run and its logic power at TT,
+       partition and top, mW»
+   * - R18
+     - A gate in front of an SRAM clock saves power in the macros' share,
+       outside the target, while its gate and enable count as logic. The
+       tree step hangs each SRAM clock pin on a register leaf of its net,
+       which a gated net lacks, so the step stops, and forced through it
+       would clock the SRAM a gate delay late.
+     - serious
+     - The SRAM clocks stay as they are.
+     - the clock tree stage of the release run, and the hold at the SRAM
+       pins before and after «FIG: worst hold slack at the SRAM pins at FF,
+       release 1.4 and release 1.5, ps»
+   * - R19
+     - Synthesis ties an inferred gate's test enable low, so in scan shift
+       the registers behind it hold and every chain through them fails.
+     - serious
+     - Every new gate is the project's ``zpr_clock_gate`` with its test
+       enable on ``scan_en``, and none is inferred.
+     - the scan shift simulation through every chain, which fails on a
+       gate whose test enable is not ``scan_en``; seen to fail on five bad
+       netlists (test enable tied low, on ``scan_mode``, on an inverted
+       ``scan_en``, on a logic net, and at the top)
+   * - R20
+     - The top's extra hold delay cells sit on paths from partition
+       outputs (``grp_rd``, ``bank_rd_data``, ``job_ready``), because the
+       fast view held to a minimum output delay of 0 puts each output about
+       30 ps earlier than the partition's own clock-to-output. Moving the
+       hold into the partition's input registers would put delay in front
+       of ``job_data``, the partition's worst setup path at +2.9 ps, and
+       leave the top's cells where they are.
+     - moderate
+     - Negative minimum output budgets on those outputs, at the fast
+       clock-to-output less the hold uncertainty and a margin (-20 ps for
+       the reads, -5 ps for ``job_ready``). The input minimum budgets are
+       kept, and all 768 budget figures are made again.
+     - the budget report in all eight contexts «FIG: release 1.5 budget
+       report, figures over budget and least hold margin at FF, ps»; the
+       top's hold delay cells, 1,519 in release 1.4 and «FIG: top hold
+       delay cells of release 1.5, make hold-cells»
+   * - R21
+     - Clock gating and dropped hold multiplexers take the synthesized cell
+       area below what the frozen outline was sized for, so the floorplan
+       check, which allows 55.5% to 56.5%, fails on that outline.
+     - moderate
+     - Area comes back after the floorplan. If synthesis leaves the
+       window, the outline is derived again at 56% and the top's with it,
+       with the pin order kept and the outline goals as upper bounds.
+     - the floorplan check at 56.0% on the release's outline (partition
+       core 149.256 x 74.790 um; the synthesized partition had fallen to
+       54.7% on the old outline)

@@ -9,9 +9,9 @@ record for each pair or unpaired peak. This document specifies what you see at
 the ports and registers of the top level ``zpr`` and of the lane-group
 partition ``zpr_group``, fully enough to verify against. The reference model
 in ``model/`` computes the same results bit for bit. It describes release
-1.2, whose RTL is frozen at commit 5578c20 and whose layout is built by
-commit 42c203c. Release 1.1 added the pairing unit's schedule to the Pairing
-section.
+1.5, whose RTL is frozen at commit 8350cdf. Release 1.1 added the pairing
+unit's schedule to the Pairing section, and release 1.4 the configuration
+lock and the ``ID`` revision to the Registers section.
 
 Clocks and resets
 -----------------
@@ -516,8 +516,8 @@ configuration while jobs run (below).
      - ``CTRL``
      - RW
      - 0x3
-     - bit 0 ``enable`` (dispatching), bit 1 ``gate_en`` (clock gating of idle
-       units)
+     - bit 0 ``enable`` (dispatching), bit 1 ``gate_en`` (unit clock gates
+       of idle units)
    * - 0x008
      - ``CFG``
      - RW
@@ -575,6 +575,12 @@ configuration while jobs run (below).
 
 Counters are 32 bits wide and wrap. A write to a counter clears it, whatever
 the data, and wins over an increment in the same cycle.
+
+``gate_en`` controls only the unit clock gates, which close the lanes, the
+fit unit, the coefficient generator, an ingest channel or the pairing unit
+while it is idle. From release 1.5 groups of registers that load together
+also have clock gates of their own. These follow their load enables
+whatever ``gate_en`` holds, and change no result.
 
 From release 1.4 the configuration is locked while a job runs. A write to
 ``CFG``, or a write to ``CTRL`` whose bit 1 differs from the current
@@ -641,7 +647,8 @@ buffers between the pin and its flip-flop. All run on ``clk``.
      - the group's read request; ``last`` marks the job's final read
    * - ``grp_word_valid``, ``grp_word[63:0]``
      - in
-     - the word returned for the group's request
+     - the word returned for the group's request; ``grp_word`` is defined
+       only in a cycle with ``grp_word_valid`` high
    * - ``job_valid``, ``job_data[37:0]``, ``job_ready``
      - in, in, out
      - job handshake
@@ -737,5 +744,6 @@ the running job, so the sample streams of the two jobs never overlap.
 RTL freeze
 ----------
 
-The RTL that this document describes is frozen at commit 5578c20. A later
-change to it is made as an ECO on the frozen layout, with its own sign-off.
+The RTL that this document describes is frozen at commit 8350cdf, which
+folded release 1.4's register change into the RTL. A change after tape-out
+is made as an ECO on the routed layout, with its own sign-off.

@@ -10,9 +10,12 @@ spine's crossbar, so the dispatcher can give a peak pair to whichever group is
 free. The behaviour at the ports and registers is specified in the interface
 document (Tremolite-ZPR interface and behaviour). This document covers the
 structure, the floorplan, the clocks, the power grid and test, and derives the
-main sizes and margins. It describes release 1.3, whose RTL is frozen at
-commit 5578c20 and whose layout, with spare cells in both levels, is built
-by commit f94846a.
+main sizes and margins. It describes release 1.5, whose RTL is frozen at
+commit 8350cdf and whose layout is made again from it. That RTL holds
+release 1.4's register change, and release 1.5 takes back power and area
+(section Power and area recovery). Release 1.3 added spare cells to both
+levels, and release 1.4 was a metal-only change of the spine's registers on
+release 1.3's top. Release 1.4 is built from its tag ``v1.4``.
 
 The block is built in ASAP7 for 900 MHz (1.111 ns) at SS, 0.63 V, 100 C. The
 sample memories are the kit's ``fakeram_256x64`` (16.72 x 42 um, pins on one
@@ -209,8 +212,9 @@ Clocks and resets
 The top's ``clk`` port is at the top end of the spine. A trunk runs to
 mid-spine, from which the tree reaches the spine's registers and the eight
 partition clock pins. A partition's registers are clocked at the arrival at
-its pin plus the partition's own insertion, 187.0 ps at SS without derates,
-so each pin must be reached that much earlier than the spine's registers.
+its pin plus the partition's own insertion, 170.0 ps at SS and 104.3 ps at
+FF without derates, so each pin must be reached that much earlier than the
+spine's registers.
 The tree builder takes that figure from the clock-tree arcs of the view it
 reads, and places a pin only in steps of a tree level, some 30 ps at SS. The
 top's tree is therefore built on a copy of the partition view whose arcs
@@ -222,9 +226,16 @@ trees start at the middle of the port edge. Each
 SRAM's clock pin is hung on the nearest register leaf after the tree is
 built, so that it is clocked with the registers that write it, and no leaf
 takes two SRAMs, since two SRAM clock pins slowed a leaf's edge past the
-60 ps clock slew limit. Clock gates
-sit at each lane, the fit unit, the coefficient generator, each ingest channel
-and the pairing unit. The APB clock has its own small tree at the top end.
+60 ps clock slew limit. The SRAM clocks are never gated. The APB clock has
+its own small tree at the top end.
+
+There are two kinds of clock gate, both the wrapper ``zpr_clock_gate`` with
+its test enable on ``scan_en``. The unit gates sit at each lane, the fit
+unit, the coefficient generator, each ingest channel and the pairing unit,
+and close while their unit is idle if ``CTRL.gate_en`` is set. The group
+gates of release 1.5 clock a group of registers that load together only
+when they load, whatever ``gate_en`` holds: 22 in the partition and 220 in
+the spine, listed under Power and area recovery. Synthesis infers none.
 
 Port budgets count from the mean arrival of the clock at the block's own
 registers, because the chip's tree balances them with the registers of the
@@ -288,10 +299,40 @@ more to spare:
 In ``shift`` the same shares apply to the 10 ns period. The top gives its own
 scan ports 30% of the period, so that the partition's scan ports also cover
 the top's scan wiring. The minimum delay of every input is 0, except the
-scan inputs, which may change 10 ps before the mean arrival, and every
-output may change at the mean arrival, except the results, which are held
-25 ps past it because the pairing unit's capture registers sit up to 19 ps
-later than the partitions' at SS.
+scan inputs, which may change 10 ps before the mean arrival. The minimum
+delays of the outputs say how long past the mean arrival each output is
+held:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Held past the mean arrival
+     - Reason
+   * - ``res_valid``, ``res_data``
+     - 25 ps
+     - the pairing unit's capture registers sit up to 19 ps later than the
+       partitions' at SS
+   * - ``grp_rd_*``, ``bank_rd_data``
+     - 20 ps
+     - fast clock-to-output of 40 and 42 ps, less margins (from release
+       1.5)
+   * - ``job_ready``
+     - 5 ps
+     - fast clock-to-output of 26 ps, less margins (from release 1.5)
+   * - every other output
+     - 0
+     -
+
+Release 1.5 derives the read and ready figures from release 1.4's fast
+view, which gives clock-to-output 40, 42 and 26 ps past the mean register
+arrival for the group reads, the bank read data and ``job_ready``. Less the
+8 ps hold uncertainty and a 10 ps margin, and rounded down to a multiple
+of 5 ps, these give 20, 20 and 5 ps. Through release 1.4 these outputs were
+budgeted at 0, about 30 ps earlier than the partition's own clock-to-output,
+so the top's hold repair padded paths that the partition already held. The
+input minimum delays stay, so no hold delay moves in front of the
+partition's input registers, and all 768 budget figures are made again.
 
 The top's repair holds each whole path to the period, so on its own it lets
 the spine's side grow into whatever time the partition leaves. The top's
@@ -328,21 +369,31 @@ Floorplan
 The partition is a 2:1 rectangle sized at 56% utilization, cells and SRAMs
 over the core. The plan's estimate was 3,300 um2 of cells and
 4 x 702 = 2,809 um2 of SRAM, so a core of 6,109 / 0.56 = 10,909 um2, or about
-148 x 74 um. At RTL freeze the synthesized netlist had 3,592 um2 of cells and
-2,809 um2 of SRAM, which give a core of 151.20 x 75.60 um at 56.0% (rounded
-to rows and sites) and a die of 153.36 x 77.76 um, or 11,925 um2. This
-outline is frozen: the layout settings hold it as figures, so that a later
-netlist moves neither the partition's pins nor the top. The floorplan stage
-reports the utilization that results, and the floorplan check fails when an
-outline differs from its figures. The SRAMs stand 24 nm above the core edge,
-so that their M4 pins lie on routing tracks.
+148 x 74 um. The layout settings hold the outline as figures, so that a
+later netlist moves neither the partition's pins nor the top. The floorplan
+stage reports the utilization that results, and the floorplan check fails
+when an outline differs from its figures or the partition's utilization at
+the floorplan lies outside 55.5% to 56.5%. The SRAMs stand 24 nm above the
+core edge, so that their M4 pins lie on routing tracks.
+
+At the first RTL freeze the synthesized netlist had 3,592 um2 of cells,
+which gave a core of 151.20 x 75.60 um at 56.0%. Release 1.5's clock gating
+took the synthesized cells to 3,442.6 um2 and the floorplan on that outline
+to 54.7%, so ``scripts/outline.py`` derives the outline again at 56%, rounded
+to rows and sites, and the top's with it. With the 2,809 um2 of SRAM this
+gives a core of 149.256 x 74.790 um, 56.0% at the floorplan, and a die of
+151.416 x 76.950 um, or 11,651.5 um2, within the goal of at most 11,930 um2.
+The outline goals of both levels stay upper bounds.
 
 Its east edge (in R0) faces the spine and carries every port, in one
 top-to-bottom order. The group read and job ports lie in the upper half, the
 bank ports in the lower half and the clock at the middle, so that the order
 also works mirrored. The edge carries about 385 pins. On M4 (48 nm pitch) and
-M6 (64 nm pitch) the 74 um edge has about 1,540 and 1,150 tracks, so two layers
-leave every pin at least three tracks of its own.
+M6 (64 nm pitch) the 75 um edge has about 1,540 and 1,150 tracks, so two layers
+leave every pin at least three tracks of its own. An M6 pin over an M6 supply
+strap pair, or in the gap between its two nets, finds no access point, so
+such a pin takes M4 at the same height and the order along the edge is
+kept.
 
 The four SRAMs stand in one row along the bottom edge, flush with it, next to
 the port edge, in MY so that their pins face the ports, each with a channel of
@@ -357,13 +408,14 @@ R0, and ``u_group4`` to ``u_group7`` in the east column in MY, so groups r and
 r+4 form the mirrored pair of row r. Mirroring about the vertical axis keeps
 the pin order along the edge, so the spine meets both partitions of a row at
 the same heights. The plain channels between the partitions of a column are
-5.184 um and hold no cells. That width steps the rows by 82.944 um, 432
+5.034 um and hold no cells. That width steps the rows by 81.984 um, 427
 pitches of 0.192 um, so the partition pins of every row land on the top's M4
 and M6 tracks. The spine is 50 um wide, rounded up to 50.004 um by the site
 grid, which the first global route confirmed with its rows 38% full and an
 overflow of 6 tracks, all with free tracks beside them. The die is
-358.884 x 328.860 um, or 118,023 um2. These figures are frozen in the layout
-settings with the partition's outline.
+354.996 x 325.350 um, or 115,498.0 um2, within the goal of at most
+118,030 um2. These figures are held in the layout settings with the
+partition's outline.
 
 The sample ports and ingest writer lie at the bottom end of the spine, the
 crossbar at mid-height, and the coarse-peak, point and APB ports with the
@@ -435,34 +487,62 @@ the spine's own. The shift paths into the scan inputs get 8 ps at both
 levels (in the partition the same 5 ps and 3 ps for routing, at the top the
 3 ps of balance and 5 ps for routing), since they are short hops that change
 little from the estimate to extraction. In ``shift`` mode every clock
-gate is open and both reset synchronizers are bypassed. Each bypass select is
+gate is open, because its test enable is ``scan_en``, and both reset
+synchronizers are bypassed. Each bypass select is
 an instantiated AO22 cell of the kit with an inverter on ``scan_mode``, kept
 through synthesis. Merged into other gates it kept a redundant term through
 which the raw reset still reached registers with ``scan_mode`` held at 0.
+
+The scan shift simulation (``scripts/scan_shift.py``) flushes every chain of
+both levels. Before it shifts, it traces the test enable of every clock
+gate, and at the top each partition's ``scan_en`` pin, back to the level's
+``scan_en`` port through buffers and pairs of inverters, and fails on a gate
+reached any other way. It was seen to fail on five bad netlists: a test
+enable tied low, on ``scan_mode``, on an inverted ``scan_en`` or on a logic
+net, and a wrong test enable at the top. Its random burst is twice the
+longest chain, so a gate left closed also fails the shift itself.
 
 Threshold voltages
 ------------------
 
 Cells are mapped to LVT first, which gives the flip-flops and clock buffers.
-RVT serves area and leakage recovery. SLVT is used only where timing repair
-needs it, at most 32% of cells, measured by the project's own script.
+RVT serves area and leakage recovery. SLVT is used where timing repair needs
+it and where the plan gives it, at most 32% of cells, measured by the
+project's own script.
+
+The partition's job port registers (``u_ctrl.job_data_port*`` and
+``u_ctrl.job_valid_port*``) take SLVT from the plan (the settings'
+``planned_vt``), and the flow puts them back on it after every repair.
+Release 1.4's repair had left them RVT, and the partition's setup at
++2.9 ps. The partition's setup repair aims at 20 ps past the edge, since
+detailed routing took up to 13 ps of it on release 1.5's first layout and
+the goal is +10 ps at sign-off.
+
+After detailed routing the flow times the extracted routes and recovers
+power. Every cell with setup slack beyond a margin of 12 ps in the partition
+and 15 ps at the top moves to a higher threshold voltage or a smaller drive
+of the same footprint. The spare flip-flops and the planned registers are
+then put back, and the few nets whose pins moved are routed again. The
+result is saved as stage ``7_recover``, before the fill. On release 1.5's
+first partition layout the sign-off setup slack was +22.4 ps and the hold
+slack +7.9 ps.
 
 Spare cells
 -----------
 
 Releases 1.0 to 1.2 have no spare cells, so a fix after tape-out would need
 every mask. From release 1.3 both levels carry clusters of spare cells in
-their base layers, and every change after the RTL freeze is made as a
-metal-only ECO on the frozen layout. The RTL, the partition's function and
+their base layers, so that a change after tape-out can be made as a
+metal-only ECO on the routed layout. The RTL, the partition's function and
 every target are unchanged by the spares.
 
 A cluster holds two NAND2, two NOR2, one NAND3, one NOR3, two inverters, one
 AOI22, one OAI22, one AO22, one XNOR2, one buffer of drive 4 and one scan
 flip-flop (SDFHx1, the design's own kind), all LVT, and one tie-low cell that
 holds every spare input. The kit has no 2:1 mux, so an AO22 with the
-cluster's inverter stands in for one. A memory channel cluster holds the
-gates and the buffer only. Spares are named ``spare_CLUSTER_KIND_N`` and
-drive nothing. The gates and tie cells carry dont_touch through repair and
+cluster's inverter stands in for one. Every cluster holds the whole set,
+also those in the SRAM channels and the port gap. Spares are named
+``spare_CLUSTER_KIND_N`` and drive nothing. The gates and tie cells carry dont_touch through repair and
 the tree. The flip-flops cannot, because a dont_touch flip-flop stops the
 tree builder, so timing repair would move them to RVT with the other cells
 that have no timing paths; the flow puts them back on their LVT master after
@@ -488,24 +568,29 @@ that for the cluster's own extent and the legalizer.
      - Clusters
      - Spare cells
    * - partition
-     - core, 151.2 x 75.6 um
+     - core, 149.3 x 74.8 um
      - 8 x 4 points at 18.9 um, reach 13.4 um; the 8 points on the SRAMs
        and the 2 in the port gap dropped (3 um keep-out)
-     - 22 full, 4 in the SRAM channels
-     - 360 and 26 tie cells, 1.4% of the level's 27,024 cells
+     - 27: 22 on the grid, 3 in the SRAM channels, 2 in the port gap
+     - 378 and 27 tie cells, «FIG: spare cells' share of the partition's
+       final cells, % of cell count»
    * - top
-     - spine rows, 47.95 x 326.7 um
+     - spine rows, 47.95 x 323.2 um
      - 2 x 15 points at 24.0 x 21.8 um, reach 16.2 um; doubled from 95 um
        to the top end
-     - 30 full, 22 second clusters
-     - 728 and 52 tie cells, 1.9% of the level's 41,952 cells
+     - 52: 30 on the grid, 22 second clusters
+     - 728 and 52 tie cells, «FIG: spare cells' share of the top's final
+       cells, % of cell count»
 
-In the partition the three channels between the SRAMs and the 12 um gap
-between the last SRAM and the ports each get a channel cluster 16 um above
-the SRAMs' lower edge, since the hold buffers at the SRAM pins stand the
-whole height of the channel and the grid clusters above the SRAMs reach
-only its upper part. At the top a second cluster stands half a pitch above
-each grid point from 95 um to the top port end. The registers, the APB
+In the partition each of the three channels between the SRAMs gets a
+cluster 16 um above the SRAMs' lower edge, since the hold buffers at the
+SRAM pins stand the whole height of the channel and the grid clusters above
+the SRAMs reach only its upper part. The bank logic in the 12 um gap between
+the last SRAM and the ports runs the SRAMs' whole 42 um height, so the gap
+gets as many clusters as keep every point within 17 um of one (the 20 um
+less 3 um for the cluster's extent and the legalizer): two, at a quarter
+and three quarters of the SRAMs' height. At the top a second cluster stands
+half a pitch above each grid point from 95 um to the top port end. The registers, the APB
 bridge and the pairing unit lie above 164 um, and the dispatcher's job and
 status logic meets them between 100 and 160 um. These are the places where
 control changes are likeliest. The dispatcher's bulk lies lower, at 47 to
@@ -517,20 +602,22 @@ The spare table (``make spare-table``) is written from each level's final
 database: each cluster's place and cells, the cells still free, and for each
 kind the greatest distance from a placed cell to a free spare. It fails on a
 missing, unknown or half-used spare, a kind with none free, or a distance
-over 20 um. The channel clusters hold no flip-flop, so for cells inside an
-SRAM channel the distance to a spare flip-flop is reported and not judged.
-The bank registers in the port gap lie up to 48.8 um from one, and a change
-that needs a flip-flop there must take a longer wire.
+over 20 um. Every kind, the flip-flop included, is judged from every placed
+cell of both levels, with no exclusion. On release 1.5's first partition
+layout the farthest cell was 17.1 um from a free spare, and release 1.4's
+top, read with the same table, gives 16.9 um. In release 1.4 the channel
+clusters held no flip-flop, and the bank registers in the port gap lay up to
+48.8 um from one.
 
 Engineering changes
 -------------------
 
-A change after the RTL freeze is made as a metal-only ECO on the routed
-database, by a stage of its own (``make eco``) in a build folder of its
-own. The frozen RTL, bench and scripts stay as they are, so that make
-rebuilds the base byte for byte. The change comes as a patch of the RTL and
-bench in ``eco/``, and as a gate-level fragment of spare kinds attached to
-named pins of the base: resynthesis of the patched RTL changes whole cones
+A change after tape-out is made as a metal-only ECO on the routed
+database, by a stage of its own (``make eco ECO_FRAGMENT=FILE``) in a build
+folder of its own. The frozen RTL, bench and scripts stay as they are, so
+that make rebuilds the base byte for byte. The change comes as a patch of
+the RTL and bench in ``eco/``, and as a gate-level fragment of spare kinds
+attached to named pins of the base: resynthesis of the patched RTL changes whole cones
 in cell kinds that no cluster holds, so the fragment carries only the
 difference, and equivalence with the resynthesized patched RTL proves it.
 
@@ -549,7 +636,320 @@ spare flip-flop is used, and the supply layers). Because no hold cell can be
 added, flat timing, the tree balance and the budgets are made again on the
 ECO's database, with the insertion table, the views, the hand-off
 constraints and their read-back, and the spare table, which names the
-spares used. ``make signoff`` builds the patched copy, its synthesis, the
-ECO, its whole run and these checks after the base's, and ``make handoff``
-gives the changed level beside the base's as a level of its own.
+spares used. The stage and these reports on an ECO's database stay in the
+flow.
 
+Release 1.4 was such a change on release 1.3's top. Its patch, fragment,
+sign-off configuration, patched copy and make targets are kept at tag
+``v1.4``, from which release 1.4 is built, and ``eco/`` holds no change at
+present. Release 1.5 is a full-layer revision with that change in its RTL,
+so its ``make signoff`` and ``make handoff`` have no ECO level.
+
+Power and area recovery
+-----------------------
+
+Release 1.5 takes back power and area that the first layouts gave away. The
+function is release 1.4's, and the targets, the pins and their order, the
+clocks, the modes and the limits stay as they are. The bench and its cases
+are those of release 1.4, and every change after the fold-in keeps the bench
+passing at seeds 1 to 3, equivalence with its RTL and the mutant scores.
+
+Measurement
+~~~~~~~~~~~
+
+The power that counts is the sign-off command's power check: the final
+netlist with its parasitics, on the bench's workload (``test=workload``) at
+1.111 ns, at the corner that each level's configuration names (``[vars]
+power_corner = "TT"`` and ``[power] corner = "$power_corner"``). Its
+``power_mw`` counts each SRAM at its Liberty power plus the 3 mW that the
+specification gives it, and at the top each partition at its own run's
+figure, eight times. These make up ``macro_power_mw``. The logic power of a
+level is therefore ``power_mw`` less ``macro_power_mw``, which is the
+partition's own cells, or at the top the spine's.
+
+The power report (``scripts/power_report.py``) sums the command's
+per-instance table by unit and by class, and checks that the sum equals
+``power_mw`` within 0.001 mW. It fails on an instance that no rule places,
+a missing file or column, an unreadable line, or a sum that does not match.
+The power at a register's clock pin is estimated for each cell type from the
+table's quiet flip-flops (energy per clock toggle), or else from Liberty.
+``make power-report`` writes both levels, and ``make power-report-zpr_group``
+and ``make power-report-zpr`` one each. ``make power-ss-zpr_group`` and
+``make power-ss-zpr`` run the power check at SS (``-D power_corner=SS``) and
+write its report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Units
+   * - partition
+     - lanes, coefficient generator, fit unit, bank logic, fetch, group
+       control, SRAMs, clock tree, physical and spare
+   * - top
+     - ingest, dispatcher, crossbar, pairing unit, registers (``u_regs``,
+       ``u_apb`` and the reset synchronizers), top tree, port feedthroughs
+       (the scan port buffers between the ports and the partitions),
+       partitions, physical and spare
+
+The classes are clock tree and clock gates, register clock pins, other
+sequential, combinational, hold delay cells, leakage, SRAMs and partitions.
+
+Baseline
+~~~~~~~~
+
+The baseline is release 1.4's layout at TT (run 58):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``power_mw``
+     - ``macro_power_mw``
+     - Logic power
+     - Goal, 10% less
+   * - partition
+     - 34.441
+     - 22.212
+     - 12.229
+     - 11.006
+   * - top
+     - 285.404
+     - 275.528 (8 partitions at 34.441)
+     - 9.875
+     - 8.888
+
+In the partition the lanes take 8.72 mW, of which 4.03 mW is combinational,
+2.05 mW register clock pins and 1.27 mW the tree below their gates. The fit
+unit takes 2.09 mW, but only 0.09 mW of it is data: 1.25 mW is clock pins
+and 0.74 mW tree, because its unit gate is open for the whole fit while most
+of its registers hold. At the top the dispatcher takes 3.15 mW, 3.14 mW of
+it clock pins and tree, the crossbar 2.41 mW, the top tree 1.91 mW, the
+pairing unit 1.10 mW and the registers 0.73 mW. Hold delay cells draw
+0.015 mW in the partition and 0.029 mW at the top, and leakage 0.015 mW and
+0.033 mW.
+
+At SS the partition of release 1.4 draws 32.003 mW, of which 9.791 mW is
+logic. That is less than at TT, by about (0.63 / 0.7)^2, because SS runs at
+0.63 V. FF is the corner of the highest power.
+
+Clock gating of register groups
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Register clock pins and the tree below the unit gates take nearly all of
+the fit unit's, the dispatcher's and the registers' power, and a third of
+the lanes', so registers that load together get a gate of their own. Every new gate is ``zpr_clock_gate``
+(ICGx2) with its test enable on ``scan_en``, so scan shift opens it and
+shift timing sees the registers behind it. Synthesis would tie an inferred
+gate's test enable low and stop the chains, so none is inferred. Each gate's
+enable is timed by the gating check.
+
+.. list-table:: Group gates in the partition (22)
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Bits
+     - Gates
+     - Enable
+   * - fit unit
+     - snapshot of the lanes' states
+     - 1,080
+     - 1
+     - ``pass_end`` or ``advance``
+   * - fit unit
+     - job fields
+     - 44
+     - 1
+     - end of the first pass
+   * - fit unit
+     - peak tracking
+     - 394
+     - 1
+     - state ``FIT_TRACK``
+   * - fit unit
+     - interpolation
+     - 333
+     - 1
+     - states ``SPREAD`` to ``NORMALIZE``
+   * - fit unit
+     - ``res_data``
+     - 92
+     - 1
+     - ``!reset_n`` or ``load_result``
+   * - each lane
+     - ``shadow_up``, ``shadow_down``
+     - 18 + 18
+     - 2, 12 in all
+     - their coefficient writes
+   * - fetch
+     - ``up_hold``, ``down_hold``
+     - 48 + 48
+     - 2
+     - their loads
+   * - group control
+     - ``queue_job``
+     - 38
+     - 1
+     - ``accept``
+   * - group control
+     - ``run_job``
+     - 38
+     - 1
+     - ``start_job``
+   * - group control
+     - coefficient request
+     - 21
+     - 1
+     - ``start_coef``
+
+.. list-table:: Group gates in the spine (220)
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Bits
+     - Gates
+     - Enable
+   * - dispatcher
+     - ``up_bin`` and ``down_bin`` table, one gate per entry
+     - 128 x 10
+     - 128
+     - the entry's load
+   * - dispatcher
+     - pixel numbers
+     - 16 x 8
+     - 16
+     - ``claim_hit``
+   * - dispatcher
+     - descriptor fields
+     - 24
+     - 1
+     - ``cpk_taken``
+   * - dispatcher
+     - bin staging
+     - 17
+     - 1
+     - ``desc_valid``
+   * - dispatcher
+     - job data and notice
+     - 51
+     - 1
+     - ``go``
+   * - crossbar
+     - ``grp_word`` of each group
+     - 8 x 64
+     - 8
+     - a return hit
+   * - crossbar
+     - ``request_sel`` and ``request_addr`` of each group
+     - 8 x 10
+     - 8
+     - ``grp_rd_valid``
+   * - registers
+     - each counter
+     - 7 x 33
+     - 7
+     - an increment, a carry or any register access
+   * - registers
+     - latency records
+     - 8 x 28
+     - 8
+     - a result from the group
+   * - registers
+     - latency inputs
+     - 11
+     - 1
+     - an accepted result
+   * - pairing unit
+     - ``up_store`` and ``down_store``, one gate per entry
+     - 32 x 70
+     - 32
+     - the entry's load
+   * - pairing unit
+     - accepted word and group
+     - 95
+     - 1
+     - any grant
+   * - pairing unit
+     - result tags
+     - 8 x 14
+     - 8
+     - ``res_valid``
+
+A group whose registers have a synchronous reset has ``!rst_n`` in its
+enable. The group gates follow their load enables and do not open when
+``CTRL.gate_en`` is 0, which still controls only the unit gates. No result
+changes. The crossbar's ``grp_word`` now holds its last word while
+``grp_word_valid`` is low, where it was 0 before, and the fetch unit reads it
+only with valid. The synthesized partition went from 24,350 to 22,655 cells
+(3,600.1 to 3,442.6 um2 of cell area), and the spine from 31,291 to 26,460
+(4,895.1 to 4,367.9 um2).
+
+Top hold repair
+~~~~~~~~~~~~~~~
+
+Release 1.4's top had 1,519 hold delay cells. A trace of its netlist, made
+once outside the flow, placed them as follows: 408 on paths from ``grp_rd`` and
+``bank_rd_data`` into the crossbar, 130 from ``res_data`` into the pairing
+unit, 163 from the ingest into the partitions' ``bank_wr`` inputs, 276 from
+the ``smp_*`` ports into the ingest, 185 within the ingest, 110 within the
+crossbar, 86 within the pairing unit, and the rest scattered. The cells on
+the partition outputs padded paths that the partition already holds, because
+the fast view held to a minimum output delay of 0 put each output about
+30 ps earlier than its own clock-to-output. The read and ready outputs now
+have negative minimum output delays (section Clocks and resets), and the
+top's hold repair at FF reads the fast view held to them. The hold cells
+draw little power, so the gain is in cell count and area. ``make
+hold-cells`` fails if the top has more than 760 hold delay cells.
+
+Vt and size recovery
+~~~~~~~~~~~~~~~~~~~~
+
+Power recovery after detailed routing, the planned SLVT of the job port
+registers and the partition's 20 ps setup repair are described under
+Threshold voltages. Hold cells and leakage draw under 0.1 mW at either
+level, so this lever, like the hold repair, gives back cell area and cell
+count more than power.
+
+Area and the outline
+~~~~~~~~~~~~~~~~~~~~
+
+Clock gating removes hold multiplexers already in synthesis. The rest of
+the area comes back after the floorplan, from hold cells and sizing. Because
+the synthesized partition left the window of 55.5% to 56.5%, its outline
+and the top's were derived again at 56% (section Floorplan), with the pin
+order kept. The top's bump feed points were written again for the smaller die.
+
+Goals
+~~~~~
+
+The goals stand in each level's sign-off configuration, not in the limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - Partition
+     - Top
+   * - logic power at TT (``power_mw`` - ``macro_power_mw``)
+     - at most 11.006 mW
+     - at most 8.888 mW
+   * - cell area (``cell_area_um2``)
+     - at most 4,122.2 um2
+     - at most 6,200.7 um2
+   * - setup slack (``setup_slack_ns``)
+     - at least +10 ps
+     - as the limits
+   * - hold delay cells (``make hold-cells``)
+     - reported
+     - at most 760, half of release 1.4's 1,519
+
+Every other figure of release 1.4's table is held. What does not change:
+
+* the SRAM clocks, because their power is the macros', outside the target,
+  and the tree step hangs each SRAM clock pin on a register leaf of its
+  net, which a gated net lacks;
+* the pins and their order, the clocks, the modes and every limit;
+* ``ID``, which stays 0x5A500101, because its revision byte names the
+  register behaviour, which release 1.5 keeps.
