@@ -142,22 +142,27 @@ HANDOFF_REPORTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),
 	report:view_arcs.rpt=$(ARCS_DIR)/view_arcs.rpt \
 	report:scan_chains.rpt=$(SCAN_TABLE_DIR)/scan_chains.rpt \
 	report:sdc_readback.rpt=$(HANDOFF_SDC_DIR)/readback.rpt
+power_reports_of = report:power.rpt=$(POWER_DIR)/$(1)/power.rpt report:power.tsv=$(POWER_DIR)/$(1)/power.tsv \
+	report:power_ss.rpt=$(POWER_DIR)/$(1)_ss/power.rpt report:power_ss.tsv=$(POWER_DIR)/$(1)_ss/power.tsv
 handoff: gds-zpr_group views-zpr_group gds-zpr views-zpr spef-zpr latency-table view-arcs spare-table
 	python3 scripts/handoff.py --out $(HANDOFF_DIR) \
 	  --level zpr_group gds=$(GROUP_LAYOUT)/final.gds lef=$(GROUP_VIEWS)/zpr_group.lef \
 	    $(foreach corner,$(VIEW_CORNERS),lib=$(GROUP_VIEWS)/zpr_group_$(corner).lib) \
 	    netlist=$(GROUP_LAYOUT)/final.v spef=$(FLAT_DIR)/zpr_group.spef $(call handoff_sdc_of,zpr_group) \
 	    report:budgets_table.rpt=$(BUDGETS_TABLE) report:spare_table.rpt=$(SPARE_TABLE_DIR)/zpr_group.rpt \
+	    $(call power_reports_of,zpr_group) \
 	  --level zpr gds=$(TOP_LAYOUT)/final.gds lef=$(TOP_VIEWS)/zpr.lef \
 	    $(foreach corner,$(VIEW_CORNERS),lib=$(TOP_VIEWS)/zpr_$(corner).lib) \
 	    netlist=$(TOP_LAYOUT)/final.v spef=$(FLAT_DIR)/zpr.spef $(call handoff_sdc_of,zpr) \
-	    $(HANDOFF_REPORTS) report:spare_table.rpt=$(SPARE_TABLE_DIR)/zpr.rpt notes=doc/integration.rst
+	    $(HANDOFF_REPORTS) report:spare_table.rpt=$(SPARE_TABLE_DIR)/zpr.rpt $(call power_reports_of,zpr) \
+	    notes=doc/integration.rst
 
 # Every level from a clean checkout to GDS, both whole sign-off runs
 # (partition first) and the project's own checks. Each step is a make of its
 # own, so that the top is laid out on the partition's routed views; every
 # step runs, and any failure fails the target at the end.
 SIGNOFF_STEPS = "gds-zpr_group views-zpr_group" signoff-zpr_group "gds-zpr views-zpr" signoff-zpr \
+	power-report power-ss-zpr_group power-ss-zpr \
 	tree-balance flat-timing port-budgets clock-insertion view-arcs scan-table scan-sim spare-table "slvt-zpr_group slvt-zpr" hold-cells \
 	handoff-sdc sdc-readback utilization bench-seeds handoff
 

@@ -40,6 +40,17 @@ tee -file $recover_report -append {report_worst_slack -max -digits 1}
 tee -file $recover_report -append {report_worst_slack -min -digits 1}
 tee -file $recover_report -append report_design_area
 report_hold_kinds "after power recovery" $hold_margin
+
+# Repair hold on the extracted routes where the settings ask for it, so that
+# the earlier stages can keep a smaller margin for what routing changes.
+if {[info exists final_hold_margin]} {
+  set hold_margin $final_hold_margin
+  set shift_hold_margin $final_shift_hold_margin
+  repair_hold_by_mode
+  check_placement -verbose
+  tee -file $recover_report -append {report_worst_slack -min -digits 1}
+  report_hold_kinds "after hold repair on the extracted routes" $hold_margin
+}
 detailed_route -output_drc $reports/7_recover_drc.rpt -verbose 1
 save_stage 7_recover
 

@@ -245,9 +245,10 @@ proc repair_hold_by_mode {} {
   if {[llength $scan_inputs] > 0} {
     set_false_path -hold -to $scan_inputs
   }
-  repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent
+  set padding [expr {[info exists ::hold_missed_only] && $::hold_missed_only ? {-hold_missed_only} : {}}]
+  repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent {*}$padding
   if {[llength $scan_inputs] > 0} {
     unset_path_exceptions -hold -to $scan_inputs
-    repair_timing -hold -hold_margin $::shift_hold_margin -max_buffer_percent $::hold_buffer_percent
+    repair_timing -hold -hold_margin $::shift_hold_margin -max_buffer_percent $::hold_buffer_percent {*}$padding
   }
 }

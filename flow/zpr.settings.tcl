@@ -114,18 +114,21 @@ set tree_balance_limit 10
 
 # timing repair, ps
 set setup_margin 10
-# Keep 15 ps of hold at the top's paths: on the release 1.0 layout the
-# worst functional hold fell by 12 ps from global route, where repair left
-# 25 ps, to sign-off at FF, and the balanced tree leaves up to 3 ps between
-# the mean arrival of both levels, from which flat timing counts the port
-# budgets, and the spine's own.
-set hold_margin 15
-# Give the shift paths 8 ps. The scan inputs see the same difference of
-# mean arrivals at the scan ports, and the other shift paths are hops
-# between neighbours on one clock leaf, or from a later leaf to an earlier
-# one, once the chains follow the tree, whose slack barely moves from
-# estimate to extraction.
-set shift_hold_margin 8
+# Repair hold to 5 ps at the clock tree and on global routes, and again on
+# the extracted routes after detailed routing, which takes the place of the
+# 15 ps that covered the drop from global route to sign-off in earlier
+# releases. The 5 ps cover the difference between the flow's extraction and
+# sign-off's, and the up to 3 ps between the mean arrivals of both levels,
+# from which flat timing counts the port budgets. Shift paths take the same.
+set hold_margin 5
+set shift_hold_margin 5
+set final_hold_margin 5
+set final_shift_hold_margin 5
+# Pad no end that already meets the margin. The repair's own padding of such
+# ends, for coupling and variation beyond what sign-off times (5% OCV, no
+# crosstalk), gave most of the top's hold
+# cells: 1,579 with it and 357 without on the first release 1.5 layouts.
+set hold_missed_only 1
 set hold_buffer_percent 30
 # Give the slack beyond this setup margin to power after detailed routing,
 # on every path that has it, keeping each cell's footprint.
