@@ -126,8 +126,8 @@ set final_hold_margin 5
 set final_shift_hold_margin 5
 # Pad no end that already meets the margin. The repair's own padding of such
 # ends, for coupling and variation beyond what sign-off times (5% OCV, no
-# crosstalk), gave most of the top's hold
-# cells: 1,579 with it and 357 without on the first release 1.5 layouts.
+# crosstalk), gave most of the top's hold cells: 1,579 with it and 357
+# without on the first release 1.5 layouts.
 set hold_missed_only 1
 set hold_buffer_percent 30
 # Give the slack beyond this setup margin to power after detailed routing,
