@@ -39,15 +39,16 @@ zpr_eco,timed_endpoints,37332
 zpr_eco,wire_length_um,488023
 zpr_group,bench_cycles_per_pair,513
 zpr_group,bench_read_latency_cycles,8
-zpr_group,cell_area_um2,4122.2
-zpr_group,core_area_um2,11430.7
-zpr_group,die_area_um2,11925.3
+zpr_group,cell_area_um2,3915.28
+zpr_group,core_area_um2,11162.9
+zpr_group,die_area_um2,11651.5
 zpr_group,excepted_endpoints,0
 zpr_group,exceptions,2
-zpr_group,hold_slack_ns,0.009419
+zpr_group,hold_slack_ns,0.00794
+zpr_group,logic_power_mw,9.78803
 zpr_group,period_ns,1.111
-zpr_group,power_mw,34.441
-zpr_group,setup_slack_ns,0.002888
-zpr_group,synth_cells,24346
-zpr_group,timed_endpoints,20158
-zpr_group,wire_length_um,147841
+zpr_group,power_mw,31.9999
+zpr_group,setup_slack_ns,0.022406
+zpr_group,synth_cells,22651
+zpr_group,timed_endpoints,20202
+zpr_group,wire_length_um,142030
