@@ -39,6 +39,25 @@ foreach bterm [$block getBTerms] {
 }
 puts "ports: $buffered inputs buffered"
 
+# Keep every input's first buffer through the later repairs, which take out
+# buffers that timing does not need: on release 1.5's first layout the repair
+# on global routes left cpk_valid bare again.
+set kept 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+puts "ports: $kept input buffers kept dont_touch"
+
 # legalize the new cells
 detailed_placement
 check_placement -verbose
