@@ -572,15 +572,13 @@ that for the cluster's own extent and the legalizer.
      - 8 x 4 points at 18.9 um, reach 13.4 um; the 8 points on the SRAMs
        and the 2 in the port gap dropped (3 um keep-out)
      - 27: 22 on the grid, 3 in the SRAM channels, 2 in the port gap
-     - 378 and 27 tie cells, «FIG: spare cells' share of the partition's
-       final cells, % of cell count»
+     - 378 and 27 tie cells, 1.6% of the partition's final cells
    * - top
      - spine rows, 47.95 x 323.2 um
      - 2 x 15 points at 24.0 x 21.8 um, reach 16.2 um; doubled from 95 um
        to the top end
-     - 52: 30 on the grid, 22 second clusters
-     - 728 and 52 tie cells, «FIG: spare cells' share of the top's final
-       cells, % of cell count»
+     - 50: 30 on the grid, 20 second clusters
+     - 700 and 50 tie cells, 2.1% of the top's final cells
 
 In the partition each of the three channels between the SRAMs gets a
 cluster 16 um above the SRAMs' lower edge, since the hold buffers at the
