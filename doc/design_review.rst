@@ -339,8 +339,8 @@ or run that covers it.
        class.
      - run 58: both levels' reports of release 1.4's layout add up to
        ``power_mw`` within 0.001 mW with every instance placed; release
-       1.5's report «FIG: release 1.5 run and its logic power at TT,
-       partition and top, mW»
+       1.5's report of run 61 adds up in the same way, with logic power 9.788 mW in the
+       partition and 5.948 mW at the top
    * - R18
      - A gate in front of an SRAM clock saves power in the macros' share,
        outside the target, while its gate and enable count as logic. The
@@ -350,8 +350,9 @@ or run that covers it.
      - serious
      - The SRAM clocks stay as they are.
      - the clock tree stage of the release run, and the hold at the SRAM
-       pins before and after «FIG: worst hold slack at the SRAM pins at FF,
-       release 1.4 and release 1.5, ps»
+       pins in the flow's timing, 26.4 ps on global routes after repair in
+       release 1.4 and 22.7 ps on the extracted routes after power recovery
+       in release 1.5 (run 61)
    * - R19
      - Synthesis ties an inferred gate's test enable low, so in scan shift
        the registers behind it hold and every chain through them fails.
@@ -375,10 +376,10 @@ or run that covers it.
        clock-to-output less the hold uncertainty and a margin (-20 ps for
        the reads, -5 ps for ``job_ready``). The input minimum budgets are
        kept, and all 768 budget figures are made again.
-     - the budget report in all eight contexts «FIG: release 1.5 budget
-       report, figures over budget and least hold margin at FF, ps»; the
-       top's hold delay cells, 1,519 in release 1.4 and «FIG: top hold
-       delay cells of release 1.5, make hold-cells»
+     - the budget report in all eight contexts (run 61: 768 figures, none over
+       budget, least hold margin 16.6 ps at FF); the
+       top's hold delay cells, 1,519 in release 1.4 and 352 in release 1.5 (record 60
+       gives the three attempts)
    * - R21
      - Clock gating and dropped hold multiplexers take the synthesized cell
        area below what the frozen outline was sized for, so the floorplan

@@ -77,8 +77,9 @@ set spare_tie TIELOx1_ASAP7_75t_L
 # dispatcher's job and status logic meets them at 100 to 160 um, where
 # control changes are likeliest. The trial of the first change used five of
 # the NOR3 between 140 and 200 um, and with the band starting at 155 um the
-# pairing unit's cells below it were then 29.5 um from a free one. 52
-# clusters, 780 cells.
+# pairing unit's cells below it were then 29.5 um from a free one. On the
+# release 1.5 outline the rows step 21.55 um and 20 points are doubled: 50
+# clusters, 750 cells.
 set spare_pitch {24.0 21.8}
 set spare_area {153.522 1.08 201.474 324.27}
 set spare_double {{95 325}}

@@ -548,3 +548,83 @@ this table.
      - -
      - logic power 12.229 mW (partition), 9.875 mW (top)
      - 58
+   * - release 1.5 partition, fold-in RTL only, old outline
+     - zpr_group
+     - routed; sign-off slack only
+     - +8.9
+     - -
+     - +4.5
+     - -
+     - -
+     - -
+     - 59
+   * - release 1.5 partition with clock gating, outline derived again
+     - zpr_group
+     - detailed route stopped: 30 M6 pins without access
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 59
+   * - release 1.5 partition, pins off the M6 straps, --record
+     - zpr_group
+     - SIGNOFF PASS (28), goals met
+     - +22.4
+     - 0
+     - +7.9
+     - -
+     - 0
+     - 3,915.3
+     - 59, 61
+   * - release 1.5 top, min output budgets (attempt 1)
+     - zpr
+     - routed; 1,621 hold cells
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 60
+   * - release 1.5 top, 5 ps hold margins and a repair on extracted routes (attempt 2)
+     - zpr
+     - routed; 1,579 hold cells
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 60
+   * - release 1.5 top, no padding of ends that meet the margin (attempt 3)
+     - zpr
+     - routed; 357 hold cells; sign-off slack only
+     - +62.8
+     - -
+     - +5.7
+     - -
+     - -
+     - -
+     - 60
+   * - release 1.5 top, whole run
+     - zpr
+     - SIGNOFF FAIL: electrical, cpk_valid port buffer taken out; stopped before mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 61
+   * - release 1.5 top, input buffers kept, --record
+     - zpr
+     - SIGNOFF PASS (29), goals met; every own check passed
+     - +52.8 (top), +12.5 (flat)
+     - 0
+     - +7.3, +8.0 (flat)
+     - -
+     - 0
+     - 5,726.3
+     - 61
