@@ -36,8 +36,7 @@ power-report: $(SCRIPTS_DIR)/power_report.py
 	  if [ $$status != 0 ]; then echo "power report: a level failed, see $(POWER_DIR)/*/power.rpt"; fi; \
 	  exit $$status
 
-# Power at the slow corner for the chip's worst case. The top counts each
-# partition at its own run's figure, so run the partition first.
+# Power at the slow corner for the chip's worst case.
 power-ss-zpr_group:
 	$(SIGNOFF) run signoff/zpr_group.toml --only power -D power_corner=SS -j $(THREADS) --out $(POWER_SS_DIR)/zpr_group
 	$(MAKE) power-ss-report-zpr_group
@@ -51,6 +50,9 @@ power-ss-report-zpr_group: $(SCRIPTS_DIR)/power_report.py
 	@mkdir -p $(POWER_DIR)/zpr_group_ss
 	$(call power_report,zpr_group,$(POWER_SS_DIR)/zpr_group,$(POWER_NETLIST_zpr_group),$(POWER_SS_DIR)/zpr_group/power/instances.tsv,zpr_group_ss)
 
+# The command counts each partition at its own whole run's figure (TT) in
+# the top's SS run too, so the report takes that run as the block's.
 power-ss-report-zpr: $(SCRIPTS_DIR)/power_report.py
 	@mkdir -p $(POWER_DIR)/zpr_ss
-	$(call power_report,zpr,$(POWER_SS_DIR)/zpr,$(POWER_NETLIST_zpr),$(POWER_SS_DIR)/zpr/power/instances.tsv,zpr_ss,$(POWER_SS_DIR)/zpr_group)
+	$(call power_report,zpr,$(POWER_SS_DIR)/zpr,$(POWER_NETLIST_zpr),$(POWER_SS_DIR)/zpr/power/instances.tsv,zpr_ss,$(POWER_RUN_zpr_group)) \
+	  --block-other-corner

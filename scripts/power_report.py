@@ -369,6 +369,9 @@ def liberty_files(power_tcl):
 
 # Report
 
+OTHER_CORNER_NOTES = []
+
+
 def main():
     parser = argparse.ArgumentParser(description="Sum the sign-off power table by unit and class.")
     parser.add_argument("--level", required=True, choices=sorted(UNITS))
@@ -378,6 +381,9 @@ def main():
     parser.add_argument("--table", help="per-instance table, default RUN/power/instances.tsv")
     parser.add_argument("--block", action="append", default=[], metavar="CELL=RUN",
                         help="a hardened block's own sign-off run")
+    parser.add_argument("--block-other-corner", action="store_true",
+                        help="accept a block run at another corner, as the sign-off command counts a block "
+                             "at its own run's figure whatever the level's corner")
     parser.add_argument("--report", required=True)
     parser.add_argument("--tsv", required=True)
     args = parser.parse_args()
@@ -398,8 +404,12 @@ def main():
     for entry in args.block:
         cell, _, folder = entry.partition("=")
         block_mw, _, block_corner = read_report(pathlib.Path(folder) / "report.json")
-        if block_corner != corner:
+        if block_corner != corner and not args.block_other_corner:
             fail(f"block {cell} was run at corner {block_corner}, the level at {corner}")
+        if block_corner != corner:
+            progress(f"block {cell} counts at its corner {block_corner} figure, {block_mw:.4f} mW, in a level at {corner}")
+            OTHER_CORNER_NOTES.append(f"  {cell} counts at its own run's corner {block_corner} figure,"
+                                      f" {block_mw:.4f} mW, as the sign-off command counts it")
         blocks[cell] = block_mw
 
     # Read the cells that the table uses
@@ -743,6 +753,7 @@ def main():
     for cell in sorted(clock_energy):
         lines.append(f"    {cell}: {clock_energy[cell] * 1e15:.4f} fJ, {clock_source[cell]}")
     lines.append("  SRAMs: table power plus the configuration's macro_mw each; partitions: each block's own run's power_mw")
+    lines.extend(OTHER_CORNER_NOTES)
     lines.append("")
 
     width = max(len(u) for u in unit_order + ["total"]) + 2

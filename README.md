@@ -18,8 +18,9 @@ grid, with the eight partitions drawn as their abstracts and the spine's
 cells and wiring between the columns (run 61). The routed partition is in
 `doc/images/zpr_group.png`.
 
-**Release 1.5. Status: SIGNOFF PASS at both levels in the working folder's whole runs (run 61), with every goal of the release met and every own check passing.** Release 1.5 is the block's next
-full-layer revision. Its RTL has release 1.4's register change (a write to
+**Release 1.5. Status: SIGNOFF PASS at both levels in the working
+folder's whole runs (run 61), with every goal of the release met and every
+own check passing.** Release 1.5 is the block's next full-layer revision. Its RTL has release 1.4's register change (a write to
 `CFG`, or to `CTRL` that changes `gate_en`, is refused with PSLVERR while
 any of `STATUS` bits 15 to 0 is set; `ID` stays 0x5A500101, since its
 revision byte names that behaviour), and both levels were laid out again to
