@@ -160,11 +160,12 @@ handoff: gds-zpr_group views-zpr_group gds-zpr views-zpr spef-zpr latency-table 
 # Every level from a clean checkout to GDS, both whole sign-off runs
 # (partition first) and the project's own checks. Each step is a make of its
 # own, so that the top is laid out on the partition's routed views; every
-# step runs, and any failure fails the target at the end.
+# step runs, and any failure fails the target at the end. The power reports
+# come after flat timing, since the hand-off refuses a report older than its
+# level's SPEF.
 SIGNOFF_STEPS = "gds-zpr_group views-zpr_group" signoff-zpr_group "gds-zpr views-zpr" signoff-zpr \
-	power-report power-ss-zpr_group power-ss-zpr \
 	tree-balance flat-timing port-budgets clock-insertion view-arcs scan-table scan-sim spare-table "slvt-zpr_group slvt-zpr" hold-cells \
-	handoff-sdc sdc-readback utilization bench-seeds handoff
+	handoff-sdc sdc-readback utilization bench-seeds power-report power-ss-zpr_group power-ss-zpr handoff
 
 signoff:
 	@status=0; \
