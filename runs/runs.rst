@@ -628,3 +628,13 @@ this table.
      - 0
      - 5,726.3
      - 61
+   * - release 1.5, make signoff from a clean checkout of 16524b6
+     - all
+     - SIGNOFF PASS (zpr_group, zpr); every own step passed but the hand-off (step order, fixed in 6d76f8b, then passed in the same folder)
+     - +22.4 (partition), +52.8 (top), +12.5 (flat)
+     - 0
+     - +7.9, +7.3, +8.0 (flat)
+     - -
+     - 0
+     - 3,915.3 partition cells, 5,726.3 top cells
+     - 62

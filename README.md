@@ -18,9 +18,13 @@ grid, with the eight partitions drawn as their abstracts and the spine's
 cells and wiring between the columns (run 61). The routed partition is in
 `doc/images/zpr_group.png`.
 
-**Release 1.5. Status: SIGNOFF PASS at both levels in the working
-folder's whole runs (run 61), with every goal of the release met and every
-own check passing.** Release 1.5 is the block's next full-layer revision. Its RTL has release 1.4's register change (a write to
+**Release 1.5. Status: SIGNOFF PASS at both levels in `make signoff`
+from a clean checkout (run 62), with every goal of the release met; the
+hand-off step of that run failed on the order of the steps, which commit
+6d76f8b (tag `v1.5`) fixes, and then passed in the same folder.** A clean
+run of 6d76f8b itself was not made (see Open). CI passes on 6d76f8b from a
+fresh clone with an empty HOME (record 62). Release 1.5 is the block's next
+full-layer revision. Its RTL has release 1.4's register change (a write to
 `CFG`, or to `CTRL` that changes `gate_en`, is refused with PSLVERR while
 any of `STATUS` bits 15 to 0 is set; `ID` stays 0x5A500101, since its
 revision byte names that behaviour), and both levels were laid out again to
@@ -67,7 +71,9 @@ reports on an ECO's database and the spare table stay in the flow.
 ## Targets and results
 
 The figures are those of run 61, the working folder's layout of commit
-3ce8822, signed off with `--record`. Run records are in `runs/`.
+3ce8822, signed off with `--record`; `make signoff` from a clean checkout
+(run 62) rebuilt both layouts byte for byte and gave the same figures. Run
+records are in `runs/`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -138,8 +144,14 @@ Closed:
 
 Open:
 
-- `make signoff` from a clean checkout of the release commit had not
-  finished when that commit was made; its result is recorded after it.
+- `make signoff` from a clean checkout of commit 16524b6 (run 62) gave
+  SIGNOFF PASS at both levels, both layouts byte for byte as in run 61 and
+  every own step passing, but failed its last step: the hand-off refused
+  the power reports, which the run had written before flat timing wrote
+  the SPEF. Commit 6d76f8b (tag `v1.5`) moves the power reports after flat
+  timing, and the hand-off then passed in the same folder. `make signoff`
+  from a clean checkout of 6d76f8b was not run; the two commits differ in
+  the order of the steps only.
 - The project has no equivalence job of its own at the top; the spine's
   gating was proved by such a job outside the repository, and the sign-off
   command's equivalence check covers the top in its whole run.
