@@ -15,7 +15,8 @@ commit 8350cdf and whose layout is made again from it. That RTL holds
 release 1.4's register change, and release 1.5 takes back power and area
 (section Power and area recovery). Release 1.3 added spare cells to both
 levels, and release 1.4 was a metal-only change of the spine's registers on
-release 1.3's top. Release 1.4 is built from its tag ``v1.4``.
+release 1.3's top. Release 1.4 is built from its commit 0ef8710c4812
+(tag ``v1.4``).
 
 The block is built in ASAP7 for 900 MHz (1.111 ns) at SS, 0.63 V, 100 C. The
 sample memories are the kit's ``fakeram_256x64`` (16.72 x 42 um, pins on one
@@ -638,8 +639,8 @@ spares used. The stage and these reports on an ECO's database stay in the
 flow.
 
 Release 1.4 was such a change on release 1.3's top. Its patch, fragment,
-sign-off configuration, patched copy and make targets are kept at tag
-``v1.4``, from which release 1.4 is built, and ``eco/`` holds no change at
+sign-off configuration, patched copy and make targets are kept at commit
+0ef8710c4812 (tag ``v1.4``), from which release 1.4 is built, and ``eco/`` holds no change at
 present. Release 1.5 is a full-layer revision with that change in its RTL,
 so its ``make signoff`` and ``make handoff`` have no ECO level.
 

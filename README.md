@@ -60,13 +60,28 @@ to 352; the partition's setup rose from +2.9 to +22.4 ps. Record 58 has the
 baseline, records 59 and 60 each lever's gain, and record 61 the before and
 after of every figure with its reason.
 
-Release 1.4 (tag `v1.4`) was the same register change as a metal-only ECO
-on release 1.3's routed top. To build it, check out `v1.4` in a folder
-beside this checkout and run `make signoff` there. Retired from main with
-the fold-in: release 1.4's patch and fragment in `eco/`, its patched copy
-and targets, its sign-off configuration `signoff/zpr_eco.toml` and the
-hand-off level `zpr_eco`. The ECO stage (`make eco ECO_FRAGMENT=...`), the
-reports on an ECO's database and the spare table stay in the flow.
+Release 1.4 was the same register change as a metal-only ECO on release
+1.3's routed top. Retired from main with the fold-in: release 1.4's patch
+and fragment in `eco/`, its patched copy and targets, its sign-off
+configuration `signoff/zpr_eco.toml` and the hand-off level `zpr_eco`. The
+ECO stage (`make eco ECO_FRAGMENT=...`), the reports on an ECO's database
+and the spare table stay in the flow.
+
+## Releases
+
+Each release is built from its commit, since a clone may hold no tags.
+Clone this repository into a folder of its own, check out the commit and
+run `make signoff` there, for example
+`git clone REPOSITORY zpr-1.4 && cd zpr-1.4 && git checkout 0ef8710c4812 && make signoff`.
+
+| Release | Commit | Tag | Record of its release run |
+|---|---|---|---|
+| 1.0 | 9801f37420b3 | `v1.0` | 47 |
+| 1.1 | 3466183fe4ea | `v1.1` | 48 (release runs on release 1.0's layout) |
+| 1.2 | 26f7603b86f8 | `v1.2` | 50 |
+| 1.3 | 6b236b8e83b5 | `v1.3` | 53 |
+| 1.4 | 0ef8710c4812 | `v1.4` | 57 |
+| 1.5 | 6d76f8ba0639 | `v1.5` | 62 (of 16524b6, which differs in the order of `make signoff`'s steps only) |
 
 ## Targets and results
 
@@ -152,9 +167,12 @@ Open:
   timing, and the hand-off then passed in the same folder. `make signoff`
   from a clean checkout of 6d76f8b was not run; the two commits differ in
   the order of the steps only.
-- The project has no equivalence job of its own at the top; the spine's
-  gating was proved by such a job outside the repository, and the sign-off
-  command's equivalence check covers the top in its whole run.
+- The project has no equivalence job of its own at the top. The sign-off
+  command's rtl check proves the top's synthesized netlist equal to the RTL
+  (100 outputs, 8,436 registers' next states, clocks and resets, 1,648
+  macro inputs) and its equiv check proves the final netlist equal to the
+  synthesized one, both with `scan_en` and `scan_mode` at 0 and the scan
+  outputs left out (run 61). That covers the spine's clock gates.
 - The bench never takes the register procedure's retry path (a write
   refused after `STATUS` read 0), and no case aims a write at the cycle in
   which a counter carry delays the registers.
