@@ -113,6 +113,19 @@ hold-cells:
 
 .PHONY: hold-cells
 
+# Hashes of both levels' layouts and views, to compare a clean rebuild
+# with a release's list (runs/excerpts/layout_md5_*.txt)
+LAYOUT_MD5_FILES = $(foreach level,zpr_group zpr,$(foreach kind,def gds v,build/$(level)/layout/final.$(kind))) \
+	$(GROUP_VIEWS)/zpr_group.lef $(foreach corner,$(VIEW_CORNERS),$(GROUP_VIEWS)/zpr_group_$(corner).lib) \
+	$(TOP_VIEWS)/zpr.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/zpr_$(corner).lib)
+LAYOUT_MD5 ?= build/layout_md5.txt
+
+layout-md5:
+	@md5sum $(LAYOUT_MD5_FILES) > $(LAYOUT_MD5).new || { rm -f $(LAYOUT_MD5).new; echo "layout-md5: a layout or view is missing"; exit 1; }
+	@mv $(LAYOUT_MD5).new $(LAYOUT_MD5); cat $(LAYOUT_MD5)
+
+.PHONY: layout-md5
+
 # Utilization of the partition core at the floorplan, held to the target by
 # the floorplan checks, and of both levels at the end
 utilization: check-floorplan-zpr_group check-floorplan-zpr
