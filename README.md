@@ -95,17 +95,17 @@ records are in `runs/`.
 | Core clock, SS 0.63 V 100 C, partition | 1.111 ns | setup +22.4 ps, hold +7.9 ps (FF), extracted, 5% OCV | 61 | met |
 | Core clock, top | 1.111 ns | setup +52.8 ps, hold +7.3 ps (FF) | 61 | met |
 | Flat timing across both levels | closed at 900 MHz | func setup +12.5 ps (SS), hold +8.0 ps (FF); read pipeline of all 64 pairs +128.6 ps (SS) and +49.0 ps (FF), no exception | 61, `make flat-timing` | met |
-| Partition port budgets, all eight placed contexts | set once, held in every context and orientation | 768 figures (8 contexts, 12 port groups, setup at SS and hold at FF, both modes), none over budget; least margin 29.4 ps (hold at SS), 16.6 ps (hold at FF, `bank_wr` into `u_group5`), 90.0 ps (setup at SS) | 61, `make port-budgets` | met |
+| Partition port budgets, all eight placed contexts | set once, held in every context and orientation | 768 figures (8 contexts, 12 port groups, setup and hold at SS and at FF, both modes), none over budget; least margin 29.4 ps (hold at SS), 16.6 ps (hold at FF, `bank_wr` into `u_group5`), 90.0 ps (setup at SS) | 61, `make port-budgets` | met |
 | APB clock, asynchronous | 10 ns | met in both whole runs; crossings bounded by maximum delays | 61 | met |
 | Scan shift | 10 ns | shift setup +221.0 ps (top), +1.67 ns (partition); all 59 chains flushed in simulation; 30 clock gates in the partition and 229 in the spine checked on `scan_en`; the spare flip-flops (27 in the partition, 50 at the top) tied off and on no chain | 61, `make scan-sim` | met |
 | Setup / hold uncertainty | 30 / 8 ps | in the constraints of both modes; sdc check passes | 61 | met |
 | Port budgets (smp 400, cpk 500, pts 610, APB 4 ns) | specification | sdc and clocks checks pass; every input port buffered (electrical check) | 61 | met |
-| Hand-off constraints | self-contained, timing as the flow's | 12 files (2 levels, 2 modes, 3 corners); each alone gives the flow's slack at every endpoint and input port | 61, `make sdc-readback` | met |
+| Hand-off constraints | self-contained, timing as the flow's | 12 files (2 levels, 2 modes, 3 corners); each alone gives the flow's slack within 1 ps at every endpoint and input port | 61, `make sdc-readback` | met |
 | Configuration lock and revision | specification, Registers section | bench runs `test=cfg_lock` and `test=cfg_lock_timing` and the `ID` check pass; every bench run of both levels passes at seeds 1 to 3 | 61, `make bench-seeds` | met |
-| Bank read latency, every bank and group | at most 11 cycles, all equal | 8 cycles for all 64 pairs and both chirps | bench `test=latency`, `make latency-table` | met |
-| Sustained rate | at most 530 cycles a pair | 513 | bench `test=workload` | met |
-| 100 MS/s channels, descriptors at the 1,400-cycle bound | no pixel dropped | none dropped, a pair every 576 cycles (the samples' pace) | bench `test=rate` | met |
-| Pairing unit turnaround | as the specification's Pairing section states | the gaps between the channel pairs as expected | bench `test=turnaround` | met |
+| Bank read latency, every bank and group | at most 11 cycles, all equal | 8 cycles for all 64 pairs and both chirps | 61 (bench `test=latency`), `make latency-table` | met |
+| Sustained rate | at most 530 cycles a pair | 513 | 61 (bench `test=workload`) | met |
+| 100 MS/s channels, descriptors at the 1,400-cycle bound | no pixel dropped | none dropped, a pair every 576 cycles (the samples' pace) | 61 (bench `test=rate`) | met |
+| Pairing unit turnaround | as the specification's Pairing section states | each gap from the reference model's turnaround; the bench fails a gap that differs (channel pairs 1 to 0, 3 to 2, 5 to 4 and 7 to 6) | 61 (bench `test=turnaround`) | met |
 | SLVT share | at most 32% of cells | 3.0% partition, 4.2% top, final netlists | 61 (`make slvt-zpr_group`, `slvt-zpr`) | met |
 | Static IR drop, partition | 1% | 0.47% | 61 | met |
 | Static IR drop, top | 2% | 0.91% | 61 | met |
@@ -119,10 +119,10 @@ records are in `runs/`.
 | Top hold delay cells (release 1.5 goal) | at most 760 | 352 (9 on scan paths); 717 in the partition | 60, 61 (`make hold-cells`) | met |
 | Partition setup (release 1.5 goal) | at least +10 ps | +22.4 ps | 61 (goals) | met |
 | Clock insertion delay | reported | `clk` at SS: partition registers 188.6 to 214.3 ps from its clock pin; spine registers 385.9 to 408.0 ps from the top's clock pin, partition registers 393.0 to 429.8 ps flat, with the 27.4 ps port driver; `pclk` 115.3 to 116.8 ps. SS, TT and FF in the integration notes | 61, `make clock-insertion` | - |
-| Clock balance between the levels | partitions' and spine's flip-flops within 10 ps at SS and FF | mean insertion flat, partitions less spine: +6.5 ps (SS), +5.1 ps (TT), +4.0 ps (FF); +0.5 ps and -0.4 ps at the clock tree stage | 61, `make clock-insertion`, `make tree-balance` | met |
+| Clock balance between the levels | partitions' and spine's flip-flops within 10 ps at SS and FF | +0.5 ps (SS) and -0.4 ps (FF) at the clock tree stage, judged by `make tree-balance`; on the final layout the insertion table's means of the partitions' and the spine's registers differ by 6.5 ps (SS), 5.1 ps (TT) and 4.0 ps (FF), which no check judges | 61, `make tree-balance`, `make clock-insertion` | met at the tree stage |
 | Views' clock-tree arcs | each explained against the insertion table within 2 ps | 18 arcs, largest residual 0.1 ps; the top's settings figures 170.0 and 104.3 ps against 170.2 and 104.4 ps measured | 61, `make view-arcs` | met |
 | Spare cells | every placed cell within 20 um of a free spare of each kind | partition 27 clusters, 378 spares, farthest 17.0 um (BUF), the flip-flop included from every cell; top 50 clusters, 700 spares, farthest 16.8 um (AO22) | 61, `make spare-table` | met |
-| Size | about 214,000 cells, 32 SRAMs | 207,660 cells at synthesis over all levels, 32 SRAMs; 235,774 after layout, of which 3,990 spares (405 in each partition, 750 at the top) | 61 | - |
+| Size | about 214,000 cells, 32 SRAMs | 207,544 logic cells over all levels (the sign-off command's count, buffers and ties aside), 32 SRAMs; placed, 25,018 cells in each partition and 35,630 at the top, of which 405 and 750 are spares | 61 (size check, `make spare-table`) | - |
 
 The SRAM timing view is typical only, so the figures of paths through it are
 estimates, derated by 10%, and the SRAMs' power is the same estimate at
@@ -182,8 +182,9 @@ Open:
   (`rtl/zpr_group_ctrl.sv` line 110, `rtl/zpr_apb.sv` line 116,
   `rtl/zpr_lane.sv` line 133); survivor 5 is equivalent after reset (`make
   mutant-proofs`); 14 and 32 were not analysed in this release.
-- The partition's worst clock slew is 57.8 ps against the command's 60 ps,
-  at the leaves behind the new gates.
+- The partition's worst clock slew is 57.8 ps against the command's 60 ps
+  at TT, at `u_bank.output_select[1]`'s clock pin (the clocks check of run
+  61); the cause was not analysed.
 - The SS power is lower than TT (supply 0.63 V against 0.7 V); FF, the
   corner of the highest power, was not measured.
 - The new group gates do not open on `CTRL.gate_en` = 0, which changes no
