@@ -70,15 +70,16 @@ and the spare table stay in the flow.
 ## Releases
 
 Each release is built from its commit, since a clone may hold no tags.
-Clone this repository into a folder of its own, check out the commit and
-run `make signoff` there, for example
+Clone this repository into a folder beside this checkout, so that the
+sign-off command's lock check reads the same locked files, check out the
+commit and run `make signoff` there, for example
 `git clone REPOSITORY zpr-1.4 && cd zpr-1.4 && git checkout 0ef8710c4812 && make signoff`.
 
 | Release | Commit | Tag | Record of its release run |
 |---|---|---|---|
-| 1.0 | 9801f37420b3 | `v1.0` | 47 |
+| 1.0 | 9801f37420b3 | `v1.0` | 47 (started at 1060b13, with two fixes of the hand-off scripts pulled in before its hand-off steps) |
 | 1.1 | 3466183fe4ea | `v1.1` | 48 (release runs on release 1.0's layout) |
-| 1.2 | 26f7603b86f8 | `v1.2` | 50 |
+| 1.2 | 26f7603b86f8 | `v1.2` | 50 (of 785f579, whose tree differs from the release commit in documents and records only) |
 | 1.3 | 6b236b8e83b5 | `v1.3` | 53 |
 | 1.4 | 0ef8710c4812 | `v1.4` | 57 |
 | 1.5 | 6d76f8ba0639 | `v1.5` | 62 (of 16524b6, which differs in the order of `make signoff`'s steps only) |
