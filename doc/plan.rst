@@ -414,7 +414,7 @@ pitches of 0.192 um, so the partition pins of every row land on the top's M4
 and M6 tracks. The spine is 50 um wide, rounded up to 50.004 um by the site
 grid, which the first global route confirmed with its rows 38% full and an
 overflow of 6 tracks, all with free tracks beside them. The die is
-354.996 x 325.350 um, or 115,498.0 um2, within the goal of at most
+354.996 x 325.350 um, or 115,497.9 um2, within the goal of at most
 118,030 um2. These figures are held in the layout settings with the
 partition's outline.
 
@@ -728,9 +728,9 @@ pairing unit 1.10 mW and the registers 0.73 mW. Hold delay cells draw
 0.015 mW in the partition and 0.029 mW at the top, and leakage 0.015 mW and
 0.033 mW.
 
-At SS the partition of release 1.4 draws 32.003 mW, of which 9.791 mW is
-logic. That is less than at TT, by about (0.63 / 0.7)^2, because SS runs at
-0.63 V. FF is the corner of the highest power.
+At SS the logic draws less than at TT, by about (0.63 / 0.7)^2, because SS
+runs at 0.63 V: the partition of release 1.5 draws 7.838 mW of logic at SS
+against 9.788 mW at TT. FF is the corner of the highest power.
 
 Clock gating of register groups
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -888,19 +888,16 @@ only with valid. The synthesized partition went from 24,350 to 22,655 cells
 Top hold repair
 ~~~~~~~~~~~~~~~
 
-Release 1.4's top had 1,519 hold delay cells. A trace of its netlist, made
-once outside the flow, placed them as follows: 408 on paths from ``grp_rd`` and
-``bank_rd_data`` into the crossbar, 130 from ``res_data`` into the pairing
-unit, 163 from the ingest into the partitions' ``bank_wr`` inputs, 276 from
-the ``smp_*`` ports into the ingest, 185 within the ingest, 110 within the
-crossbar, 86 within the pairing unit, and the rest scattered. The cells on
-the partition outputs padded paths that the partition already holds, because
-the fast view held to a minimum output delay of 0 put each output about
-30 ps earlier than its own clock-to-output. The read and ready outputs now
-have negative minimum output delays (section Clocks and resets), and the
-top's hold repair at FF reads the fast view held to them. The hold cells
-draw little power, so the gain is in cell count and area. ``make
-hold-cells`` fails if the top has more than 760 hold delay cells.
+Release 1.4's top had 1,519 hold delay cells, most of them on the paths
+from the partition outputs into the crossbar and the pairing unit and on the
+top's input ports. The cells on the partition outputs padded paths that the
+partition already holds, because the fast view held to a minimum output
+delay of 0 put each output about 30 ps earlier than its own
+clock-to-output. The read and ready outputs now have negative minimum
+output delays (section Clocks and resets), and the top's hold repair at FF
+reads the fast view held to them. The hold cells draw little power, so the
+gain is in cell count and area. ``make hold-cells`` fails if the top has
+more than 760 hold delay cells.
 
 Vt and size recovery
 ~~~~~~~~~~~~~~~~~~~~

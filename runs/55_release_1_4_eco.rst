@@ -1,10 +1,11 @@
 Run 55: release 1.4, the ECO's recorded whole run and its checks on the ECO's database
-=====================================================================================
+======================================================================================
 
 The release 1.4 ECO of record 54 (the same base, fragment, mapping and
 layout; nothing was laid out again) was signed off in the working folder
 with ``--record``, and every own check and the hand-off were run on its
-database. The base is release 1.3's layout (run 51, byte for byte run 53's).
+database. The base is release 1.3's layout (run 51, found equal to run 53's
+in record 53).
 
 ::
 
@@ -35,9 +36,9 @@ lists 51 nets routed again: the 17 new nets of the fragment
 eight clusters used (``spare_r06c0d``, ``r07c0d``, ``r07c1d``, ``r08c0``,
 ``r08c0d``, ``r08c1``, ``r08c1d``, ``r09c0``), ``net3723`` and
 ``u_regs._0599_``. The other 43,128 nets keep their pins and wiring. The
-rerouted nets use M1 to M7 and the vias between them, before and after (a
-count of the DEF's wiring of those nets); V7, M8, V8 and M9 are unchanged,
-as the frozen check confirms.
+frozen check confirms that V7, M8, V8 and M9 are unchanged. Which lower
+layers the rerouted nets use was counted once from the DEF by a step that
+is not in the repository, and that count is not relied on.
 
 Whole run
 ---------
@@ -67,9 +68,10 @@ cells added 0, removed 0. Bench: all 12 runs, the new ``cfg_lock`` and
 ``make bench-seeds-zpr_eco`` ran every bench run of the patched copy with
 ``+seed=1``, ``2`` and ``3``: 12 of 12 passed at each seed. The target was
 seen to fail on a bad input: with a design file that reads the frozen RTL
-under the patched bench (``ECO_DESIGN=/tmp/badseed/zpr.json``, run
-``registers`` only), it stopped with ``BENCH FAIL: APB read 000 =
-5a500100, expected 5a500101`` and ``bench seeds: FAIL``.
+under the patched bench (given through ``ECO_DESIGN``, run ``registers``
+only), it stopped with ``BENCH FAIL: APB read 000 = 5a500100, expected
+5a500101`` and ``bench seeds: FAIL``. That design file was made outside the
+repository and is not kept.
 
 Checks on the ECO's database
 ----------------------------

@@ -72,9 +72,10 @@ Levers that follow from this:
 Seen to fail
 ------------
 
-The report was run on bad copies of the partition's table, and make
-returned non-zero each time: an instance renamed so that no rule places it
-("no unit for instance unused_inverter"), a row removed ("1 instances of
+The report was run on six bad inputs, made by hand from the partition's
+table and run folder and not kept, and make returned non-zero each time: an
+instance renamed so that no rule places it ("no unit for instance
+unused_inverter"), a row removed ("1 instances of
 the netlist are not in the table"), an internal power set to 0 ("the
 classes sum to 34.4357 mW against power_mw 34.4410 mW"), a column cut
 ("missing column total_w"), an unreadable line and an empty run folder.
@@ -84,10 +85,11 @@ SS corner
 
 The configurations name the power corner through the variable
 ``power_corner`` (TT). ``signoff run signoff/zpr_group.toml --only power -D
-power_corner=SS`` on the same partition gave 32.003 mW, of which 22.212 mW
-macros, so 9.791 mW of logic: less than at TT, since the SS library's
-internal energies are lower at 0.63 V. The SRAM view is typical only, so
-its share is an estimate at either corner.
+power_corner=SS`` was run once on the same partition, but its report was
+not kept as an excerpt, so its figures are not given here and nothing
+relies on them. Release 1.5's power at SS comes from ``make
+power-ss-zpr_group`` and ``power-ss-zpr`` (record 62). The SRAM view is
+typical only, so its share is an estimate at either corner.
 
 Not run
 -------

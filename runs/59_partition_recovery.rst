@@ -17,13 +17,15 @@ The job inputs were no longer the worst paths; the scan inputs were, at
 chain register clocked 37 ps before the mean. Recovery did nothing there:
 with the worst path under its 15 ps margin it only repaired setup. The
 partition's setup repair was then aimed at 20 ps and the recovery margin
-set to 12 ps.
+set to 12 ps. This layout was replaced, and its reports were not kept, so
+these figures have no excerpt. They led only to the two settings, which
+the third layout below judges.
 
 Clock gating moves the floorplan
 --------------------------------
 
-With the 22 group gates, synthesis dropped the hold multiplexers of about
-2,400 gated bits: cells 24,350 to 22,655, cell area 3,600.1 to 3,442.6 um2,
+With the 22 group gates, synthesis dropped the hold multiplexers of the
+gated registers: cells 24,350 to 22,655, cell area 3,600.1 to 3,442.6 um2,
 and the floorplan on the frozen outline fell to 54.7%, outside 55.5% to
 56.5%. ``scripts/outline.py`` derived the outline again at 56% as at RTL
 freeze: core 149.256 x 74.790 um, die 151.416 x 76.950 um (11,651.5 um2,

@@ -6,79 +6,29 @@ view held to its min budgets, and the top's hold delay cells rose from 584
 to 1,519. The goal of release 1.5 is at most 760 (``make hold-cells``,
 which fails over it and failed on release 1.4's top with 1,519). Three
 changes were tried, each on a whole layout of the top on the release 1.5
-partition (run 59), and counted in the final netlist.
-
-Where the cells sat, by a trace of each netlist from every hold cell
-upstream to its driving unit and downstream to its loads (a one-off script,
-not part of the flow):
-
-.. list-table::
-   :header-rows: 1
-
-   * - From, to
-     - Release 1.4
-     - Attempt 1
-     - Attempt 2
-     - Attempt 3
-   * - partition read outputs (``grp_rd_*``, ``bank_rd_data``, ``job_ready``) to the crossbar and dispatcher
-     - 413
-     - 455
-     - 446
-     - 63
-   * - partition ``res_*`` to the pairing unit
-     - 130
-     - 314
-     - 297
-     - 54
-   * - within the pairing unit
-     - 86
-     - 290
-     - 274
-     - 1
-   * - within the crossbar
-     - 110
-     - 170
-     - 115
-     - 8
-   * - ``smp_*`` ports to the ingest
-     - 276
-     - 215
-     - 218
-     - 185
-   * - within the ingest
-     - 185
-     - 87
-     - 94
-     - 30
-   * - ingest to the partitions' ``bank_wr`` inputs
-     - 177
-     - 0
-     - 36
-     - 0
-   * - other
-     - 142
-     - 90
-     - 99
-     - 16
-   * - all
-     - 1,519
-     - 1,621
-     - 1,579
-     - 357
+partition (run 59), and each counted by ``make hold-cells``
+(``scripts/cell_count.py``) in its final netlist. The three layouts were
+replaced by record 61's and their logs were not kept, so the figures of the
+attempts below have no excerpt. Where the cells sat was traced once by a
+script that is not in the repository. That breakdown is left out, and
+nothing relies on it.
 
 Attempt 1: min output budgets
 -----------------------------
 
 The plan's fix: the partition's ``grp_rd_*`` and ``bank_rd_data`` outputs
-got min output budgets of -20 ps and ``job_ready`` -5 ps, at the fast
-clock-to-output of release 1.4's view (40, 42 and 26 ps past the mean
-arrival) less the 8 ps hold uncertainty and a 10 ps margin. The held fast
-view of the release 1.5 partition then puts those outputs at the mean
-arrival plus 20 ps (122.96 ps against 145.7 ps in the view itself).
+got min output budgets of -20 ps and ``job_ready`` -5 ps, from the fast
+clock-to-output of release 1.4's view less the 8 ps hold uncertainty and a
+10 ps margin. Those clock-to-output figures were read from release 1.4's
+view by a step that is not in the repository, and are not kept. The top's hold repair at FF reads the fast view
+held to these budgets (``scripts/budget_view.py --check hold``), which caps
+each such output's clock-to-output at the mean register clock arrival of
+the view's report less the budget: 20 ps after it for the read outputs and
+5 ps for ``job_ready``. The release 1.5 partition's fast view gives a mean
+arrival of 102.96 ps (``runs/excerpts/records_1_5.txt``).
 
-Result: 1,621 cells. The paths from the read outputs kept 455 cells, and
-the new clock gates of the spine added skew between gated and ungated
-registers: at FF a path from ``u_pair.accept_word[0]`` to
+Result: 1,621 cells. The new clock gates of the spine added skew between
+gated and ungated registers: at FF a path from ``u_pair.accept_word[0]`` to
 ``u_pair.up_store[0]`` is launched at 226.8 ps and captured at 263.3 ps.
 On global routes the repair found 104 endpoints under its 15 ps margin and
 inserted 1,201 buffers for them.
