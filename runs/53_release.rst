@@ -13,9 +13,10 @@ Both whole runs, partition first::
 
 The record item reads not applicable because ``--record`` wrote the figures
 into ``runs/signoff.csv`` instead of comparing them. Both levels' final DEF,
-GDS and netlist and the partition's Liberty views and abstract came out byte
-for byte as in the working folder's run 51, so every figure of record 51
-stands for this run too. The renewed rows change the top's cell area, hold
+GDS and netlist and the partition's Liberty views and abstract were compared
+with the working folder's files of run 51 and found equal, so every figure
+of record 51 stands for this run too. The hashes of that comparison were
+not kept. The renewed rows change the top's cell area, hold
 and setup slack, power and wire length, and the partition's cell area,
 setup slack, hold slack, drop, power, skew and wire length, to the figures of
 record 51.

@@ -2,8 +2,8 @@ Run 54: release 1.4 ECO, first whole run on the release 1.3 layout
 ==================================================================
 
 The release 1.4 change was made as a metal-only ECO on the release 1.3 top
-layout in the working folder (layout of run 51, byte for byte the layout of
-run 53), and the ECO's own configuration ran whole once. This is work
+layout in the working folder (layout of run 51, found equal to run 53's in
+record 53), and the ECO's own configuration ran whole once. This is work
 towards release 1.4, not a release.
 
 ::

@@ -14,12 +14,12 @@ Whole runs, in order::
    SIGNOFF PASS zpr: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    SIGNOFF PASS zpr_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-Both levels' final databases, DEF and GDS came out byte for byte as in the
-working folder and as in release 1.3's clean run 53 (the same MD5 for the
+Both levels' final databases, DEF and GDS were compared with the working
+folder's and with those of release 1.3's clean run 53 (by MD5 for the
 partition's and the top's ``final.odb`` and the top's ``final.gds``), and
-the ECO's database, DEF, GDS and the patched copy's netlist byte for byte
-as in the working folder's run 55. ``--record`` left ``runs/signoff.csv``
-unchanged.
+the ECO's database, DEF, GDS and the patched copy's netlist with the
+working folder's of run 55. All were found equal, but the hashes were not
+kept. ``--record`` left ``runs/signoff.csv`` unchanged.
 
 Own steps of the base, each as in run 53: tree balance +4.5 / +2.3 ps;
 flat timing func setup +44.1 ps (SS), hold +9.4 ps (FF), read pipeline

@@ -16,9 +16,10 @@ Whole runs, in order::
    SIGNOFF PASS zpr_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 The partition's and the top's final databases, DEF and GDS, the ECO's
-database, DEF and GDS and the patched copy's netlist have the same MD5 as
-in the working folder (runs 51 and 55) and in run 56; ``--record`` left
-``runs/signoff.csv`` unchanged. Every own step passed with the figures of
+database, DEF and GDS and the patched copy's netlist were compared by MD5
+with the working folder's (runs 51 and 55) and run 56's and found equal.
+The hashes were not kept. ``--record`` left ``runs/signoff.csv``
+unchanged. Every own step passed with the figures of
 run 56 (record 56 lists them), the ECO's tree balance now after the ECO's
 flat timing, and the hand-off wrote 87 files from commit 0ef8710, the
 ECO's top as ``zpr_eco`` beside ``zpr`` and ``zpr_group``.

@@ -23,7 +23,11 @@ signed off with ``--record``, the partition first::
 
 The verdict lines are in ``runs/excerpts/zpr_group_signoff_1_5.txt`` and
 ``zpr_signoff_1_5.txt``, the power reports in
-``power_release_1_5_zpr_group.txt`` and ``power_release_1_5_zpr.txt``.
+``power_release_1_5_zpr_group.txt`` and ``power_release_1_5_zpr.txt``. The
+other lines of this build that the tables below cite (slew, shift setup,
+insertion, hold cells, overflow, and the layouts' SHA-256 as the whole runs
+read them) are in ``runs/excerpts/records_1_5.txt``, each with the command
+that printed it.
 
 A first whole run of the top failed one item, which the repair on global
 routes had caused by taking out the port buffer of ``cpk_valid``::
@@ -45,11 +49,11 @@ Goals
      - Release 1.5
      - Bound
    * - partition logic power, TT
-     - 12.229 mW
+     - 12.229 mW (record 58)
      - 9.788 mW (-20.0%)
      - at most 11.006 mW
    * - top logic power, TT
-     - 9.875 mW
+     - 9.875 mW (record 58)
      - 5.948 mW (-39.8%)
      - at most 8.888 mW
    * - partition cell area
@@ -80,7 +84,13 @@ mW.
 Before and after
 ----------------
 
-Release 1.4's figures are those of runs 53 and 55.
+Release 1.4's base layout is release 1.3's of record 51, which run 53
+rebuilt and whose own steps it ran again with the same reports, and its top
+is the ECO of records 54 and 55. A release 1.4 figure is record 51's unless
+its cell names another source. The insertion figures stand only in the
+tables of the integration notes at commit 0ef8710 (tag ``v1.4``), which
+``make clock-insertion`` and ``make view-arcs`` generated from run 51's
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +111,8 @@ Release 1.4's figures are those of runs 53 and 55.
      - recovery gives the slack beyond its 15 ps margin to power; hold
        repaired to 5 ps with no padding (record 60)
    * - top shift setup, partition shift setup
-     - +259.2 ps, +1.69 ns
+     - +259.2 ps (+258.7 ps after the ECO, record 55); the partition's is
+       in no record
      - +221.0 ps, +1.67 ns
      - recovery after routing; not analysed further
    * - flat setup (SS) / hold (FF)
@@ -153,25 +164,27 @@ Release 1.4's figures are those of runs 53 and 55.
      - 56.0%
      - outline derived again at 56% (record 59)
    * - die area, partition / top
-     - 11,925.3 / 118,022.6 um2
+     - 11,925.3 / 118,022.6 um2 (record 45; outlines unchanged in record 51)
      - 11,651.5 / 115,497.9 um2
      - the same; goals at most 11,930 and 118,030 um2 met
    * - scan chains, scan shift simulation
-     - 59 chains, longest 836; every chain flushed
+     - 59 chains, longest 836 (record 45; the same table in record 51);
+       every chain flushed
      - 59 chains, 46,820 flip-flops, longest 836; every chain flushed, 30
        clock gates in the partition and 229 in the spine on ``scan_en``
      - the new gates; the chain table is made again
    * - coverage, lines / branches
-     - 99.0 / 98.0% (top), 99.4 / 98.0% (partition)
+     - 99.0 / 98.0% (top), 99.4 / 98.0% (partition, record 50; its RTL is
+       unchanged in release 1.4)
      - 98.9 / 97.7% (top), 99.2 / 97.6% (partition)
      - the RTL changed; above 90%
    * - mutants
-     - top 26/30, 17/20; partition 28/30, 19/20
+     - top 26/30, 17/20 (record 55); partition 28/30, 19/20
      - top 27/30, 17/20; partition 28/30, 19/20
      - the draw follows the RTL; survivors now 5, 14 and 32 at the top
    * - read latency, sustained rate, 100 MS/s, turnaround, ``cfg_lock``
      - 8 cycles for all 64 pairs; 513 cycles a pair; 576, none dropped;
-       all pass
+       all pass (record 55 and its excerpt ``zpr_eco_signoff.txt``)
      - the same; every bench run passes at seeds 1 to 3 at both levels
      - none
    * - hold delay cells, partition / top
@@ -180,7 +193,7 @@ Release 1.4's figures are those of runs 53 and 55.
      - record 60 for the top; the partition's repair is unchanged, and
        its count fell with the new RTL and outline (not analysed further)
    * - synthesized cells, partition / top
-     - 24,346 / 31,283
+     - 24,346 (record 59) / 31,283 (record 55)
      - 22,651 / 26,452
      - hold multiplexers behind the new gates dropped
    * - placed cells with and without spares, partition / top
@@ -188,17 +201,25 @@ Release 1.4's figures are those of runs 53 and 55.
      - 25,018 and 24,613 / 35,630 and 34,880
      - fewer logic and hold cells; spares 405 and 750
    * - clock insertion at SS
-     - partition registers 205 to 229 ps from its pin; spine 368 to 380
-       ps; top port driver 17.5 ps, slew 43.2 ps
+     - partition registers 205.3 to 229.1 ps from its pin; spine 368.3 to
+       380.1 ps (also record 55); top port driver 17.5 ps, slew at the
+       top's clock pin 43.2 ps (tables at 0ef8710)
      - partition registers 188.6 to 214.3 ps; spine 385.9 to 408.0 ps;
-       port driver 27.4 ps, slew 64.3 ps
-     - the partition's tree is shallower behind its gates; the port
-       driver's move back to release 1.2's 28.7 ps was not looked into
-   * - worst clock slew (sign-off)
+       top port driver 27.4 ps, slew 64.3 ps
+     - the partition's tree is shallower behind its gates; the move of the
+       top's port driver was not looked into
+   * - worst clock slew (sign-off, TT)
      - 22.4 ps (top), 47.4 ps (partition)
      - 26.7 ps (top), 57.8 ps (partition)
-     - the partition's leaves behind the new gates; within the 60 ps
-       limit
+     - the partition's worst pin is ``u_bank.output_select[1]`` (CLK, on
+       net ``clknet_leaf_13_clk``), the top's ``u_dispatch.up_bin[354]``;
+       why the slew rose was not analysed; within the 60 ps limit
+   * - global route overflow after the repair on global routes, partition
+       / top
+     - in no record
+     - none / 8 tracks on 8 gcell edges, each one track over (1 on 1
+       before the repair)
+     - not analysed
 
 Not run here
 ------------

@@ -20,8 +20,10 @@ for the top), as in run 61. It took 1 hour 48 minutes and ended with exit 2:
    signoff step failed: handoff
    make signoff: FAIL
 
-Both levels came out byte for byte as in run 61 (the DEF and GDS of each,
-and the partition's abstract), ``--record`` left ``runs/signoff.csv``
+The DEF and GDS of each level and the partition's abstract were compared
+with run 61's and found equal. The hashes of the clean folder were not
+kept. Run 61's, as its whole runs read them, are in
+``runs/excerpts/records_1_5.txt``. ``--record`` left ``runs/signoff.csv``
 unchanged, and every own step passed with run 61's figures: tree balance
 0.5 ps, flat timing, 768 budget figures none over, the insertion table, 18
 arcs with a residual of 0.1 ps, the scan chain table and the scan shift

@@ -1,7 +1,9 @@
 Runs
 ====
 
-Each row is one run of the flow or of sign-off. Slack is at SS, in ps.
+Each row is one run of the flow or of sign-off. WNS and TNS are setup slack
+at SS, and Hold is hold slack at FF unless its record names another corner
+(run 30's figure is the flow's at SS). Slack is in ps.
 Records of the runs that decided something are the numbered files beside
 this table.
 
@@ -434,7 +436,7 @@ this table.
      - +2.9
      - 0
      - +9.4
-     - 1 on 1 edge
+     - not recorded
      - 0
      - 4,122.2 partition cells
      - 51
@@ -474,7 +476,7 @@ this table.
      - +93.4 (top), +44.1 (flat)
      - 0
      - +9.4, +9.4 (flat)
-     - 11 on 11 edges
+     - not recorded
      - 0
      - 6,200.7 top cells
      - 51
@@ -494,7 +496,7 @@ this table.
      - +2.9 (partition), +93.4 (top), +44.1 (flat)
      - 0
      - +9.4, +9.4, +9.4 (flat)
-     - 1 on 1 edge (partition), 11 on 11 edges (top)
+     - not recorded
      - 0
      - 4,122.2 partition cells, 6,200.7 top cells
      - 53
@@ -574,7 +576,7 @@ this table.
      - +22.4
      - 0
      - +7.9
-     - -
+     - 0
      - 0
      - 3,915.3
      - 59, 61
@@ -610,7 +612,7 @@ this table.
      - 60
    * - release 1.5 top, whole run
      - zpr
-     - SIGNOFF FAIL: electrical, cpk_valid port buffer taken out; stopped before mutants
+     - SIGNOFF FAIL: electrical, cpk_valid port buffer taken out
      - -
      - -
      - -
@@ -624,7 +626,7 @@ this table.
      - +52.8 (top), +12.5 (flat)
      - 0
      - +7.3, +8.0 (flat)
-     - -
+     - 8 on 8 edges
      - 0
      - 5,726.3
      - 61
@@ -634,7 +636,7 @@ this table.
      - +22.4 (partition), +52.8 (top), +12.5 (flat)
      - 0
      - +7.9, +7.3, +8.0 (flat)
-     - -
+     - 0 (partition), 8 on 8 edges (top)
      - 0
      - 3,915.3 partition cells, 5,726.3 top cells
      - 62

@@ -19,25 +19,6 @@ zpr,setup_slack_ns,0.052826
 zpr,synth_cells,26452
 zpr,timed_endpoints,37772
 zpr,wire_length_um,469623
-zpr_eco,bench_cycles_per_pair,513
-zpr_eco,bench_rate_cycles_per_pair,576
-zpr_eco,bench_rate_descriptor_delay_cycles,1400
-zpr_eco,bench_rate_pixels_dropped,0
-zpr_eco,bench_rate_result_latency_cycles,19533
-zpr_eco,bench_read_latency_cycles,8
-zpr_eco,cell_area_um2,6200.71
-zpr_eco,core_area_um2,15665.9
-zpr_eco,die_area_um2,118023
-zpr_eco,excepted_endpoints,4750
-zpr_eco,exceptions,10
-zpr_eco,hold_slack_ns,0.009358
-zpr_eco,max_delays_ns,7.111
-zpr_eco,period_ns,1.111
-zpr_eco,power_mw,285.404
-zpr_eco,setup_slack_ns,0.093435
-zpr_eco,synth_cells,31283
-zpr_eco,timed_endpoints,37332
-zpr_eco,wire_length_um,488023
 zpr_group,bench_cycles_per_pair,513
 zpr_group,bench_read_latency_cycles,8
 zpr_group,cell_area_um2,3915.28
