@@ -87,10 +87,10 @@ Before and after
 Release 1.4's base layout is release 1.3's of record 51, which run 53
 rebuilt and whose own steps it ran again with the same reports, and its top
 is the ECO of records 54 and 55. A release 1.4 figure is record 51's unless
-its cell names another source. The insertion figures stand only in the
-tables of the integration notes at commit 0ef8710 (tag ``v1.4``), which
-``make clock-insertion`` and ``make view-arcs`` generated from run 51's
-layout.
+its cell names another source. The partition's insertion, the top's port
+driver and the slew at the top's clock pin stand only in the tables of the
+integration notes at commit 0ef8710 (tag ``v1.4``), which ``make
+clock-insertion`` and ``make view-arcs`` generated from run 51's layout.
 
 .. list-table::
    :header-rows: 1
