@@ -359,12 +359,26 @@ def read_config(path, root):
     return macros, macro_mw
 
 
-def liberty_files(power_tcl):
+def liberty_files(power_tcl, run):
     text = need(power_tcl).read_text()
     match = re.search(r"set ::so::libs \[list (.*)\]", text)
     if not match:
         fail(f"{power_tcl}: no Liberty list")
-    return re.findall(r'"([^"]+)"', match.group(1))
+    libraries = re.findall(r'"([^"]+)"', match.group(1))
+
+    # The run names its own files by absolute path. Read them in the run
+    # folder given, which may be a copy or a moved build.
+    here = re.search(r'set ::so::here "([^"]+)"', text)
+    if not here:
+        return libraries
+    recorded = pathlib.PurePath(here.group(1)).parent
+    moved = []
+    for library in libraries:
+        try:
+            moved.append(str(run / pathlib.PurePath(library).relative_to(recorded)))
+        except ValueError:
+            moved.append(library)
+    return moved
 
 
 # Report
@@ -415,7 +429,7 @@ def main():
     # Read the cells that the table uses
     wanted = {row[0] for row in table.values()}
     cells = {}
-    libraries = liberty_files(run / "power" / "power.tcl")
+    libraries = liberty_files(run / "power" / "power.tcl", run)
     for library in libraries:
         progress(f"reading {pathlib.Path(library).name}")
         read_liberty(need(library), wanted, cells)
