@@ -3,6 +3,15 @@
 THREADS ?= 4
 SIGNOFF ?= signoff
 
+# CHECK_ONLY=1 runs an own check on the files already built: its target then
+# takes none of the prerequisites that would remake a layout, a view or a
+# report session, so that a missing file fails the check instead.
+CHECK_ONLY ?=
+check_inputs = $(if $(CHECK_ONLY),check-only-force,$(1))
+
+.PHONY: check-only-force
+check-only-force:
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/top.mk
@@ -144,7 +153,7 @@ HANDOFF_REPORTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),
 	report:sdc_readback.rpt=$(HANDOFF_SDC_DIR)/readback.rpt
 power_reports_of = report:power.rpt=$(POWER_DIR)/$(1)/power.rpt report:power.tsv=$(POWER_DIR)/$(1)/power.tsv \
 	report:power_ss.rpt=$(POWER_DIR)/$(1)_ss/power.rpt report:power_ss.tsv=$(POWER_DIR)/$(1)_ss/power.tsv
-handoff: gds-zpr_group views-zpr_group gds-zpr views-zpr spef-zpr latency-table view-arcs spare-table
+handoff: $(call check_inputs,gds-zpr_group views-zpr_group gds-zpr views-zpr spef-zpr latency-table view-arcs spare-table)
 	python3 scripts/handoff.py --out $(HANDOFF_DIR) \
 	  --level zpr_group gds=$(GROUP_LAYOUT)/final.gds lef=$(GROUP_VIEWS)/zpr_group.lef \
 	    $(foreach corner,$(VIEW_CORNERS),lib=$(GROUP_VIEWS)/zpr_group_$(corner).lib) \

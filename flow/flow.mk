@@ -166,7 +166,7 @@ signoff-timing-zpr_group: $(GROUP_LAYOUT)/final.odb
 signoff-zpr_group: $(GROUP_LAYOUT)/final.gds
 	$(SIGNOFF) run signoff/zpr_group.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/zpr_group
 
-check-floorplan-zpr_group: $(GROUP_LAYOUT)/4_place.odb
+check-floorplan-zpr_group: $(call check_inputs,$(GROUP_LAYOUT)/4_place.odb)
 	python3 $(SCRIPTS_DIR)/check_floorplan.py --settings $(GROUP_SETTINGS) \
 	  --limits signoff/zpr_group.limits.toml --platform $(PLATFORM_DIR) \
 	  --floorplan $(GROUP_LAYOUT)/1_floorplan.def --placed $(GROUP_LAYOUT)/4_place.def
@@ -208,7 +208,7 @@ scan-zpr: $(TOP_LAYOUT)/3_scan.odb
 place-zpr: $(TOP_LAYOUT)/4_place.odb
 layout-zpr: place-zpr
 
-check-floorplan-zpr: $(TOP_LAYOUT)/4_place.odb
+check-floorplan-zpr: $(call check_inputs,$(TOP_LAYOUT)/4_place.odb)
 	python3 $(SCRIPTS_DIR)/check_floorplan.py --settings $(TOP_SETTINGS) \
 	  --limits signoff/zpr.limits.toml --platform $(PLATFORM_DIR) --lef $(GROUP_LAYOUT)/zpr_group.lef \
 	  --floorplan $(TOP_LAYOUT)/1_floorplan.def --placed $(TOP_LAYOUT)/4_place.def

@@ -14,11 +14,8 @@ INSERTION_ENV = PLATFORM_DIR=$(PLATFORM_DIR) GROUP_NETLIST=$(GROUP_LAYOUT)/final
 
 .PHONY: clock-insertion view-arcs scan-table
 
-# Run on the netlists, parasitics and views already built, so that a missing
-# file fails a session instead of starting a layout.
-clock-insertion: $(SCRIPTS_DIR)/clock_insertion.tcl $(SCRIPTS_DIR)/clock_insertion.py
-	@echo "clock insertion: $(INSERTION_RUNS), $(INSERTION_JOBS) at a time"
-	@rm -f $(INSERTION_DIR)/insertion.rpt $(INSERTION_DIR)/insertion.rst
+# The sessions of each run, INSERTION_JOBS at a time
+define insertion_sessions
 	@for run in $(INSERTION_RUNS); do rm -f $(INSERTION_DIR)/$$run/insertion.rpt; mkdir -p $(INSERTION_DIR)/$$run; done
 	@printf '%s\n' $(INSERTION_RUNS) | xargs -P $(INSERTION_JOBS) -I RUN sh -c ' \
 	  scope=$${1%/*}; corner=$${1#*/}; \
@@ -27,6 +24,15 @@ clock-insertion: $(SCRIPTS_DIR)/clock_insertion.tcl $(SCRIPTS_DIR)/clock_inserti
 	    $(STA) -no_splash -exit $(SCRIPTS_DIR)/clock_insertion.tcl > $(INSERTION_DIR)/$$1/session.log 2>&1; \
 	  then echo "clock insertion: done $$1"; \
 	  else echo "clock insertion: $$1 failed, see $(INSERTION_DIR)/$$1/session.log"; fi' sh RUN
+endef
+
+# Run on the netlists, parasitics and views already built, so that a missing
+# file fails a session instead of starting a layout. With CHECK_ONLY=1 the
+# table is written from the session reports already there.
+clock-insertion: $(SCRIPTS_DIR)/clock_insertion.tcl $(SCRIPTS_DIR)/clock_insertion.py
+	@echo "clock insertion: $(if $(CHECK_ONLY),the reports in $(INSERTION_DIR),$(INSERTION_RUNS), $(INSERTION_JOBS) at a time)"
+	@rm -f $(INSERTION_DIR)/insertion.rpt $(INSERTION_DIR)/insertion.rst
+	$(if $(CHECK_ONLY),,$(insertion_sessions))
 	python3 $(SCRIPTS_DIR)/clock_insertion.py --dir $(INSERTION_DIR) --out $(INSERTION_DIR)/insertion.rpt \
 	  --rst $(INSERTION_DIR)/insertion.rst --label "$(INSERTION_LABEL)"
 
@@ -43,9 +49,7 @@ scan-table: $(SCRIPTS_DIR)/scan_table.py
 ARCS_DIR ?= build/view_arcs
 ARCS_RUNS = $(foreach level,zpr zpr_group,$(foreach corner,$(INSERTION_CORNERS),$(level)/$(corner)))
 
-view-arcs: $(SCRIPTS_DIR)/view_arcs.tcl $(SCRIPTS_DIR)/view_arcs.py
-	@echo "view arcs: $(ARCS_RUNS), $(INSERTION_JOBS) at a time"
-	@rm -f $(ARCS_DIR)/view_arcs.rpt $(ARCS_DIR)/view_arcs.rst
+define arcs_sessions
 	@for run in $(ARCS_RUNS); do rm -f $(ARCS_DIR)/$$run/sinks.txt; mkdir -p $(ARCS_DIR)/$$run; done
 	@printf '%s\n' $(ARCS_RUNS) | xargs -P $(INSERTION_JOBS) -I RUN sh -c ' \
 	  level=$${1%/*}; corner=$${1#*/}; \
@@ -55,6 +59,13 @@ view-arcs: $(SCRIPTS_DIR)/view_arcs.tcl $(SCRIPTS_DIR)/view_arcs.py
 	    $(STA) -no_splash -exit $(SCRIPTS_DIR)/view_arcs.tcl > $(ARCS_DIR)/$$1/session.log 2>&1; \
 	  then echo "view arcs: done $$1"; \
 	  else echo "view arcs: $$1 failed, see $(ARCS_DIR)/$$1/session.log"; fi' sh RUN
+endef
+
+# With CHECK_ONLY=1 the arcs are judged from the sink lists already there.
+view-arcs: $(SCRIPTS_DIR)/view_arcs.tcl $(SCRIPTS_DIR)/view_arcs.py
+	@echo "view arcs: $(if $(CHECK_ONLY),the sink lists in $(ARCS_DIR),$(ARCS_RUNS), $(INSERTION_JOBS) at a time)"
+	@rm -f $(ARCS_DIR)/view_arcs.rpt $(ARCS_DIR)/view_arcs.rst
+	$(if $(CHECK_ONLY),,$(arcs_sessions))
 	python3 $(SCRIPTS_DIR)/view_arcs.py --arcs $(ARCS_DIR) --insertion $(INSERTION_DIR) \
 	  --group-views $(GROUP_VIEWS) --top-views $(TOP_VIEWS) --settings $(TOP_SETTINGS) \
 	  --out $(ARCS_DIR)/view_arcs.rpt --rst $(ARCS_DIR)/view_arcs.rst --label "$(INSERTION_LABEL)"

@@ -11,17 +11,18 @@ spare_table = python3 $(SCRIPTS_DIR)/spare_table.py --level $(1) --def $(2)/fina
 	$(foreach lef,$(SPARE_CELL_LEFS) $(4),--lef $(lef)) \
 	--report $(SPARE_TABLE_DIR)/$(1).rpt --tsv $(SPARE_TABLE_DIR)/$(1).tsv --rst $(SPARE_TABLE_DIR)/$(1).rst
 
-spare-table-zpr_group: $(GROUP_LAYOUT)/final.odb $(GROUP_SETTINGS) $(SCRIPTS_DIR)/spare_table.py
+spare-table-zpr_group: $(call check_inputs,$(GROUP_LAYOUT)/final.odb $(GROUP_SETTINGS) $(SCRIPTS_DIR)/spare_table.py)
 	@mkdir -p $(SPARE_TABLE_DIR)
 	$(call spare_table,zpr_group,$(GROUP_LAYOUT),$(GROUP_SETTINGS))
 
-spare-table-zpr: $(TOP_LAYOUT)/final.odb $(GROUP_VIEWS)/zpr_group.lef $(TOP_SETTINGS) $(SCRIPTS_DIR)/spare_table.py
+spare-table-zpr: $(call check_inputs,$(TOP_LAYOUT)/final.odb $(GROUP_VIEWS)/zpr_group.lef $(TOP_SETTINGS) \
+		$(SCRIPTS_DIR)/spare_table.py)
 	@mkdir -p $(SPARE_TABLE_DIR)
 	$(call spare_table,zpr,$(TOP_LAYOUT),$(TOP_SETTINGS),$(GROUP_VIEWS)/zpr_group.lef)
 
 # Run both levels even when the first fails, so that each report is written.
-spare-table: $(GROUP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.odb $(GROUP_VIEWS)/zpr_group.lef \
-		$(GROUP_SETTINGS) $(TOP_SETTINGS) $(SCRIPTS_DIR)/spare_table.py
+spare-table: $(call check_inputs,$(GROUP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.odb $(GROUP_VIEWS)/zpr_group.lef \
+		$(GROUP_SETTINGS) $(TOP_SETTINGS) $(SCRIPTS_DIR)/spare_table.py)
 	@mkdir -p $(SPARE_TABLE_DIR)
 	@status=0; \
 	  $(call spare_table,zpr_group,$(GROUP_LAYOUT),$(GROUP_SETTINGS)) || status=1; \

@@ -69,7 +69,7 @@ $(TOP_LAYOUT)/5_cts.odb: $(TOP_LAYOUT)/5_cts.md5
 
 # Compare the mean clock arrival at the spine's and the partitions'
 # flip-flops after the tree; more than tree_balance_limit fails.
-$(TOP_LAYOUT)/reports/5_cts_balance.rpt: $(TOP_LAYOUT)/5_cts.odb $(FLOW_DIR)/tree_balance.tcl
+$(TOP_LAYOUT)/reports/5_cts_balance.rpt: $(call check_inputs,$(TOP_LAYOUT)/5_cts.odb $(FLOW_DIR)/tree_balance.tcl)
 	@mkdir -p $(dir $@)
 	$(call run_stage,$(TOP_REPAIR_ENV),$(FLOW_DIR)/tree_balance.tcl,$(TOP_LAYOUT)/5_cts.odb)
 tree-balance: $(TOP_LAYOUT)/reports/5_cts_balance.rpt
@@ -129,7 +129,7 @@ define flat_sessions
 	if [ $$status != 0 ]; then echo "flat timing: FAIL"; exit 1; fi; echo "flat timing: PASS"
 endef
 
-flat-timing: $(FLAT_DIR)/zpr.spef $(FLAT_DIR)/zpr_group.spef $(SCRIPTS_DIR)/flat_timing.tcl $(TOP_SDC)
+flat-timing: $(call check_inputs,$(FLAT_DIR)/zpr.spef $(FLAT_DIR)/zpr_group.spef $(SCRIPTS_DIR)/flat_timing.tcl $(TOP_SDC))
 	$(call flat_sessions,$(FLAT_ENV),$(FLAT_DIR))
 
 # bump feed points of the drop analysis into the sign-off configuration
