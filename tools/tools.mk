@@ -134,10 +134,15 @@ LATENCY_DIR ?= build/latency
 LATENCY_SOURCES = $(ALL_RTL) tb/models/fakeram_256x64.sv tb/models/icg_asap7.sv tb/models/logic_asap7.sv tb/zpr_tb.sv
 LATENCY_MAX_CYCLES = 11
 
-latency-table:
-	@mkdir -p $(LATENCY_DIR)
+define latency_simulation
 	$(SIM) $(LATENCY_SOURCES) --top zpr_tb --timescale 1ns/1ps +test=latency +period_ns=1.111 \
 	  > $(LATENCY_DIR)/run.log 2>&1 || { tail -20 $(LATENCY_DIR)/run.log; exit 1; }
+endef
+
+# With CHECK_ONLY=1 the table is read from the bench log already there.
+latency-table:
+	@mkdir -p $(LATENCY_DIR)
+	$(if $(CHECK_ONLY),,$(latency_simulation))
 	python3 scripts/latency_table.py --log $(LATENCY_DIR)/run.log --out $(LATENCY_DIR)/latency_table.rpt \
 	  --max $(LATENCY_MAX_CYCLES)
 
