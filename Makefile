@@ -122,6 +122,21 @@ hold-cells:
 
 .PHONY: hold-cells
 
+# The power report's inputs from a level's power run, kept beside its
+# report. A fault copy of the project carries no run folder but its
+# report.json, so the power report's faults read this copy of them.
+POWER_INPUTS_DIR ?= build/power_inputs
+POWER_INPUT_FILES = report.json power/power.tcl activity/activity.tcl
+
+power-inputs-%:
+	@rm -rf $(POWER_INPUTS_DIR)/$*
+	@mkdir -p $(POWER_INPUTS_DIR)/$*/power $(POWER_INPUTS_DIR)/$*/activity
+	@for file in $(POWER_INPUT_FILES) $$(cd $(POWER_RUN_$*) && ls power/macro*.lib); do \
+	  cp -p $(POWER_RUN_$*)/$$file $(POWER_INPUTS_DIR)/$*/$$file || exit 1; \
+	done
+	@cp -p $(POWER_TABLE_$*) $(POWER_INPUTS_DIR)/$*/power/instances.tsv
+	@echo "power inputs: $(POWER_RUN_$*) copied to $(POWER_INPUTS_DIR)/$*"
+
 # Utilization of the partition core at the floorplan, held to the target by
 # the floorplan checks, and of both levels at the end
 utilization: check-floorplan-zpr_group check-floorplan-zpr
@@ -166,15 +181,20 @@ handoff: $(call check_inputs,gds-zpr_group views-zpr_group gds-zpr views-zpr spe
 	    $(HANDOFF_REPORTS) report:spare_table.rpt=$(SPARE_TABLE_DIR)/zpr.rpt $(call power_reports_of,zpr) \
 	    notes=doc/integration.rst
 
-# Every level from a clean checkout to GDS, both whole sign-off runs
-# (partition first) and the project's own checks. Each step is a make of its
-# own, so that the top is laid out on the partition's routed views; every
-# step runs, and any failure fails the target at the end. The power reports
-# come after flat timing, since the hand-off refuses a report older than its
-# level's SPEF.
-SIGNOFF_STEPS = "gds-zpr_group views-zpr_group" signoff-zpr_group "gds-zpr views-zpr" signoff-zpr \
-	tree-balance flat-timing port-budgets clock-insertion view-arcs scan-table scan-sim spare-table "slvt-zpr_group slvt-zpr" hold-cells \
-	handoff-sdc sdc-readback utilization bench-seeds power-report power-ss-zpr_group power-ss-zpr handoff
+# Every level from a clean checkout to GDS, the project's own checks, the
+# power runs and both whole sign-off runs (partition first). Each step is a
+# make of its own, so that the top is laid out on the partition's routed
+# views; every step runs, and any failure fails the target at the end. The
+# whole run of a level plants the faults of its configuration in copies of
+# the project and runs the own checks there, so every own check comes before
+# the first whole run, and each level's power inputs are copied for its
+# power report's fault before it. The top's power run reads the partition's
+# whole run, and the hand-off takes the power reports, which must be newer
+# than the SPEF.
+SIGNOFF_STEPS = "gds-zpr_group views-zpr_group" "gds-zpr views-zpr" \
+	tree-balance flat-timing port-budgets clock-insertion view-arcs scan-table scan-sim spare-table \
+	"slvt-zpr_group slvt-zpr" hold-cells handoff-sdc sdc-readback utilization bench-seeds latency-table \
+	mutant-proofs power-zpr_group power-inputs-zpr_group signoff-zpr_group power-zpr power-inputs-zpr handoff signoff-zpr
 
 signoff:
 	@status=0; \
