@@ -638,3 +638,13 @@ this table.
      - 0
      - 3,915.3 partition cells, 5,726.3 top cells
      - 62
+   * - faults of the own checks, ``--only faults`` on the release 1.5 build
+     - zpr_group, zpr
+     - faults PASS (8 of 8, 11 of 11)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 65
