@@ -3,9 +3,9 @@
 THREADS ?= 4
 SIGNOFF ?= signoff
 
-# CHECK_ONLY=1 runs an own check on the files already built: its target then
-# takes none of the prerequisites that would remake a layout, a view or a
-# report session, so that a missing file fails the check instead.
+# With CHECK_ONLY=1 an own check judges the files already built. Its target
+# then takes none of the prerequisites that would remake a layout, a view
+# or a report session, so that a missing file fails the check instead.
 CHECK_ONLY ?=
 check_inputs = $(if $(CHECK_ONLY),check-only-force,$(1))
 
@@ -181,16 +181,16 @@ handoff: $(call check_inputs,gds-zpr_group views-zpr_group gds-zpr views-zpr spe
 	    $(HANDOFF_REPORTS) report:spare_table.rpt=$(SPARE_TABLE_DIR)/zpr.rpt $(call power_reports_of,zpr) \
 	    notes=doc/integration.rst
 
-# Every level from a clean checkout to GDS, the project's own checks, the
-# power runs and both whole sign-off runs (partition first). Each step is a
-# make of its own, so that the top is laid out on the partition's routed
-# views; every step runs, and any failure fails the target at the end. The
-# whole run of a level plants the faults of its configuration in copies of
-# the project and runs the own checks there, so every own check comes before
-# the first whole run, and each level's power inputs are copied for its
-# power report's fault before it. The top's power run reads the partition's
-# whole run, and the hand-off takes the power reports, which must be newer
-# than the SPEF.
+# Every level from a clean checkout to GDS and views, the project's own
+# checks, the power runs and both whole sign-off runs, partition first.
+# Each step is a make of its own, so that the top is laid out on the
+# partition's routed views. Every step runs, and any failure fails the
+# target at the end. A level's whole run plants the faults of its
+# configuration in copies of the project and runs the own checks there, so
+# every own check runs before the first whole run, and each level's power
+# inputs are copied for its report's fault ahead of its whole run. The
+# top's power run reads the partition's whole run, and the hand-off takes
+# the power reports, which must be newer than the SPEF.
 SIGNOFF_STEPS = "gds-zpr_group views-zpr_group" "gds-zpr views-zpr" \
 	tree-balance flat-timing port-budgets clock-insertion view-arcs scan-table scan-sim spare-table \
 	"slvt-zpr_group slvt-zpr" hold-cells handoff-sdc sdc-readback utilization bench-seeds latency-table \
