@@ -3,6 +3,15 @@
 THREADS ?= 4
 SIGNOFF ?= signoff
 
+# With CHECK_ONLY=1 an own check judges the files already built. Its target
+# then takes none of the prerequisites that would remake a layout, a view
+# or a report session, so that a missing file fails the check instead.
+CHECK_ONLY ?=
+check_inputs = $(if $(CHECK_ONLY),check-only-force,$(1))
+
+.PHONY: check-only-force
+check-only-force:
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/top.mk
@@ -126,6 +135,21 @@ layout-md5:
 
 .PHONY: layout-md5
 
+# The power report's inputs from a level's power run, kept beside its
+# report. A fault copy of the project carries no run folder but its
+# report.json, so the power report's faults read this copy of them.
+POWER_INPUTS_DIR ?= build/power_inputs
+POWER_INPUT_FILES = report.json power/power.tcl activity/activity.tcl
+
+power-inputs-%:
+	@rm -rf $(POWER_INPUTS_DIR)/$*
+	@mkdir -p $(POWER_INPUTS_DIR)/$*/power $(POWER_INPUTS_DIR)/$*/activity
+	@for file in $(POWER_INPUT_FILES) $$(cd $(POWER_RUN_$*) && ls power/macro*.lib); do \
+	  cp -p $(POWER_RUN_$*)/$$file $(POWER_INPUTS_DIR)/$*/$$file || exit 1; \
+	done
+	@cp -p $(POWER_TABLE_$*) $(POWER_INPUTS_DIR)/$*/power/instances.tsv
+	@echo "power inputs: $(POWER_RUN_$*) copied to $(POWER_INPUTS_DIR)/$*"
+
 # Utilization of the partition core at the floorplan, held to the target by
 # the floorplan checks, and of both levels at the end
 utilization: check-floorplan-zpr_group check-floorplan-zpr
@@ -157,7 +181,7 @@ HANDOFF_REPORTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),
 	report:sdc_readback.rpt=$(HANDOFF_SDC_DIR)/readback.rpt
 power_reports_of = report:power.rpt=$(POWER_DIR)/$(1)/power.rpt report:power.tsv=$(POWER_DIR)/$(1)/power.tsv \
 	report:power_ss.rpt=$(POWER_DIR)/$(1)_ss/power.rpt report:power_ss.tsv=$(POWER_DIR)/$(1)_ss/power.tsv
-handoff: gds-zpr_group views-zpr_group gds-zpr views-zpr spef-zpr latency-table view-arcs spare-table
+handoff: $(call check_inputs,gds-zpr_group views-zpr_group gds-zpr views-zpr spef-zpr latency-table view-arcs spare-table)
 	python3 scripts/handoff.py --out $(HANDOFF_DIR) \
 	  --level zpr_group gds=$(GROUP_LAYOUT)/final.gds lef=$(GROUP_VIEWS)/zpr_group.lef \
 	    $(foreach corner,$(VIEW_CORNERS),lib=$(GROUP_VIEWS)/zpr_group_$(corner).lib) \
@@ -170,15 +194,20 @@ handoff: gds-zpr_group views-zpr_group gds-zpr views-zpr spef-zpr latency-table 
 	    $(HANDOFF_REPORTS) report:spare_table.rpt=$(SPARE_TABLE_DIR)/zpr.rpt $(call power_reports_of,zpr) \
 	    notes=doc/integration.rst
 
-# Every level from a clean checkout to GDS, both whole sign-off runs
-# (partition first) and the project's own checks. Each step is a make of its
-# own, so that the top is laid out on the partition's routed views; every
-# step runs, and any failure fails the target at the end. The power reports
-# come after flat timing, since the hand-off refuses a report older than its
-# level's SPEF.
-SIGNOFF_STEPS = "gds-zpr_group views-zpr_group" signoff-zpr_group "gds-zpr views-zpr" signoff-zpr \
-	tree-balance flat-timing port-budgets clock-insertion view-arcs scan-table scan-sim spare-table "slvt-zpr_group slvt-zpr" hold-cells \
-	handoff-sdc sdc-readback utilization bench-seeds power-report power-ss-zpr_group power-ss-zpr handoff
+# Every level from a clean checkout to GDS and views, the project's own
+# checks, the power runs and both whole sign-off runs, partition first.
+# Each step is a make of its own, so that the top is laid out on the
+# partition's routed views. Every step runs, and any failure fails the
+# target at the end. A level's whole run plants the faults of its
+# configuration in copies of the project and runs the own checks there, so
+# every own check runs before the first whole run, and each level's power
+# inputs are copied for its report's fault ahead of its whole run. The
+# top's power run reads the partition's whole run, and the hand-off takes
+# the power reports, which must be newer than the SPEF.
+SIGNOFF_STEPS = "gds-zpr_group views-zpr_group" "gds-zpr views-zpr" \
+	tree-balance flat-timing port-budgets clock-insertion view-arcs scan-table scan-sim spare-table \
+	"slvt-zpr_group slvt-zpr" hold-cells handoff-sdc sdc-readback utilization bench-seeds latency-table \
+	mutant-proofs power-zpr_group power-inputs-zpr_group signoff-zpr_group power-zpr power-inputs-zpr handoff signoff-zpr
 
 signoff:
 	@status=0; \
