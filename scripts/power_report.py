@@ -369,9 +369,6 @@ def liberty_files(power_tcl):
 
 # Report
 
-OTHER_CORNER_NOTES = []
-
-
 def main():
     parser = argparse.ArgumentParser(description="Sum the sign-off power table by unit and class.")
     parser.add_argument("--level", required=True, choices=sorted(UNITS))
@@ -380,10 +377,11 @@ def main():
     parser.add_argument("--config", required=True, help="the level's sign-off configuration")
     parser.add_argument("--table", help="per-instance table, default RUN/power/instances.tsv")
     parser.add_argument("--block", action="append", default=[], metavar="CELL=RUN",
-                        help="a hardened block's own sign-off run")
+                        help="the hardened block's run whose power_mw each instance counts with here")
+    parser.add_argument("--block-counted", action="append", default=[], metavar="CELL=RUN",
+                        help="the block's run whose power_mw the sign-off command counted, default the --block run")
     parser.add_argument("--block-other-corner", action="store_true",
-                        help="accept a block run at another corner, as the sign-off command counts a block "
-                             "at its own run's figure whatever the level's corner")
+                        help="accept a --block run at another corner than the level's")
     parser.add_argument("--report", required=True)
     parser.add_argument("--tsv", required=True)
     args = parser.parse_args()
@@ -400,17 +398,38 @@ def main():
     activity = read_activity(run / "activity" / "activity.tcl")
     macros, macro_mw = read_config(pathlib.Path(args.config), root)
 
+    # Each block counts with one run's figure; the command may have counted another
+    def block_runs(entries, option):
+        runs = {}
+        for entry in entries:
+            cell, _, folder = entry.partition("=")
+            if not cell or not folder:
+                fail(f"{option} {entry}: give CELL=RUN")
+            if cell in runs:
+                fail(f"{option} names block {cell} twice")
+            mw, _, block_corner = read_report(pathlib.Path(folder) / "report.json")
+            runs[cell] = (mw, block_corner, folder)
+        return runs
+
+    used = block_runs(args.block, "--block")
+    counted = block_runs(args.block_counted, "--block-counted")
+    for cell in counted:
+        if cell not in used:
+            fail(f"--block-counted names {cell}, which no --block names")
+    block_notes = []
     blocks = {}
-    for entry in args.block:
-        cell, _, folder = entry.partition("=")
-        block_mw, _, block_corner = read_report(pathlib.Path(folder) / "report.json")
+    counted_mw = {}
+    for cell, (mw, block_corner, folder) in sorted(used.items()):
         if block_corner != corner and not args.block_other_corner:
             fail(f"block {cell} was run at corner {block_corner}, the level at {corner}")
-        if block_corner != corner:
-            progress(f"block {cell} counts at its corner {block_corner} figure, {block_mw:.4f} mW, in a level at {corner}")
-            OTHER_CORNER_NOTES.append(f"  {cell} counts at its own run's corner {block_corner} figure,"
-                                      f" {block_mw:.4f} mW, as the sign-off command counts it")
-        blocks[cell] = block_mw
+        blocks[cell] = mw
+        counted_mw[cell], counted_corner, counted_folder = counted.get(cell, used[cell])
+        block_notes.append(f"  {cell} counts with {mw:.4f} mW, power_mw of {folder} (corner {block_corner})")
+        if counted_folder != folder:
+            block_notes.append(f"    the sign-off command counted it with {counted_mw[cell]:.4f} mW, power_mw of"
+                               f" {counted_folder} (corner {counted_corner})")
+        progress(f"block {cell} counts with {mw:.4f} mW of {folder}, the command counted"
+                 f" {counted_mw[cell]:.4f} mW of {counted_folder}")
 
     # Read the cells that the table uses
     wanted = {row[0] for row in table.values()}
@@ -684,6 +703,7 @@ def main():
     # Split each instance into classes
     progress("splitting power into classes")
     matrix = collections.defaultdict(float)
+    replaced = collections.Counter()
     capped = 0
     capped_mw = 0.0
     for name, (cell, internal, switching, leakage, total) in table.items():
@@ -692,6 +712,7 @@ def main():
         dynamic = (internal + switching) * 1e3
         if unit == PARTITION_UNIT:
             matrix[(unit, "partitions")] += blocks[cell] + total * 1e3
+            replaced[cell] += 1
         elif unit == SRAM_UNIT:
             matrix[(unit, "SRAMs")] += total * 1e3 + float(macro_mw.get(cell, 0.0))
         elif cell in macros:
@@ -715,9 +736,10 @@ def main():
             matrix[(unit, "combinational")] += dynamic
             matrix[(unit, "leakage")] += leakage * 1e3
 
-    # Check the sums
+    # Check the sums against the command's, with the blocks as it counted them
     total_mw = sum(matrix.values())
     macro_mw_sum = sum(v for (u, c), v in matrix.items() if c in ("SRAMs", "partitions"))
+    exchange_mw = sum(replaced[cell] * (blocks[cell] - counted_mw[cell]) for cell in blocks)
     counts = collections.Counter(units.values())
     unit_order = [u for u, _ in UNITS[level]]
     unit_order = list(dict.fromkeys(unit_order + [SRAM_UNIT, tree_unit, FEEDTHROUGH_UNIT, PARTITION_UNIT, PHYSICAL_UNIT]))
@@ -752,8 +774,9 @@ def main():
     lines.append(f"    {capped} flip-flops capped at their internal power, {capped_mw:.4f} mW taken off the estimate")
     for cell in sorted(clock_energy):
         lines.append(f"    {cell}: {clock_energy[cell] * 1e15:.4f} fJ, {clock_source[cell]}")
-    lines.append("  SRAMs: table power plus the configuration's macro_mw each; partitions: each block's own run's power_mw")
-    lines.extend(OTHER_CORNER_NOTES)
+    lines.append("  SRAMs: table power plus the configuration's macro_mw each; partitions: each block's power_mw from"
+                 " the run named below")
+    lines.extend(block_notes)
     lines.append("")
 
     width = max(len(u) for u in unit_order + ["total"]) + 2
@@ -771,9 +794,16 @@ def main():
     lines.append(f"power_mw (report.json)          {power_mw:12.4f}")
     lines.append(f"macro_power_mw (report.json)    {macro_power_mw:12.4f}")
     lines.append(f"logic power                     {logic_mw:12.4f}")
-    lines.append(f"sum of classes                  {total_mw:12.4f}  (differs by {total_mw - power_mw:+.6f})")
-    lines.append(f"SRAMs and partitions            {macro_mw_sum:12.4f}  (differs by {macro_mw_sum - macro_power_mw:+.6f})")
+    if blocks:
+        lines.append(f"blocks' figures less counted    {exchange_mw:12.4f}  ("
+                     + ", ".join(f"{replaced[c]} x ({blocks[c]:.4f} - {counted_mw[c]:.4f})" for c in sorted(blocks)) + ")")
+        lines.append("  the two differences below are taken against the command's figures plus that line")
+    lines.append(f"sum of classes                  {total_mw:12.4f}  (differs by {total_mw - exchange_mw - power_mw:+.6f})")
+    lines.append(f"SRAMs and partitions            {macro_mw_sum:12.4f}  (differs by"
+                 f" {macro_mw_sum - exchange_mw - macro_power_mw:+.6f})")
     lines.append(f"logic by classes                {total_mw - macro_mw_sum:12.4f}")
+    if blocks:
+        lines.append(f"total with the blocks above     {total_mw:12.4f}")
     lines.append("")
 
     lines.append("Largest logic shares")
@@ -781,7 +811,7 @@ def main():
     for value, unit, name in shares[:10]:
         lines.append(f"  {value:9.4f} mW  {100 * value / logic_mw:5.1f}%  {unit} / {name}")
 
-    verdict = abs(total_mw - power_mw) <= 0.001 and abs(macro_mw_sum - macro_power_mw) <= 0.001
+    verdict = abs(total_mw - exchange_mw - power_mw) <= 0.001 and abs(macro_mw_sum - exchange_mw - macro_power_mw) <= 0.001
     lines.append("")
     lines.append("POWER REPORT " + ("PASS" if verdict else "FAIL"))
 
@@ -796,8 +826,8 @@ def main():
     print("\n".join(lines))
     progress(f"wrote {report_path} and {args.tsv}")
     if not verdict:
-        fail(f"the classes sum to {total_mw:.4f} mW against power_mw {power_mw:.4f} mW"
-             f" (macros {macro_mw_sum:.4f} against {macro_power_mw:.4f})")
+        fail(f"the classes sum to {total_mw - exchange_mw:.4f} mW against power_mw {power_mw:.4f} mW"
+             f" (macros {macro_mw_sum - exchange_mw:.4f} against {macro_power_mw:.4f}), with the blocks as counted")
 
 
 if __name__ == "__main__":
