@@ -369,6 +369,10 @@ def liberty_files(power_tcl):
 
 # Report
 
+def matrix_sum(matrix, name):
+    return sum(value for (_, kind), value in matrix.items() if kind == name)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Sum the sign-off power table by unit and class.")
     parser.add_argument("--level", required=True, choices=sorted(UNITS))
@@ -407,8 +411,8 @@ def main():
                 fail(f"{option} {entry}: give CELL=RUN")
             if cell in runs:
                 fail(f"{option} names block {cell} twice")
-            mw, _, block_corner = read_report(pathlib.Path(folder) / "report.json")
-            runs[cell] = (mw, block_corner, folder)
+            mw, block_macro_mw, block_corner = read_report(pathlib.Path(folder) / "report.json")
+            runs[cell] = (mw, block_corner, folder, block_macro_mw)
         return runs
 
     used = block_runs(args.block, "--block")
@@ -419,11 +423,11 @@ def main():
     block_notes = []
     blocks = {}
     counted_mw = {}
-    for cell, (mw, block_corner, folder) in sorted(used.items()):
+    for cell, (mw, block_corner, folder, _) in sorted(used.items()):
         if block_corner != corner and not args.block_other_corner:
             fail(f"block {cell} was run at corner {block_corner}, the level at {corner}")
         blocks[cell] = mw
-        counted_mw[cell], counted_corner, counted_folder = counted.get(cell, used[cell])
+        counted_mw[cell], counted_corner, counted_folder, _ = counted.get(cell, used[cell])
         block_notes.append(f"  {cell} counts with {mw:.4f} mW, power_mw of {folder} (corner {block_corner})")
         if counted_folder != folder:
             block_notes.append(f"    the sign-off command counted it with {counted_mw[cell]:.4f} mW, power_mw of"
@@ -804,6 +808,44 @@ def main():
     lines.append(f"logic by classes                {total_mw - macro_mw_sum:12.4f}")
     if blocks:
         lines.append(f"total with the blocks above     {total_mw:12.4f}")
+    lines.append("")
+
+    # Split by kind, each block by its own table
+    def kinds(rows):
+        split = [0.0, 0.0, 0.0]
+        for cell, internal, switching, leakage, _ in rows.values():
+            if cell not in macros and cell not in blocks:
+                split[0] += internal * 1e3
+                split[1] += switching * 1e3
+                split[2] += leakage * 1e3
+        return split
+
+    kind_rows = []
+    own = kinds(table)
+    own_srams = matrix_sum(matrix, "SRAMs")
+    kind_rows.append((f"{level} own cells", own, own_srams))
+    whole = list(own)
+    whole_srams = own_srams
+    for cell in sorted(blocks):
+        _, _, folder, block_macro_mw = used[cell]
+        block_table_path = pathlib.Path(folder) / "power" / "instances.tsv"
+        progress(f"reading {block_table_path}")
+        block = kinds(read_table(block_table_path))
+        if abs(sum(block) + block_macro_mw - blocks[cell]) > 0.001:
+            fail(f"{block_table_path}: logic {sum(block):.4f} mW and macros {block_macro_mw:.4f} mW"
+                 f" do not add up to the block's power_mw {blocks[cell]:.4f} mW")
+        kind_rows.append((f"{cell}, each of {replaced[cell]}", block, block_macro_mw))
+        whole = [w + replaced[cell] * b for w, b in zip(whole, block)]
+        whole_srams += replaced[cell] * block_macro_mw
+    if blocks:
+        kind_rows.append(("whole level", whole, whole_srams))
+    if abs(sum(whole) + whole_srams - total_mw) > 0.001:
+        fail(f"the split by kind adds up to {sum(whole) + whole_srams:.4f} mW against {total_mw:.4f} mW")
+    lines.append("By kind in mW (logic cells' internal, switching and leakage power; SRAMs at table power plus"
+                 " macro_mw, in a block its run's macro_power_mw)")
+    lines.append(f"{'':28}{'internal':>12}{'switching':>12}{'leakage':>12}{'SRAMs':>12}{'total':>12}")
+    for name, split, srams in kind_rows:
+        lines.append(f"{name:28}" + "".join(f"{v:12.4f}" for v in split) + f"{srams:12.4f}{sum(split) + srams:12.4f}")
     lines.append("")
 
     lines.append("Largest logic shares")
