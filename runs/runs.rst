@@ -638,3 +638,13 @@ this table.
      - 0
      - 3,915.3 partition cells, 5,726.3 top cells
      - 62
+   * - power check at TT, SS and FF on release 1.5's layouts
+     - zpr_group, zpr
+     - power report by unit, class and kind at each corner
+     - -
+     - -
+     - -
+     - -
+     - -
+     - block 261.948 mW (TT), 245.396 mW (SS), 288.263 mW (FF)
+     - 66
