@@ -144,11 +144,10 @@ POWER_INPUT_FILES = report.json power/power.tcl activity/activity.tcl
 power-inputs-%:
 	@rm -rf $(POWER_INPUTS_DIR)/$*
 	@mkdir -p $(POWER_INPUTS_DIR)/$*/power $(POWER_INPUTS_DIR)/$*/activity
-	@for file in $(POWER_INPUT_FILES) $$(cd $(POWER_RUN_$*) && ls power/macro*.lib); do \
-	  cp -p $(POWER_RUN_$*)/$$file $(POWER_INPUTS_DIR)/$*/$$file || exit 1; \
+	@for file in $(POWER_INPUT_FILES) power/instances.tsv $$(cd $(POWER_RUN_$*_tt) && ls power/macro*.lib); do \
+	  cp -p $(POWER_RUN_$*_tt)/$$file $(POWER_INPUTS_DIR)/$*/$$file || exit 1; \
 	done
-	@cp -p $(POWER_TABLE_$*) $(POWER_INPUTS_DIR)/$*/power/instances.tsv
-	@echo "power inputs: $(POWER_RUN_$*) copied to $(POWER_INPUTS_DIR)/$*"
+	@echo "power inputs: $(POWER_RUN_$*_tt) copied to $(POWER_INPUTS_DIR)/$*"
 
 # Utilization of the partition core at the floorplan, held to the target by
 # the floorplan checks, and of both levels at the end
@@ -180,7 +179,8 @@ HANDOFF_REPORTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),
 	report:scan_chains.rpt=$(SCAN_TABLE_DIR)/scan_chains.rpt \
 	report:sdc_readback.rpt=$(HANDOFF_SDC_DIR)/readback.rpt
 power_reports_of = report:power.rpt=$(POWER_DIR)/$(1)/power.rpt report:power.tsv=$(POWER_DIR)/$(1)/power.tsv \
-	report:power_ss.rpt=$(POWER_DIR)/$(1)_ss/power.rpt report:power_ss.tsv=$(POWER_DIR)/$(1)_ss/power.tsv
+	report:power_ss.rpt=$(POWER_DIR)/$(1)_ss/power.rpt report:power_ss.tsv=$(POWER_DIR)/$(1)_ss/power.tsv \
+	report:power_ff.rpt=$(POWER_DIR)/$(1)_ff/power.rpt report:power_ff.tsv=$(POWER_DIR)/$(1)_ff/power.tsv
 handoff: $(call check_inputs,gds-zpr_group views-zpr_group gds-zpr views-zpr spef-zpr latency-table view-arcs spare-table)
 	python3 scripts/handoff.py --out $(HANDOFF_DIR) \
 	  --level zpr_group gds=$(GROUP_LAYOUT)/final.gds lef=$(GROUP_VIEWS)/zpr_group.lef \
@@ -207,7 +207,8 @@ handoff: $(call check_inputs,gds-zpr_group views-zpr_group gds-zpr views-zpr spe
 SIGNOFF_STEPS = "gds-zpr_group views-zpr_group" "gds-zpr views-zpr" \
 	tree-balance flat-timing port-budgets clock-insertion view-arcs scan-table scan-sim spare-table \
 	"slvt-zpr_group slvt-zpr" hold-cells handoff-sdc sdc-readback utilization bench-seeds latency-table \
-	mutant-proofs power-zpr_group power-inputs-zpr_group signoff-zpr_group power-zpr power-inputs-zpr handoff signoff-zpr
+	mutant-proofs power-runs-zpr_group power-inputs-zpr_group signoff-zpr_group power-runs-zpr power-inputs-zpr power-activity \
+	handoff signoff-zpr
 
 signoff:
 	@status=0; \

@@ -650,3 +650,13 @@ this table.
      - -
      - -
      - 65
+   * - power check at TT, SS and FF on release 1.5's layouts
+     - zpr_group, zpr
+     - power report by unit, class and kind at each corner
+     - -
+     - -
+     - -
+     - -
+     - -
+     - block 261.948 mW (TT), 245.396 mW (SS), 288.263 mW (FF)
+     - 66

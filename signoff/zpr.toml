@@ -36,9 +36,18 @@ max = 6200.7
 [[fault]]
 name = "power_table_sum"
 build = "python3 tests/faults/top_power_sum.py"
-command = "make power-report-zpr CHECK_ONLY=1 POWER_RUN_zpr=build/power_inputs/zpr"
+command = "make power-report-zpr CHECK_ONLY=1 POWER_RUN_zpr_tt=build/power_inputs/zpr POWER_RUN_zpr_group_tt=build/power_inputs/zpr_group"
 says = "the classes sum to"
-needs = ["build/power_inputs/zpr/power/*", "build/power_inputs/zpr/activity/activity.tcl", "build/zpr/layout/final.v"]
+needs = ["build/power_inputs/zpr/power/*", "build/power_inputs/zpr/activity/activity.tcl", "build/zpr/layout/final.v",
+  "build/power_inputs/zpr_group/power/*", "build/power_inputs/zpr_group/activity/activity.tcl"]
+
+[[fault]]
+name = "activity_clock"
+build = "python3 tests/faults/top_activity_clock.py"
+command = "make power-activity CHECK_ONLY=1 POWER_RUN_zpr_tt=build/power_inputs/zpr POWER_RUN_zpr_group_tt=build/power_inputs/zpr_group"
+says = "no activity for the clock port clk"
+needs = ["build/power_inputs/zpr/power/*", "build/power_inputs/zpr/activity/activity.tcl",
+  "build/power_inputs/zpr_group/power/*", "build/power_inputs/zpr_group/activity/activity.tcl"]
 
 [[fault]]
 name = "tree_insertion"

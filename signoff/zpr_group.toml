@@ -77,7 +77,7 @@ min = 0.010
 [[fault]]
 name = "power_table_ghost"
 build = "python3 tests/faults/group_power_ghost.py"
-command = "make power-report-zpr_group CHECK_ONLY=1 POWER_RUN_zpr_group=build/power_inputs/zpr_group"
+command = "make power-report-zpr_group CHECK_ONLY=1 POWER_RUN_zpr_group_tt=build/power_inputs/zpr_group"
 says = "instances of the table are not in the netlist"
 needs = ["build/power_inputs/zpr_group/power/*", "build/power_inputs/zpr_group/activity/activity.tcl",
   "build/zpr_group/layout/final.v"]
