@@ -502,3 +502,37 @@ def config_write_refused(address, data, gate_en, status):
         return True
     return address == REG_CTRL and (data >> GATE_EN_BIT) & 1 != gate_en
 
+
+
+# Counter carry and the cycle that decides an access
+COUNTER_HALF = 1 << 16
+
+
+def carry_cycles(steps):
+    """Cycles in which a counter's carry moves up, from a cleared counter.
+
+    steps[c] is the count added in cycle c. The low half takes it at the end
+    of that cycle, and a carry out of the low half moves up in the next one.
+    """
+    low = 0
+    cycles = []
+    for cycle, step in enumerate(steps):
+        low += step
+        if low >= COUNTER_HALF:
+            low -= COUNTER_HALF
+            cycles.append(cycle + 1)
+    return cycles
+
+
+def access_cycle(seen, carries):
+    """The cycle in which the registers take an access first seen in cycle seen."""
+    cycle = seen
+    while cycle in carries:
+        cycle += 1
+    return cycle
+
+
+def config_write_decision(address, data, gate_en, status, seen, carries=()):
+    """(cycle, refused) of a write, where status(cycle) is STATUS in that cycle."""
+    cycle = access_cycle(seen, set(carries))
+    return cycle, config_write_refused(address, data, gate_en, status(cycle))

@@ -347,3 +347,47 @@ def test_other_registers_never_locked():
 def test_id_revision():
     assert m.ID_VALUE & 0xFF == 1
 
+
+
+# counter carry and the deciding cycle
+def test_carry_after_a_half_of_single_steps():
+    assert m.carry_cycles([1] * (m.COUNTER_HALF - 1)) == []
+    assert m.carry_cycles([1] * m.COUNTER_HALF) == [m.COUNTER_HALF]
+    assert m.carry_cycles([0] + [1] * m.COUNTER_HALF + [1] * 5) == [m.COUNTER_HALF + 1]
+
+
+def test_carry_from_wide_steps():
+    steps = [8] * (m.COUNTER_HALF // 8)
+    assert m.carry_cycles(steps) == [m.COUNTER_HALF // 8]
+    assert m.carry_cycles([7] * 9363 + [2]) == [9363]
+
+
+def test_access_waits_out_a_carry():
+    assert m.access_cycle(10, set()) == 10
+    assert m.access_cycle(10, {10}) == 11
+    assert m.access_cycle(10, {9, 11}) == 10
+
+
+def test_status_of_the_later_cycle_refuses():
+    def rising(cycle):
+        return 0x0001 if cycle >= 11 else 0
+
+    assert m.config_write_decision(m.REG_CFG, 0x5A, 1, rising, 10) == (10, False)
+    assert m.config_write_decision(m.REG_CFG, 0x5A, 1, rising, 10, [10]) == (11, True)
+    assert m.config_write_decision(m.REG_CTRL, 0x0, 1, rising, 10, [10]) == (11, True)
+
+
+def test_status_of_the_later_cycle_takes():
+    def falling(cycle):
+        return 0x0400 | 0x10000 if cycle < 11 else 0x10000
+
+    assert m.config_write_decision(m.REG_CFG, 0x5A, 1, falling, 10) == (10, True)
+    assert m.config_write_decision(m.REG_CFG, 0x5A, 1, falling, 10, [10]) == (11, False)
+    assert m.config_write_decision(m.REG_CTRL, 0x1, 1, falling, 10, [10]) == (11, False)
+
+
+def test_ctrl_keeping_gate_en_ignores_the_carry():
+    def busy(cycle):
+        return 0x00FF
+
+    assert m.config_write_decision(m.REG_CTRL, 0x2, 1, busy, 10, [10]) == (11, False)
