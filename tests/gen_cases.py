@@ -1742,6 +1742,234 @@ def cfg_lock_timing(waves, dispatch_races=DISPATCH_RACES,
     return run
 
 
+# Register cases that follow a run's own case: the procedure taking its retry,
+# and writes aimed at the cycle of a counter carry
+
+OP_STREAM = 0x70
+OP_PROBE = 0x71
+OP_AIM = 0x72
+OP_RETRY = 0x73
+
+COUNTERS = range(PIXELS_DONE, BANK_CONFLICTS + 4, 4)
+
+# clk cycles from the start of the STATUS read to the last descriptor, after
+# the cycle of the read and well ahead of the write that follows it
+RETRY_OFFSET = 50
+RETRY_ENABLE_WRITE = 1 << 12
+
+PROBE_FALL = 1
+AIM_REFUSED = 1 << 4
+PROBES = 6
+
+
+def clear_counters(run):
+    for address in COUNTERS:
+        run.write(address, 0)
+
+
+def held_pixel(run, model, ch, number, w, peaks, state):
+    """A complete pixel whose last descriptor the control thread sends."""
+    wave = run.waves[w]
+    s = ChannelScript(run, model, ch)
+    first = s.pixel(number, w)
+    s.after(first + 16)
+    words = descriptors_for(ch, number, wave.up_bins[:peaks], wave.down_bins[:peaks])
+    pixel = model.pixel_start(ch, number, wave.samples)
+    for word in words[:-1]:
+        s.send(word)
+        model.descriptor(word)
+    model.descriptor(words[-1])
+    model.pixel_complete(ch)
+    token = run.token()
+    run.peaks(ch, OP_SET_TOKEN, token)
+    state["ends"].append((ch, s.sent, token))
+    return pixel, words[-1]
+
+
+def wait_held(run, state):
+    for ch, end, token in state["ends"]:
+        run.control(OP_WAIT_SAMPLES, ch, end)
+        run.control(OP_WAIT_TOKEN, token)
+    state["ends"] = []
+
+
+def cfg_retry(waves):
+    run = Run("cfg_retry", waves)
+    model = m.Dispatcher()
+    old_value, new_value = CFG_RESET, cfg_value(10, 5)
+    run.control(OP_WATCHDOG, b=40000)
+    run.control(OP_PTS_READY, 1)
+    run.label("retry")
+    run.read(CTRL, CTRL_RESET, 0x3)
+    run.read(CFG, old_value, 0xFF)
+    clear_counters(run)
+    retried, later, gated = (3, 0x31), (4, 0x41), (5, 0x51)
+    run.pixel_label(*retried, "CFG retry")
+    run.pixel_label(*later, "after retry")
+    run.pixel_label(*gated, "gate retry")
+
+    # four jobs dispatched after a read of STATUS that shows 0
+    state = {"ends": []}
+    pixel, closing = held_pixel(run, model, *retried, 5, 4, state)
+    differ(pixel, old_value, new_value)
+    run.expect_pixel(pixel)
+    status = 1 << (8 + pixel.channel) | (1 << pixel.jobs) - 1
+    assert not m.config_write_refused(m.REG_CFG, new_value, 1, 0)
+    assert m.config_write_refused(m.REG_CFG, new_value, 1, status)
+    assert m.config_write_refused(m.REG_CTRL, 0x0, 1, status)
+    wait_held(run, state)
+    run.poll_clear(STATUS, STATUS_LOCK, 20000)
+    run.control(OP_RETRY, RETRY_OFFSET | pixel.jobs << 8 | RETRY_ENABLE_WRITE,
+                CFG << 16 | old_value << 8 | new_value, closing)
+    run.control(OP_WAIT_EXPECT, pixel.channel, run.expected_count(pixel.channel))
+    model.release(pixel)
+    run.state_shift, run.cost_shift = cfg_fields(new_value)
+    written = run.token()
+    run.control(OP_SET_TOKEN, written)
+
+    # a later pixel runs under the value that the retry wrote
+    ch, number = later
+    wave = waves[6]
+    run.channel(ch, OP_WAIT_TOKEN, written)
+    run.peaks(ch, OP_WAIT_TOKEN, written)
+    s = ChannelScript(run, model, ch)
+    first = s.pixel(number, 6)
+    s.after(first + 16)
+    pixel = model.pixel_start(ch, number, wave.samples)
+    for word in descriptors_for(ch, number, wave.up_bins[:2], wave.down_bins[:3]):
+        s.send(word)
+        model.descriptor(word)
+    model.pixel_complete(ch)
+    differ(pixel, old_value, new_value)
+    run.expect_pixel(pixel)
+    model.release(pixel)
+    run.control(OP_WAIT_EXPECT, ch, run.expected_count(ch))
+
+    # the same for gate_en, with enable kept
+    run.label("gate retry")
+    pixel, closing = held_pixel(run, model, *gated, 7, 3, state)
+    run.expect_pixel(pixel)
+    status = 1 << (8 + pixel.channel) | (1 << pixel.jobs) - 1
+    assert m.config_write_refused(m.REG_CTRL, 0x1, 1, status)
+    wait_held(run, state)
+    run.poll_clear(STATUS, STATUS_LOCK, 20000)
+    run.control(OP_RETRY, RETRY_OFFSET | pixel.jobs << 8,
+                CTRL << 16 | CTRL_RESET << 8 | 0x1, closing)
+    run.control(OP_WAIT_EXPECT, pixel.channel, run.expected_count(pixel.channel))
+    model.release(pixel)
+    run.poll_clear(STATUS, STATUS_LOCK, 20000)
+    run.write(CTRL, CTRL_RESET)
+    run.write(CFG, old_value)
+    run.read(CFG, old_value, 0xFF)
+    run.control(OP_WAIT_CYCLES, b=100)
+    run.read_counters(model.counters, run.total_expected(), run.jobs)
+    run.read(STATUS, 0)
+    run.end_threads()
+    return run
+
+
+# old value, then the value refused and the value taken at a carry
+CARRY_VALUES = {CFG: (CFG_RESET, cfg_value(10, 5), cfg_value(9, 3)),
+                CTRL: (CTRL_RESET, 0x0, 0x1)}
+
+
+def carry_case(waves, register):
+    run = Run("carry_cfg" if register == CFG else "carry_ctrl", waves)
+    model = m.Dispatcher()
+    old_value, refused_value, taken_value = CARRY_VALUES[register]
+    address = m.REG_CFG if register == CFG else m.REG_CTRL
+    run.control(OP_WATCHDOG, b=2 * m.COUNTER_HALF + 40000)
+    run.control(OP_PTS_READY, 0)
+    run.label("carry")
+    run.read(CTRL, CTRL_RESET, 0x3)
+    run.read(CFG, CFG_RESET, 0xFF)
+    clear_counters(run)
+
+    # a complete pixel on each channel, the last one for the aimed writes
+    state = {"ends": []}
+    held = []
+    for ch in range(PROBES + 1):
+        number = 0xC0 + ch
+        run.pixel_label(ch, number, "probe" if ch < PROBES else "carry")
+        pixel, closing = held_pixel(run, model, ch, number, (2 * ch + 1) % TONE_WAVES, 3, state)
+        run.expect_pixel(pixel)
+        held.append((pixel, closing))
+    aimed, aimed_closing = held[-1]
+    if register == CFG:
+        differ(aimed, old_value, refused_value)
+    wait_held(run, state)
+
+    # The write is seen in cycle 0, with a carry in that cycle, and STATUS
+    # changes from cycle 0 to cycle 1: the model decides each write.
+    lock = 1 << (8 + aimed.channel)
+
+    def rising(cycle):
+        return 0 if cycle < 1 else 1 | lock
+
+    def falling(cycle):
+        return lock | PTS_WAITING if cycle < 1 else PTS_WAITING
+
+    carries = m.carry_cycles([1] * m.COUNTER_HALF)
+    assert carries == [m.COUNTER_HALF]
+    refused = m.config_write_decision(address, refused_value, 1, rising, 0, [0])
+    taken = m.config_write_decision(address, taken_value, 1, falling, 0, [0])
+    assert refused == (1, True) and taken == (1, False)
+    assert not m.config_write_decision(address, refused_value, 1, rising, 0)[1]
+    assert m.config_write_decision(address, taken_value, 1, falling, 0)[1]
+
+    # find the cycles of the STATUS edges, a pixel for each probe
+    run.control(OP_STREAM, 1, m.COUNTER_HALF)
+    jobs = 0
+    for pixel, closing in held[:-1]:
+        ch = pixel.channel
+        run.poll_clear(STATUS, STATUS_LOCK, 20000)
+        run.control(OP_PROBE, ch << 8, 0, closing)
+        jobs += pixel.jobs
+        run.control(OP_APB_POLL, JOBS_DONE, jobs, 20000)
+        run.control(OP_WAIT_CYCLES, b=300)
+        run.control(OP_PROBE, PROBE_FALL | ch << 8)
+        run.control(OP_WAIT_EXPECT, ch, run.expected_count(ch))
+        run.control(OP_PTS_READY, 0)
+        model.release(pixel)
+
+    # refused: the pixel is dispatched in the cycle of the carry
+    ch = aimed.channel
+    operands = register << 16 | old_value << 8
+    run.label("carry busy")
+    run.poll_clear(STATUS, STATUS_LOCK, 20000)
+    run.control(OP_AIM, AIM_REFUSED * refused[1] | ch << 8, operands | refused_value,
+                aimed_closing)
+    jobs += aimed.jobs
+    run.control(OP_APB_POLL, JOBS_DONE, jobs, 20000)
+    run.control(OP_WAIT_CYCLES, b=300)
+    run.read(STATUS, lock, STATUS_LOCK)
+
+    # taken: its last record leaves in the cycle of the next carry
+    run.label("carry clear")
+    run.control(OP_AIM, PROBE_FALL | AIM_REFUSED * taken[1] | ch << 8, operands | taken_value)
+    run.control(OP_WAIT_EXPECT, ch, run.expected_count(ch))
+    model.release(aimed)
+    run.poll_clear(STATUS, STATUS_LOCK, 20000)
+    mask = 0x3 if register == CTRL else 0xFF
+    run.read(register, taken_value, mask)
+    run.write(register, old_value)
+    run.read(register, old_value, mask)
+    run.control(OP_STREAM, 0)
+
+    # both carries reached the high half of DESC_DISCARDED
+    run.control(OP_WAIT_CYCLES, b=100)
+    run.read(PIXELS_DONE, model.counters["PIXELS_DONE"])
+    run.read(PIXELS_DROPPED, 0)
+    run.read(DESC_DISCARDED, 2 << 16, 0xFFFF0000)
+    run.read(PEAKS_DISCARDED, 0)
+    run.read(POINTS_SENT, run.total_expected())
+    run.read(JOBS_DONE, run.jobs)
+    run.read(BANK_CONFLICTS, 0)
+    run.read(STATUS, 0)
+    run.end_threads()
+    return run
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Write the testbench's stimulus and expected points.")
@@ -1766,6 +1994,9 @@ def main():
         lambda: turnaround(waves),
         lambda: cfg_lock(waves),
         lambda: cfg_lock_timing(waves),
+        lambda: cfg_retry(waves),
+        lambda: carry_case(waves, CFG),
+        lambda: carry_case(waves, CTRL),
     )
     for build in builders:
         run = build()
