@@ -574,7 +574,10 @@ configuration while jobs run (below).
        arrived, bits 31:16 results counted from group g
 
 Counters are 32 bits wide and wrap. A write to a counter clears it, whatever
-the data, and wins over an increment in the same cycle.
+the data, and wins over an increment in the same cycle. Each counter adds in
+two 16-bit halves, and a carry out of the lower half moves up in the next
+cycle. A counter cleared by a write therefore has its first carry moving in
+the cycle after the one in which it counts its 65,536th event.
 
 ``gate_en`` controls only the unit clock gates, which close the lanes, the
 fit unit, the coefficient generator, an ingest channel or the pairing unit
