@@ -1878,6 +1878,7 @@ def carry_case(waves, register):
     model = m.Dispatcher()
     old_value, refused_value, taken_value = CARRY_VALUES[register]
     address = m.REG_CFG if register == CFG else m.REG_CTRL
+    mask = 0x3 if register == CTRL else 0xFF
     run.control(OP_WATCHDOG, b=2 * m.COUNTER_HALF + 40000)
     run.control(OP_PTS_READY, 0)
     run.label("carry")
@@ -1885,42 +1886,40 @@ def carry_case(waves, register):
     run.read(CFG, CFG_RESET, 0xFF)
     clear_counters(run)
 
-    # a complete pixel on each channel, the last one for the aimed writes
+    # a complete pixel on each channel, the last two for the aimed writes
     state = {"ends": []}
     held = []
-    for ch in range(PROBES + 1):
+    for ch in range(m.CHANNELS):
         number = 0xC0 + ch
         run.pixel_label(ch, number, "probe" if ch < PROBES else "carry")
         pixel, closing = held_pixel(run, model, ch, number, (2 * ch + 1) % TONE_WAVES, 3, state)
         run.expect_pixel(pixel)
         held.append((pixel, closing))
-    aimed, aimed_closing = held[-1]
+    (emptied, emptied_closing), (dispatched, dispatched_closing) = held[PROBES:]
     if register == CFG:
-        differ(aimed, old_value, refused_value)
+        differ(dispatched, old_value, refused_value)
     wait_held(run, state)
 
     # The write is seen in cycle 0, with a carry in that cycle, and STATUS
     # changes from cycle 0 to cycle 1: the model decides each write.
-    lock = 1 << (8 + aimed.channel)
+    def falling(cycle):
+        return 1 << (8 + emptied.channel) | PTS_WAITING if cycle < 1 else PTS_WAITING
 
     def rising(cycle):
-        return 0 if cycle < 1 else 1 | lock
-
-    def falling(cycle):
-        return lock | PTS_WAITING if cycle < 1 else PTS_WAITING
+        return 0 if cycle < 1 else 1 | 1 << (8 + dispatched.channel)
 
     carries = m.carry_cycles([1] * m.COUNTER_HALF)
     assert carries == [m.COUNTER_HALF]
-    refused = m.config_write_decision(address, refused_value, 1, rising, 0, [0])
     taken = m.config_write_decision(address, taken_value, 1, falling, 0, [0])
-    assert refused == (1, True) and taken == (1, False)
-    assert not m.config_write_decision(address, refused_value, 1, rising, 0)[1]
+    refused = m.config_write_decision(address, refused_value, 1, rising, 0, [0])
+    assert taken == (1, False) and refused == (1, True)
     assert m.config_write_decision(address, taken_value, 1, falling, 0)[1]
+    assert not m.config_write_decision(address, refused_value, 1, rising, 0)[1]
 
     # find the cycles of the STATUS edges, a pixel for each probe
     run.control(OP_STREAM, 1, m.COUNTER_HALF)
     jobs = 0
-    for pixel, closing in held[:-1]:
+    for pixel, closing in held[:PROBES]:
         ch = pixel.channel
         run.poll_clear(STATUS, STATUS_LOCK, 20000)
         run.control(OP_PROBE, ch << 8, 0, closing)
@@ -1931,28 +1930,36 @@ def carry_case(waves, register):
         run.control(OP_WAIT_EXPECT, ch, run.expected_count(ch))
         run.control(OP_PTS_READY, 0)
         model.release(pixel)
-
-    # refused: the pixel is dispatched in the cycle of the carry
-    ch = aimed.channel
     operands = register << 16 | old_value << 8
+
+    # taken: a pixel's last record leaves in the cycle of the first carry
+    ch = emptied.channel
+    run.label("carry clear")
+    run.poll_clear(STATUS, STATUS_LOCK, 20000)
+    run.control(OP_PROBE, ch << 8, 0, emptied_closing)
+    jobs += emptied.jobs
+    run.control(OP_APB_POLL, JOBS_DONE, jobs, 20000)
+    run.control(OP_WAIT_CYCLES, b=300)
+    run.read(STATUS, 1 << (8 + ch), STATUS_LOCK)
+    run.control(OP_AIM, PROBE_FALL | AIM_REFUSED * taken[1] | ch << 8, operands | taken_value)
+    run.control(OP_WAIT_EXPECT, ch, run.expected_count(ch))
+    model.release(emptied)
+    run.poll_clear(STATUS, STATUS_LOCK, 20000)
+    run.read(register, taken_value, mask)
+    run.write(register, old_value)
+    run.read(register, old_value, mask)
+
+    # refused: a pixel is dispatched in the cycle of the second carry
+    ch = dispatched.channel
     run.label("carry busy")
     run.poll_clear(STATUS, STATUS_LOCK, 20000)
     run.control(OP_AIM, AIM_REFUSED * refused[1] | ch << 8, operands | refused_value,
-                aimed_closing)
-    jobs += aimed.jobs
+                dispatched_closing)
+    jobs += dispatched.jobs
     run.control(OP_APB_POLL, JOBS_DONE, jobs, 20000)
-    run.control(OP_WAIT_CYCLES, b=300)
-    run.read(STATUS, lock, STATUS_LOCK)
-
-    # taken: its last record leaves in the cycle of the next carry
-    run.label("carry clear")
-    run.control(OP_AIM, PROBE_FALL | AIM_REFUSED * taken[1] | ch << 8, operands | taken_value)
     run.control(OP_WAIT_EXPECT, ch, run.expected_count(ch))
-    model.release(aimed)
+    model.release(dispatched)
     run.poll_clear(STATUS, STATUS_LOCK, 20000)
-    mask = 0x3 if register == CTRL else 0xFF
-    run.read(register, taken_value, mask)
-    run.write(register, old_value)
     run.read(register, old_value, mask)
     run.control(OP_STREAM, 0)
 
@@ -1968,7 +1975,6 @@ def carry_case(waves, register):
     run.read(STATUS, 0)
     run.end_threads()
     return run
-
 
 def main():
     parser = argparse.ArgumentParser(
