@@ -638,3 +638,13 @@ this table.
      - 0
      - 3,915.3 partition cells, 5,726.3 top cells
      - 62
+   * - register cases: the procedure's retry, writes aimed at a counter carry
+     - zpr
+     - bench runs only (lock, design, bench), every run passing at seeds 1 to 3 at both levels
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 63
