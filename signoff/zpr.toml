@@ -31,6 +31,20 @@ max = 8.888
 figure = "cell_area_um2"
 max = 6200.7
 
+# Faults of the registers that only the bench's retry and carry cases
+# catch or were written to catch
+[[fault]]
+patch = "tests/faults/lock_status_before_carry.patch"
+fails = "bench:run/test=cfg_lock"
+
+[[fault]]
+patch = "tests/faults/refusal_kept.patch"
+fails = "bench:run/test=cfg_lock"
+
+[[fault]]
+patch = "tests/faults/refused_ctrl_enable.patch"
+fails = "bench:run/test=cfg_lock"
+
 # Faults planted in the top's files, each caught by an own check of make
 # signoff. CHECK_ONLY=1 runs a check on the files already built.
 [[fault]]
