@@ -55,7 +55,8 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_cross",
-      "+test=registers"
+      "+test=registers",
+      "+test=group_ready"
     ]
   },
   "spec": "doc/interface.rst",

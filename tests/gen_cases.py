@@ -1742,6 +1742,69 @@ def cfg_lock_timing(waves, dispatch_races=DISPATCH_RACES,
     return run
 
 
+# job_ready of a group in its first pass
+
+# Channels and jobs of the burst: eight jobs fill the groups from group 1 to
+# group 0, and the ninth waits for a group in pass two.
+READY_BURST = ((0, 4), (1, 4), (2, 1))
+READY_WARM_CHANNEL = 3
+
+
+def group_ready(waves):
+    run = Run("group_ready", waves)
+    model = m.Dispatcher()
+    run.control(OP_WATCHDOG, b=40000)
+    run.control(OP_PTS_READY, 1)
+    burst = run.token()
+
+    # move the round robin to group 0 with one job
+    ch = READY_WARM_CHANNEL
+    s = ChannelScript(run, model, ch)
+    first = s.pixel(0x40, ch)
+    s.after(first + 8)
+    wave = waves[ch]
+    pixel = model.pixel_start(ch, 0x40, wave.samples)
+    for word in descriptors_for(ch, 0x40, wave.up_bins[:1], wave.down_bins[:1]):
+        s.send(word)
+        model.descriptor(word)
+    model.pixel_complete(ch)
+    run.expect_pixel(pixel)
+    model.release(pixel)
+    run.control(OP_WAIT_RECORDS, b=run.total_expected())
+    run.control(OP_WAIT_CYCLES, b=100)
+    run.control(OP_SET_TOKEN, burst)
+
+    # Start the burst's pixels together, the single job last, with every
+    # descriptor early, so that they become ready in channel order.
+    pixels = []
+    for k, (ch, jobs) in enumerate(READY_BURST):
+        s = ChannelScript(run, model, ch)
+        run.channel(ch, OP_WAIT_TOKEN, burst)
+        s.idle(1 + 8 * k)
+        number = 0x48 + ch
+        first = s.pixel(number, ch)
+        s.after(first + 8)
+        wave = waves[ch]
+        pixels.append(model.pixel_start(ch, number, wave.samples))
+        for word in descriptors_for(ch, number, wave.up_bins[:jobs], wave.down_bins[:jobs]):
+            s.send(word)
+            model.descriptor(word)
+    for pixel in pixels:
+        model.pixel_complete(pixel.channel)
+        run.expect_pixel(pixel)
+        model.release(pixel)
+
+    # Group 0 started its burst job last, so a group that reached pass two
+    # before it took the ninth job
+    run.control(OP_WAIT_RECORDS, b=run.total_expected())
+    run.control(OP_WAIT_CYCLES, b=100)
+    run.label("group 0 jobs")
+    run.read(LATENCY, 2 << 16, 0xFFFF0000)
+    run.read_counters(model.counters, run.total_expected(), run.jobs)
+    run.end_threads()
+    return run
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Write the testbench's stimulus and expected points.")
@@ -1766,6 +1829,7 @@ def main():
         lambda: turnaround(waves),
         lambda: cfg_lock(waves),
         lambda: cfg_lock_timing(waves),
+        lambda: group_ready(waves),
     )
     for build in builders:
         run = build()
