@@ -1745,9 +1745,12 @@ def cfg_lock_timing(waves, dispatch_races=DISPATCH_RACES,
 # job_ready of a group in its first pass
 
 # Channels and jobs of the burst: eight jobs fill the groups from group 1 to
-# group 0, and the ninth waits for a group in pass two.
+# group 0, and the ninth waits for a group in pass two. STATUS is read while
+# every group runs its first pass, about 300 cycles after the burst's pixels
+# are complete and 2,000 before the first group reaches pass two.
 READY_BURST = ((0, 4), (1, 4), (2, 1))
 READY_WARM_CHANNEL = 3
+READY_STATUS_WAIT = 1200
 
 
 def group_ready(waves):
@@ -1777,12 +1780,14 @@ def group_ready(waves):
     # Start the burst's pixels together, the single job last, with every
     # descriptor early, so that they become ready in channel order.
     pixels = []
+    sent = 0
     for k, (ch, jobs) in enumerate(READY_BURST):
         s = ChannelScript(run, model, ch)
         run.channel(ch, OP_WAIT_TOKEN, burst)
         s.idle(1 + 8 * k)
         number = 0x48 + ch
         first = s.pixel(number, ch)
+        sent = s.sent
         s.after(first + 8)
         wave = waves[ch]
         pixels.append(model.pixel_start(ch, number, wave.samples))
@@ -1793,6 +1798,14 @@ def group_ready(waves):
         model.pixel_complete(pixel.channel)
         run.expect_pixel(pixel)
         model.release(pixel)
+
+    # The ninth job is the last channel's only one, so its channel bit in
+    # STATUS stays clear until a group reaches pass two
+    last = READY_BURST[-1][0]
+    run.control(OP_WAIT_SAMPLES, last, sent)
+    run.control(OP_WAIT_CYCLES, b=READY_STATUS_WAIT)
+    run.label("ninth job")
+    run.read(STATUS, 0xFF | 3 << 8, 0xFF | 7 << 8)
 
     # Group 0 started its burst job last, so a group that reached pass two
     # before it took the ninth job
