@@ -35,6 +35,7 @@ def main():
     parser.add_argument("--lib", action="append", required=True, help="Liberty files")
     parser.add_argument("--reset", required=True, help="reset input, NAME=LEVEL")
     parser.add_argument("--clock", required=True)
+    parser.add_argument("--context", help="a module around the one mutated, which is then the top of both sides")
     parser.add_argument("--expect", choices=["equivalent", "different"], default="equivalent")
     parser.add_argument("--threads", default="4")
     parser.add_argument("--out", required=True)
@@ -62,16 +63,39 @@ def main():
         handle.write(mutated)
     print(f"mutant equivalence: {args.file}:{args.line}: '{text}' becomes '{mutant}'")
 
+    # Put both in the same context, the mutated copy under its own name
+    top = args.module
+    reference_files = [os.path.realpath(args.file)]
+    mutant_files = [mutant_file]
+    if args.context:
+        with open(args.context) as handle:
+            context = handle.read()
+        declared = re.findall(r"^module\s+(\w+)", context, re.M)
+        if len(declared) != 1:
+            return fail(f"{args.context} does not declare exactly one module")
+        top = declared[0]
+        context_mutant, placed = re.subn(rf"^(\s*){args.module}(\s+\w+\s*\()", rf"\g<1>{args.module}_mutant\g<2>",
+                                         context, flags=re.M)
+        if placed != 1:
+            return fail(f"{args.context} does not place {args.module} exactly once")
+        context_mutant = re.sub(rf"\bmodule\s+{top}\b", f"module {top}_mutant", context_mutant)
+        context_mutant_file = os.path.join(work, "in", f"{top}_mutant.sv")
+        with open(context_mutant_file, "w") as handle:
+            handle.write(context_mutant)
+        reference_files.append(os.path.realpath(args.context))
+        mutant_files.append(context_mutant_file)
+        print(f"mutant equivalence: in the context {top} of {args.context}")
+
     # reference from the RTL, netlist from the mutated copy
     packages = [os.path.realpath(path) for path in args.package]
     libs = [os.path.realpath(path) for path in args.lib]
     lib_options = [option for lib in libs for option in ("--lib", lib)]
-    status = run(["gatesyn", "ref", "--top", args.module, *lib_options, "-o", os.path.join(work, "in", "ref.v"),
-                  *packages, os.path.realpath(args.file)], os.path.join(work, "ref.log"))
+    status = run(["gatesyn", "ref", "--top", top, *lib_options, "-o", os.path.join(work, "in", "ref.v"),
+                  *packages, *reference_files], os.path.join(work, "ref.log"))
     if status != 0:
         return fail(f"the reference was not written, see {work}/ref.log")
-    status = run(["gatesyn", "--top", f"{args.module}_mutant", *lib_options, "--threads", args.threads,
-                  "--same-polarity", "-o", os.path.join(work, "in", "mutant.v"), *packages, mutant_file],
+    status = run(["gatesyn", "--top", f"{top}_mutant", *lib_options, "--threads", args.threads,
+                  "--same-polarity", "-o", os.path.join(work, "in", "mutant.v"), *packages, *mutant_files],
                  os.path.join(work, "synth.log"))
     if status != 0:
         return fail(f"the mutated copy was not synthesized, see {work}/synth.log")
@@ -83,8 +107,8 @@ def main():
         handle.write(f"""input_paths:
   - ['in/ref.v']
   - ['in/mutant.v']
-verilog_design1_top: '{args.module}'
-verilog_design2_top: '{args.module}_mutant'
+verilog_design1_top: '{top}'
+verilog_design2_top: '{top}_mutant'
 liberty_files: [{lib_list}]
 mode: reset
 reset: {{{name}: {level}}}

@@ -116,16 +116,26 @@ xcheck:
 .PHONY: xcheck
 
 # Equivalence after reset of a mutant that the sign-off draw left as a
-# survivor, and of a different mutant of the same term, which must fail.
+# survivor, and of a different mutant of the same term, which must fail. A
+# context module around the mutated one holds what its neighbours guarantee,
+# and is the top of both sides.
 MUTANT_EQUIV = python3 tools/mutant_equiv.py --package $(PACKAGE_RTL) --package $(RTL_DIR)/zpr_clock_gate.sv $(addprefix --lib ,$(SYNTH_LIBS)) \
-	--threads $(THREADS) --reset reset_n=0 --clock clk
+	--threads $(THREADS)
+CORE_RESET = --reset reset_n=0 --clock clk
+APB_RESET = --reset rst_n=0 --clock pclk --package $(RTL_DIR)/zpr_sync.sv
 
 mutant-proofs: $(SYNTH_LIBS)
-	$(MUTANT_EQUIV) --module zpr_group_ctrl --file $(RTL_DIR)/zpr_group_ctrl.sv --line 110 \
+	$(MUTANT_EQUIV) $(CORE_RESET) --module zpr_group_ctrl --file $(RTL_DIR)/zpr_group_ctrl.sv --line 110 \
 	  --change "run_valid && !run_down" "run_valid && 1'b1" --out build/mutant_proofs/group_ctrl_110
-	$(MUTANT_EQUIV) --module zpr_group_ctrl --file $(RTL_DIR)/zpr_group_ctrl.sv --line 110 \
+	$(MUTANT_EQUIV) $(CORE_RESET) --module zpr_group_ctrl --file $(RTL_DIR)/zpr_group_ctrl.sv --line 110 \
 	  --change "run_valid && !run_down" "run_valid && 1'b0" --expect different \
 	  --out build/mutant_proofs/group_ctrl_110_different
+	$(MUTANT_EQUIV) $(APB_RESET) --module zpr_apb --file $(RTL_DIR)/zpr_apb.sv --line 116 \
+	  --change "if (!request) begin" "request_wdata <= wdata_in; if (!request) begin" \
+	  --context tb/proof/zpr_apb_context.sv --out build/mutant_proofs/apb_116
+	$(MUTANT_EQUIV) $(APB_RESET) --module zpr_apb --file $(RTL_DIR)/zpr_apb.sv --line 119 \
+	  --change "request_wdata <= wdata_in;" "request_wdata <= request_wdata;" --expect different \
+	  --context tb/proof/zpr_apb_context.sv --out build/mutant_proofs/apb_116_different
 
 .PHONY: mutant-proofs
 
