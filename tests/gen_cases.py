@@ -1745,9 +1745,9 @@ def cfg_lock_timing(waves, dispatch_races=DISPATCH_RACES,
 # job_ready of a group in its first pass
 
 # Channels and jobs of the burst: eight jobs fill the groups from group 1 to
-# group 0, and the ninth waits for a group in pass two. STATUS is read while
-# every group runs its first pass, about 300 cycles after the burst's pixels
-# are complete and 2,000 before the first group reaches pass two.
+# group 0, and the ninth waits for a group in pass two. The groups start
+# about 300 cycles after the burst's pixels are complete and reach pass two
+# about 2,050 cycles later, so STATUS is read in between.
 READY_BURST = ((0, 4), (1, 4), (2, 1))
 READY_WARM_CHANNEL = 3
 READY_STATUS_WAIT = 1200
