@@ -638,3 +638,13 @@ this table.
      - 0
      - 3,915.3 partition cells, 5,726.3 top cells
      - 62
+   * - mutant survivors of release 1.5, new partition run group_ready, APB proof context
+     - both
+     - bench and mutants PASS; top 27 of 30 and 17 of 20, partition 28 of 30 and 20 of 20; mutant proofs PASS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 64
