@@ -670,3 +670,13 @@ this table.
      - -
      - block 261.948 mW (TT), 245.396 mW (SS), 288.263 mW (FF)
      - 66
+   * - mutant survivors of release 1.5, new partition run group_ready, APB proof context
+     - zpr_group, zpr
+     - bench and mutants PASS; top 27 of 30 and 17 of 20, partition 28 of 30 and 20 of 20; mutant proofs PASS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 64

@@ -1976,6 +1976,82 @@ def carry_case(waves, register):
     run.end_threads()
     return run
 
+# job_ready of a group in its first pass
+
+# Channels and jobs of the burst: eight jobs fill the groups from group 1 to
+# group 0, and the ninth waits for a group in pass two. The groups start
+# about 300 cycles after the burst's pixels are complete and reach pass two
+# about 2,050 cycles later, so STATUS is read in between.
+READY_BURST = ((0, 4), (1, 4), (2, 1))
+READY_WARM_CHANNEL = 3
+READY_STATUS_WAIT = 1200
+
+
+def group_ready(waves):
+    run = Run("group_ready", waves)
+    model = m.Dispatcher()
+    run.control(OP_WATCHDOG, b=40000)
+    run.control(OP_PTS_READY, 1)
+    burst = run.token()
+
+    # move the round robin to group 0 with one job
+    ch = READY_WARM_CHANNEL
+    s = ChannelScript(run, model, ch)
+    first = s.pixel(0x40, ch)
+    s.after(first + 8)
+    wave = waves[ch]
+    pixel = model.pixel_start(ch, 0x40, wave.samples)
+    for word in descriptors_for(ch, 0x40, wave.up_bins[:1], wave.down_bins[:1]):
+        s.send(word)
+        model.descriptor(word)
+    model.pixel_complete(ch)
+    run.expect_pixel(pixel)
+    model.release(pixel)
+    run.control(OP_WAIT_RECORDS, b=run.total_expected())
+    run.control(OP_WAIT_CYCLES, b=100)
+    run.control(OP_SET_TOKEN, burst)
+
+    # Start the burst's pixels together, the single job last, with every
+    # descriptor early, so that they become ready in channel order.
+    pixels = []
+    sent = 0
+    for k, (ch, jobs) in enumerate(READY_BURST):
+        s = ChannelScript(run, model, ch)
+        run.channel(ch, OP_WAIT_TOKEN, burst)
+        s.idle(1 + 8 * k)
+        number = 0x48 + ch
+        first = s.pixel(number, ch)
+        sent = s.sent
+        s.after(first + 8)
+        wave = waves[ch]
+        pixels.append(model.pixel_start(ch, number, wave.samples))
+        for word in descriptors_for(ch, number, wave.up_bins[:jobs], wave.down_bins[:jobs]):
+            s.send(word)
+            model.descriptor(word)
+    for pixel in pixels:
+        model.pixel_complete(pixel.channel)
+        run.expect_pixel(pixel)
+        model.release(pixel)
+
+    # The ninth job is the last channel's only one, so its channel bit in
+    # STATUS stays clear until a group reaches pass two
+    last = READY_BURST[-1][0]
+    run.control(OP_WAIT_SAMPLES, last, sent)
+    run.control(OP_WAIT_CYCLES, b=READY_STATUS_WAIT)
+    run.label("ninth job")
+    run.read(STATUS, 0xFF | 3 << 8, 0xFF | 7 << 8)
+
+    # Group 0 started its burst job last, so a group that reached pass two
+    # before it took the ninth job
+    run.control(OP_WAIT_RECORDS, b=run.total_expected())
+    run.control(OP_WAIT_CYCLES, b=100)
+    run.label("group 0 jobs")
+    run.read(LATENCY, 2 << 16, 0xFFFF0000)
+    run.read_counters(model.counters, run.total_expected(), run.jobs)
+    run.end_threads()
+    return run
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Write the testbench's stimulus and expected points.")
@@ -2003,6 +2079,7 @@ def main():
         lambda: cfg_retry(waves),
         lambda: carry_case(waves, CFG),
         lambda: carry_case(waves, CTRL),
+        lambda: group_ready(waves),
     )
     for build in builders:
         run = build()
