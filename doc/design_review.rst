@@ -391,3 +391,73 @@ or run that covers it.
      - the floorplan check at 56.0% on the release's outline (partition
        core 149.256 x 74.790 um; the synthesized partition had fallen to
        54.7% on the old outline)
+   * - R22
+     - The procedure to change ``CFG`` or ``gate_en`` has a retry, taken
+       when a pixel that was already complete is dispatched after the read
+       of ``STATUS``. No case reached it, so a refusal that stayed in force,
+       or a refused ``CTRL`` write that still changed ``enable``, would
+       pass every run.
+     - moderate
+     - A case after ``test=cfg_lock``: the last descriptor of a complete
+       pixel sent just after a ``STATUS`` read of 0, the refused write, the
+       second read and the write taken, with ``CFG``, ``enable`` and the
+       pixel's results checked against the model.
+     - record 63: the case fails on the planted faults ``refusal_kept``
+       and ``refused_ctrl_enable``, which every whole run of the top plants
+       again (run 67)
+   * - R23
+     - A counter carry delays the registers by one cycle, and the lock
+       must decide on ``STATUS`` of that later cycle. A lock that kept the
+       earlier cycle's value passed every run, since no write met a carry.
+     - moderate
+     - Writes of ``CFG`` and ``CTRL`` aimed at the carry cycle from the
+       ports, by a stream of discarded descriptors that counts
+       ``DESC_DISCARDED`` to its carry, each way (taken and refused), the
+       outcome decided by the model. The specification now says when a
+       carry moves.
+     - record 63: the planted fault ``lock_status_before_carry`` fails
+       all four aimed writes and no release 1.5 run; planted again in every
+       whole run of the top (run 67)
+   * - R24
+     - Nine mutant survivors of release 1.5's draws were named but seven
+       were not analysed, so a missing check could hide behind them.
+     - moderate
+     - Each survivor applied by hand and read from the RTL. Control
+       survivor 108 of the partition gets the run ``test=group_ready``;
+       the top's survivor 14 is proved in the APB slave's context; six
+       stay open with the reason why no legal stimulus shows them.
+     - record 64, ``make mutant-proofs``, the mutants check of run 67
+       (partition 20 of 20 in control logic); six survivors open in the
+       README
+   * - R25
+     - An own check of ``make signoff`` that stopped failing on a bad
+       input would still pass, since each was seen to fail only once, by
+       hand. Planted in a copy of the project, a check whose target remakes
+       its inputs would start a layout, because the copy lacks the large
+       built files.
+     - moderate
+     - A planted fault for every own check in its level's configuration,
+       run in each whole run. With ``CHECK_ONLY=1`` each check's target
+       judges the files already built and fails on a missing one. Every own
+       check runs before the first whole run.
+     - record 65, and the faults check of both whole runs of run 67
+   * - R26
+     - The chip's budget needs the highest power, which is at FF, and the
+       top's power check counts each partition at its whole run's TT
+       figure at every corner.
+     - moderate
+     - Power runs of both levels at TT, SS and FF; the top's reports count
+       each partition at its own run of the same corner and say which run
+       each figure comes from.
+     - record 66; run 67's power runs and reports, in the hand-off
+   * - R27
+     - A fresh clone holds no tags, so an instruction to check out a
+       release's tag fails, and claims that rest on runs outside the
+       repository cannot be repeated.
+     - minor
+     - The README names each release's commit beside its tag and builds a
+       past release from its commit. Figures without a committed script
+       and record were removed or marked as not kept. ``make layout-md5``
+       writes the hashes that a rebuild is compared with.
+     - run 67: the layouts' hashes equal run 61's list in
+       ``runs/excerpts/layout_md5_1_5.txt``

@@ -13,59 +13,47 @@ registers.
 
 ![Routed top level](doc/images/zpr.png)
 
-The picture shows the routed top level of release 1.5 without its power
-grid, with the eight partitions drawn as their abstracts and the spine's
-cells and wiring between the columns (run 61). The routed partition is in
-`doc/images/zpr_group.png`.
+The picture shows the routed top level without its power grid, with the
+eight partitions drawn as their abstracts and the spine's cells and wiring
+between the columns (run 61; release 1.6 has the same layout). The routed
+partition is in `doc/images/zpr_group.png`.
 
-**Release 1.5. Status: SIGNOFF PASS at both levels in `make signoff`
-from a clean checkout (run 62), with every goal of the release met; the
-hand-off step of that run failed on the order of the steps, which commit
-6d76f8b (tag `v1.5`) fixes, and then passed in the same folder.** A clean
-run of 6d76f8b itself was not made (see Open). CI passes on 6d76f8b from a
-fresh clone with an empty HOME (record 62). Release 1.5 is the block's next
-full-layer revision. Its RTL has release 1.4's register change (a write to
-`CFG`, or to `CTRL` that changes `gate_en`, is refused with PSLVERR while
-any of `STATUS` bits 15 to 0 is set; `ID` stays 0x5A500101, since its
-revision byte names that behaviour), and both levels were laid out again to
-take back power and area:
+**Release 1.6. Status: both levels' layouts are release 1.5's, signed off
+with SIGNOFF PASS at both levels (run 61); record 67 holds `make signoff`
+from a clean checkout of the release commit (tag `v1.6`).** Both layouts
+are to rebuild byte for byte (`make layout-md5` against run 61's list), so
+every figure of release 1.5 stands. Release 1.6 adds to the bench, the
+checks and the reports:
 
-- Clock gating of register groups with a common enable: 22 gates in the
-  partition (the fit unit's snapshot, tracking and interpolation registers,
-  the lanes' shadow coefficients, fetch and group control) and 220 in the
-  spine (the dispatcher's bin table, pixel numbers and job registers, the
-  crossbar's returned words, the registers' counters and latency records,
-  the pairing unit's stores and tags). Each is the project's clock-gate
-  cell with its test enable on `scan_en`; the SRAM clocks are as they
-  were. The scan shift simulation fails on a gate whose test enable is not
-  `scan_en`.
-- The top's hold repair at its cause: min output budgets of -20 ps on the
-  partition's `grp_rd_*` and `bank_rd_data` and -5 ps on `job_ready`, at
-  the fast clock-to-output less a margin; the top's margin of 5 ps with a
-  hold repair on the extracted routes; and no padding of ends that already
-  meet it (record 60).
-- Vt and size recovery after detailed routing, on cells with setup slack
-  beyond a margin, and SLVT on the job port registers from the plan.
-- The outlines derived again at 56%, since the gating took the partition's
-  floorplan to 54.7%: partition 151.416 x 76.950 um, top 354.996 x
-  325.350 um, the pin order kept.
-- A spare flip-flop in every cluster, two clusters in the port gap, and a
-  spare table that judges every kind from every placed cell.
+- Bench cases from the specification's Registers section: the procedure
+  to change `CFG` or `gate_en` taking its retry (a write refused after
+  `STATUS` read 0, then taken after a second read), and writes of `CFG`
+  and `CTRL` aimed at the cycle in which a counter carry delays the
+  registers, taken and refused. The model decides each outcome. Each case
+  fails on a planted fault of the registers, and the three faults are
+  planted again in every whole run of the top (record 63). The top's bench
+  already has the twelve runs that the sign-off command allows, so the
+  cases follow the cases of `test=cfg_lock` and `test=cfg_lock_timing`.
+- Every mutant survivor of release 1.5 analysed (record 64, table below):
+  a new partition run `test=group_ready` kills control survivor 108, and
+  the top's survivor 14 is proved equivalent in the APB slave's context.
+- A planted fault for every own check of `make signoff`, in the
+  configuration of its level, so that each whole run shows every own check
+  failing on a bad input with the words it prints (record 65). With
+  `CHECK_ONLY=1` an own check's target judges the files already built and
+  remakes nothing. No fault needs a layout database.
+- Power at FF, the corner of the highest power: 288.263 mW for the whole
+  block (35.074 mW a partition), against 261.948 mW at TT and 245.396 mW
+  at SS, each partition counted at its own run of the corner (record 66).
+  The integration notes give the split by kind and the share of the
+  workload in which each unit is active.
+- Claims: every figure of the README, the notes and the records rests on
+  a committed script and a run record, or is marked as not kept; a table
+  of releases names each commit beside its tag.
 
-Against release 1.4, the logic's power (`power_mw` less `macro_power_mw`
-at TT) fell from 12.229 to 9.788 mW in the partition (-20.0%) and from
-9.875 to 5.948 mW in the spine (-39.8%); cell area from 4,122.2 to 3,915.3
-um2 and from 6,200.7 to 5,726.3 um2; the top's hold delay cells from 1,519
-to 352; the partition's setup rose from +2.9 to +22.4 ps. Record 58 has the
-baseline, records 59 and 60 each lever's gain, and record 61 the before and
-after of every figure with its reason.
-
-Release 1.4 was the same register change as a metal-only ECO on release
-1.3's routed top. Retired from main with the fold-in: release 1.4's patch
-and fragment in `eco/`, its patched copy and targets, its sign-off
-configuration `signoff/zpr_eco.toml` and the hand-off level `zpr_eco`. The
-ECO stage (`make eco ECO_FRAGMENT=...`), the reports on an ECO's database
-and the spare table stay in the flow.
+`tb/` and `tests/` only gain lines against release 1.5: `git diff --stat
+6d76f8ba0639 -- tb tests` gives 36 files changed, 1,935 insertions and no
+deletions. The RTL is release 1.5's.
 
 ## Releases
 
@@ -83,6 +71,7 @@ commit and run `make signoff` there, for example
 | 1.3 | 6b236b8e83b5 | `v1.3` | 53 |
 | 1.4 | 0ef8710c4812 | `v1.4` | 57 |
 | 1.5 | 6d76f8ba0639 | `v1.5` | 62 (of 16524b6, which differs in the order of `make signoff`'s steps only) |
+| 1.6 | see record 67 | `v1.6` | 67 |
 
 ## Targets and results
 
@@ -102,7 +91,7 @@ records are in `runs/`.
 | Setup / hold uncertainty | 30 / 8 ps | in the constraints of both modes; sdc check passes | 61 | met |
 | Port budgets (smp 400, cpk 500, pts 610, APB 4 ns) | specification | sdc and clocks checks pass; every input port buffered (electrical check) | 61 | met |
 | Hand-off constraints | self-contained, timing as the flow's | 12 files (2 levels, 2 modes, 3 corners); each alone gives the flow's slack within 1 ps at every endpoint and input port | 61, `make sdc-readback` | met |
-| Configuration lock and revision | specification, Registers section | bench runs `test=cfg_lock` and `test=cfg_lock_timing` and the `ID` check pass; every bench run of both levels passes at seeds 1 to 3 | 61, `make bench-seeds` | met |
+| Configuration lock and revision | specification, Registers section | bench runs `test=cfg_lock` and `test=cfg_lock_timing` with the retry and counter-carry cases, and the `ID` check, pass; every bench run of both levels passes at seeds 1 to 3 | 63, `make bench-seeds` | met |
 | Bank read latency, every bank and group | at most 11 cycles, all equal | 8 cycles for all 64 pairs and both chirps | 61 (bench `test=latency`), `make latency-table` | met |
 | Sustained rate | at most 530 cycles a pair | 513 | 61 (bench `test=workload`) | met |
 | 100 MS/s channels, descriptors at the 1,400-cycle bound | no pixel dropped | none dropped, a pair every 576 cycles (the samples' pace) | 61 (bench `test=rate`) | met |
@@ -112,13 +101,15 @@ records are in `runs/`.
 | Static IR drop, top | 2% | 0.91% | 61 | met |
 | DRC, LVS | clean | both levels clean (LVS traces metal and vias to the cells' pins; ASAP7 has no device-level deck) | 61 | met |
 | Coverage | 90% of lines and branches | 98.9% / 97.7% (top), 99.2% / 97.6% (partition) | 61 | met |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top 27 of 30 and 17 of 20, partition 28 of 30 and 19 of 20 | 61 | met |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top 27 of 30 and 17 of 20, partition 28 of 30 and 20 of 20; each survivor in the table below | 61 (top), 64 (partition) | met |
 | Die area | at most 11,930 um2 (partition) and 118,030 um2 (top) | 11,651.5 and 115,497.9 um2, derived again at 56% and frozen in the layout settings | 61 (goals) | met |
 | Utilization | 56% at the floorplan | 56.0% of the partition core at the floorplan stage (spares come after it); 60.8% at the end (cells and SRAMs), spine cells 27.9% of the area outside the partitions | 61 (`make utilization`) | met |
 | Logic power, TT (release 1.5 goal) | partition at most 11.006 mW, top at most 8.888 mW | 9.788 mW (of 32.000 mW with the SRAMs), 5.948 mW (of 261.948 mW with the partitions); SS in the integration notes | 61 (goals, `make power-report`) | met |
 | Cell area (release 1.5 goal) | at most 4,122.2 um2 (partition), 6,200.7 um2 (top) | 3,915.3 and 5,726.3 um2 | 61 (goals) | met |
 | Top hold delay cells (release 1.5 goal) | at most 760 | 352 (9 on scan paths); 717 in the partition | 60, 61 (`make hold-cells`) | met |
 | Partition setup (release 1.5 goal) | at least +10 ps | +22.4 ps | 61 (goals) | met |
+| Power for the chip's budget | TT, SS and FF reported | whole block 261.948 mW (TT), 245.396 mW (SS), 288.263 mW (FF, the highest), each partition counted at its own figure of the corner; partition 32.000, 30.049 and 35.074 mW | 66 (`make power-runs-zpr_group`, `power-runs-zpr`) | - |
+| Own checks caught by planted faults | every own check of `make signoff` | 20 faults of the own checks (8 in the partition's configuration, 12 in the top's) and 3 of the registers, each caught | 65 (faults check) | met |
 | Clock insertion delay | reported | `clk` at SS: partition registers 188.6 to 214.3 ps from its clock pin; spine registers 385.9 to 408.0 ps from the top's clock pin, partition registers 393.0 to 429.8 ps flat, with the 27.4 ps port driver; `pclk` 115.3 to 116.8 ps. SS, TT and FF in the integration notes | 61, `make clock-insertion` | - |
 | Clock balance between the levels | partitions' and spine's flip-flops within 10 ps at SS and FF | +0.5 ps (SS) and -0.4 ps (FF) at the clock tree stage, judged by `make tree-balance`; on the final layout the insertion table's means of the partitions' and the spine's registers differ by 6.5 ps (SS), 5.1 ps (TT) and 4.0 ps (FF), which no check judges | 61, `make tree-balance`, `make clock-insertion` | met at the tree stage |
 | Views' clock-tree arcs | each explained against the insertion table within 2 ps | 18 arcs, largest residual 0.1 ps; the top's settings figures 170.0 and 104.3 ps against 170.2 and 104.4 ps measured | 61, `make view-arcs` | met |
@@ -136,61 +127,66 @@ worst clock slew (26.7 ps at the top, 57.8 ps in the partition, against its
 
 Closed:
 
-- Release 1.5's function: release 1.4's register change in the RTL, bench
-  and cases, which equal the locked copies; every bench run of both levels
-  passes at seeds 1 to 3.
-- The power report (`make power-report`, `power-ss-LEVEL`): the sign-off
-  command's per-instance table summed by unit and class, adding up to
-  `power_mw`, failing on an instance it cannot place; seen to fail on six
-  bad inputs (record 58). Both levels' reports at TT and SS go into the
-  hand-off.
-- The levers of the plan's section Power and area recovery, each measured:
-  clock gating (records 59 and 61), the top's hold repair at its cause in
-  three attempts (record 60), Vt and size recovery after routing and the
-  planned SLVT of the job port registers (record 59); the outlines derived
-  again at 56% (record 59).
-- Every goal of release 1.5 in the levels' configurations, and every other
-  figure of release 1.4's table held, with a reason for each move (record
-  61). Review rows R17 to R21 name their tests and runs.
-- Spare flip-flops within reach of every placed cell, judged with no
-  exclusion; the ECO stage and the reports on an ECO's database stay.
-- Earlier releases' closed items (records 47 to 57): the balanced trees,
-  the views' arcs, the port budgets in all eight contexts, flat timing, the
-  hand-off.
+- The register procedure's retry and the writes aimed at a counter carry,
+  in the model and the bench, each case failing on a planted fault of the
+  registers (record 63).
+- A planted fault for every own check of `make signoff`, caught in each
+  whole run (record 65). The faults of the latency table, the views' arcs
+  and the read-back are weaker than the checks: the latency fault changes
+  the bench log that the table reads, not the bench's measurement, the arc
+  fault changes the view and not the sink lists, and the read-back fault
+  runs one of its twelve cases.
+- Power at TT, SS and FF at both levels, the top with each partition at
+  its own figure of the corner, in `make signoff`, the power reports and
+  the hand-off (record 66).
+- `make signoff` from a clean checkout of the release commit, every step
+  passing (record 67).
+- The top's equivalence: the project has no equivalence job of its own at
+  the top. The sign-off command's rtl check proves the top's synthesized
+  netlist equal to the RTL (100 outputs, 8,436 registers' next states,
+  clocks and resets, 1,648 macro inputs) and its equiv check proves the
+  final netlist equal to the synthesized one, both with `scan_en` and
+  `scan_mode` at 0 and the scan outputs left out (run 61). Both compare
+  against the RTL as it is, clock gates included.
+- Earlier releases' closed items: release 1.5's power and area recovery
+  (records 58 to 62), the balanced trees, the views' arcs, the port budgets
+  in all eight contexts, flat timing and the hand-off (records 47 to 57).
+
+The mutant survivors of release 1.5's draws, which release 1.6's draws
+repeat, and their answers (record 64):
+
+| Level | Draw | Survivor | Place | Answer |
+|---|---|---|---|---|
+| zpr | full | 5 | `rtl/zpr_group_ctrl.sv` line 110 | equivalent after reset, `make mutant-proofs` |
+| zpr | full | 14 | `rtl/zpr_apb.sv` line 116 | equivalent after reset in the APB slave's context, `make mutant-proofs` |
+| zpr | full | 32 | `rtl/zpr_lane.sv` line 133 | open, no legal stimulus shows it and no proof was found |
+| zpr | control | 96 | `rtl/zpr_bank.sv` line 80 | open, no legal stimulus shows it and no proof was found |
+| zpr | control | 105 | `rtl/zpr_lane.sv` line 133 | open, no legal stimulus shows it and no proof was found |
+| zpr | control | 106 | `rtl/zpr_group_ctrl.sv` line 327 | open, no legal stimulus shows it and no proof was found |
+| zpr_group | full | 0 | `rtl/zpr_lane.sv` line 87 | open, no legal stimulus shows it and no proof was found |
+| zpr_group | full | 30 | `rtl/zpr_coef.sv` line 180 | open, no legal stimulus shows it and no proof was found |
+| zpr_group | control | 108 | `rtl/zpr_group_ctrl.sv` line 242 | killed by the partition's bench run `test=group_ready` |
 
 Open:
 
-- `make signoff` from a clean checkout of commit 16524b6 (run 62) gave
-  SIGNOFF PASS at both levels, both layouts byte for byte as in run 61 and
-  every own step passing, but failed its last step: the hand-off refused
-  the power reports, which the run had written before flat timing wrote
-  the SPEF. Commit 6d76f8b (tag `v1.5`) moves the power reports after flat
-  timing, and the hand-off then passed in the same folder. `make signoff`
-  from a clean checkout of 6d76f8b was not run; the two commits differ in
-  the order of the steps only.
-- The project has no equivalence job of its own at the top. The sign-off
-  command's rtl check proves the top's synthesized netlist equal to the RTL
-  (100 outputs, 8,436 registers' next states, clocks and resets, 1,648
-  macro inputs) and its equiv check proves the final netlist equal to the
-  synthesized one, both with `scan_en` and `scan_mode` at 0 and the scan
-  outputs left out (run 61). That covers the spine's clock gates.
-- The bench never takes the register procedure's retry path (a write
-  refused after `STATUS` read 0), and no case aims a write at the cycle in
-  which a counter carry delays the registers.
+- Six survivors in the table above have neither a case nor a proof. Each
+  is equivalent only in the context of the whole partition or level (a
+  lane's states that every pass clears, a strobe that repeats the last bus
+  word, a read that always follows another), which the equivalence check
+  of one unit does not see; record 64 gives the argument for each.
+- The proof of survivor 14 assumes the clock ratio of the specification:
+  the core side takes an access within the `pclk` cycle in which the
+  request rose.
+- The top's bench has the twelve runs that the sign-off command allows,
+  and its runs take about 60 s of simulation together (record 63).
 - After the trim, single partitions lie some ps from the aim, since trim
   buffers come in steps of about 20 ps; the balance is set at SS.
-- The top's mutant survivors are now 5, 14 and 32 of the full draw
-  (`rtl/zpr_group_ctrl.sv` line 110, `rtl/zpr_apb.sv` line 116,
-  `rtl/zpr_lane.sv` line 133); survivor 5 is equivalent after reset (`make
-  mutant-proofs`); 14 and 32 were not analysed in this release.
 - The partition's worst clock slew is 57.8 ps against the command's 60 ps
-  at TT, at `u_bank.output_select[1]`'s clock pin (the clocks check of run
-  61); the cause was not analysed.
-- The SS power is lower than TT (supply 0.63 V against 0.7 V); FF, the
-  corner of the highest power, was not measured.
-- The new group gates do not open on `CTRL.gate_en` = 0, which changes no
-  result; the spine's pairing unit store gates save little, since the
-  store already sat behind the unit gate.
+  at TT, at `u_bank.output_select[1]`'s clock pin (the clocks check); the
+  cause was not analysed.
+- The new group gates of release 1.5 do not open on `CTRL.gate_en` = 0,
+  which changes no result.
+- CI takes about 30 minutes against the 20-minute aim.
 
 ## RTL freeze
 
@@ -210,7 +206,7 @@ project's sign-off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, four-state check, latency table, bench and mutants at both levels, every bench run at seeds 1 to 3, the mutant equivalence proofs, the partition's flow through placement with its floorplan check and equivalence, and the early sign-off run of both levels |
-| `make signoff` | every level from a clean checkout to GDS and views, the whole sign-off runs of both levels, the power report of both levels at TT and SS, the top's tree balance, flat timing with the budget report, the clock insertion table and the clock-tree arc report, the scan chain table, the scan shift simulation, the spare table, the SLVT share, the hold delay cells, the hand-off constraints and their read-back, the utilization, the bench at seeds 1 to 3, and the hand-off |
+| `make signoff` | every level from a clean checkout to GDS and views; the own checks (tree balance, flat timing with the budget report, clock insertion table, clock-tree arc report, scan chain table, scan shift simulation, spare table, SLVT share, hold delay cells, hand-off constraints and their read-back, utilization and floorplan checks, bench at seeds 1 to 3, latency table, mutant proofs); the power runs of the partition at TT, SS and FF; the partition's whole sign-off run; the top's power runs and the unit activity; the hand-off; the top's whole sign-off run. Each whole run plants the faults of its level's configuration and runs the own checks on them |
 | `make eco-flat-timing`, `make eco-tree-balance`, `make eco-clock-insertion`, `make eco-view-arcs`, `make eco-views`, `make eco-spare-table`, `make eco-handoff-sdc`, `make eco-sdc-readback`, `make eco-picture` | the own checks and reports on an ECO's database, in `build/eco/LEVEL` |
 | `make eco ECO_FRAGMENT=FILE [ECO_LEVEL=zpr] [ECO_DIR=...]` | a metal-only ECO on a level's routed database: the fragment mapped onto free spares, only its nets routed, the comparison with the base and the GDS, in a build folder of its own |
 | `make synth-zpr_group`, `make synth-zpr` | synthesis |
@@ -218,9 +214,11 @@ project's sign-off.
 | `make views-zpr_group`, `make views-zpr` | abstract and Liberty views, one session a corner |
 | `make signoff-zpr_group`, `make signoff-zpr` | the whole sign-off run of a level |
 | `make spare-table`, `make flat-timing`, `make port-budgets`, `make scan-sim`, `make slvt-zpr_group`, `make slvt-zpr`, `make latency-table`, `make mutant-proofs`, `make clock-insertion`, `make view-arcs`, `make tree-balance`, `make scan-table`, `make utilization`, `make hold-cells`, `make bench-seeds` | the project's own checks and reports |
-| `make power-report`, `make power-ss-zpr_group`, `make power-ss-zpr` | the power report of both levels by unit and class from the whole runs (TT), and the power check at SS with its report |
+| `make power-runs-zpr_group`, `make power-runs-zpr`, `make power-report`, `make power-reports-LEVEL`, `make power-activity` | the power check of a level at TT, SS and FF side by side with its reports by unit, class and kind (the top's reports count each partition at its own run of the corner), the TT reports of both levels from runs already made, all three of one level, and the share of the workload in which each unit is active |
 | `make handoff-sdc`, `make sdc-readback` | the self-contained constraints of each level, mode and corner, and their read-back against the flow's |
 | `make handoff` | the hand-off views and reports in `build/handoff/`, with a manifest |
+| `make layout-md5` | the hashes of both levels' final DEF, GDS, netlist and views, to compare a rebuild with a release's list in `runs/excerpts/` |
+| `make TARGET CHECK_ONLY=1` | an own check on the files already built, remaking nothing; a missing file fails it |
 | `make doc-images` | the README's pictures |
 
 Build products go to `build/`. The documents in `doc/` are the design plan,
