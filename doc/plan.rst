@@ -672,10 +672,13 @@ per-instance table by unit and by class, and checks that the sum equals
 a missing file or column, an unreadable line, or a sum that does not match.
 The power at a register's clock pin is estimated for each cell type from the
 table's quiet flip-flops (energy per clock toggle), or else from Liberty.
-``make power-report`` writes both levels, and ``make power-report-zpr_group``
-and ``make power-report-zpr`` one each. ``make power-ss-zpr_group`` and
-``make power-ss-zpr`` run the power check at SS (``-D power_corner=SS``) and
-write its report.
+``make power-runs-zpr_group`` and ``make power-runs-zpr`` run the power
+check of a level at TT, SS and FF side by side (``-D power_corner=...``),
+each into a folder of its own, and write the three reports. The top's
+reports count each partition at its own run of the same corner, since the
+command counts it at its whole run's TT figure at every corner. FF gives the
+highest power. ``make power-report`` writes the TT reports of both levels
+from runs already made.
 
 .. list-table::
    :header-rows: 1

@@ -6,7 +6,7 @@ design = "$source/designs/zpr.json"
 
 [vars]
 source = "."
-# make power-ss sets SS for the chip's worst case
+# make power-runs-LEVEL sets SS and FF in runs of their own
 power_corner = "TT"
 
 [files]
