@@ -4,9 +4,11 @@ POWER_DIR ?= build/power
 POWER_RUN_DIR ?= build/signoff-power
 POWER_CORNERS = tt ss ff
 
-# The three corners of a level run side by side, within THREADS together.
-POWER_JOBS = $(shell t=$(THREADS); echo $$(( t < 3 ? t : 3 )))
-POWER_RUN_THREADS = $(shell t=$(THREADS); echo $$(( t / 3 > 0 ? t / 3 : 1 )))
+# The three corners of a level run side by side, within POWER_THREADS
+# together.
+POWER_THREADS ?= $(THREADS)
+POWER_JOBS = $(shell t=$(POWER_THREADS); echo $$(( t < 3 ? t : 3 )))
+POWER_RUN_THREADS = $(shell t=$(POWER_THREADS); echo $$(( t / 3 > 0 ? t / 3 : 1 )))
 
 # Each level's run folder at each corner; the power report's faults point
 # the TT runs at copies of their inputs.
