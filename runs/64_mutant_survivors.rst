@@ -168,6 +168,21 @@ after a pass has cleared them. That context was not kept. A proof of these
 six needs the partition, or the top, with a model of its traffic, which the
 equivalence check's search does not settle.
 
+Two more contexts of the lane, not kept either, gave 105 and 32 no proof.
+In the first, the lane's reset stays low for at least 45 ``clk`` edges after
+any low cycle of its input, since the core reset lasts at least 50 ns
+(the specification's Clocks and resets section) and the top's synchronizer
+and the partition's reset register only delay it. Both mutants are
+different there (``tools/mutant_equiv.py``, about 75 s each on two threads),
+because the lane's states have no reset and keep at its outputs what the
+mutant changed during or just after the reset (for 105 a history cleared by
+the power-up ``product_first``, for 32 two more clock edges). The second
+adds the partition's fetch unit on the sample bus, words only after a
+coefficient write, ``coef_active`` held at 1 and the outputs taken only at
+``pass_end``, as the fit unit takes them. There both gave no answer within
+the job's 600 s (9 minutes each on two threads), and the checker again
+found no relation between the registers.
+
 Scores
 ------
 
