@@ -680,3 +680,13 @@ this table.
      - -
      - -
      - 64
+   * - release 1.6, make signoff from a clean checkout of dc3e5ca (tag v1.6)
+     - zpr_group, zpr
+     - SIGNOFF PASS (zpr_group, zpr); every own step passed; faults 8 of 8 and 15 of 15; layouts equal to run 61's; CI passed
+     - +22.4 (partition), +52.8 (top), +12.5 (flat)
+     - 0
+     - +7.9, +7.3, +8.0 (flat)
+     - 0 (partition), 8 on 8 edges (top)
+     - 0
+     - 3,915.3 partition cells, 5,726.3 top cells
+     - 67

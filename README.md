@@ -18,11 +18,12 @@ eight partitions drawn as their abstracts and the spine's cells and wiring
 between the columns (run 61; release 1.6 has the same layout). The routed
 partition is in `doc/images/zpr_group.png`.
 
-**Release 1.6. Status: both levels' layouts are release 1.5's, signed off
-with SIGNOFF PASS at both levels (run 61); record 67 holds `make signoff`
-from a clean checkout of the release commit (tag `v1.6`).** Both layouts
-are to rebuild byte for byte (`make layout-md5` against run 61's list), so
-every figure of release 1.5 stands. Release 1.6 adds to the bench, the
+**Release 1.6. Status: SIGNOFF PASS at both levels in `make signoff` from
+a clean checkout of the release commit dc3e5ca (tag `v1.6`), every own
+step passing and every planted fault caught (run 67). CI passes on that
+commit from a fresh clone with an empty HOME (record 67).** Both layouts
+are release 1.5's, rebuilt byte for byte (`make layout-md5` against run
+61's list), so every figure of release 1.5 stands. Release 1.6 adds to the bench, the
 checks and the reports:
 
 - Bench cases from the specification's Registers section: the procedure
@@ -71,14 +72,15 @@ commit and run `make signoff` there, for example
 | 1.3 | 6b236b8e83b5 | `v1.3` | 53 |
 | 1.4 | 0ef8710c4812 | `v1.4` | 57 |
 | 1.5 | 6d76f8ba0639 | `v1.5` | 62 (of 16524b6, which differs in the order of `make signoff`'s steps only) |
-| 1.6 | see record 67 | `v1.6` | 67 |
+| 1.6 | dc3e5ca63ca1 | `v1.6` | 67 |
 
 ## Targets and results
 
-The figures are those of run 61, the working folder's layout of commit
-3ce8822, signed off with `--record`; `make signoff` from a clean checkout
-(run 62) rebuilt both layouts byte for byte and gave the same figures. Run
-records are in `runs/`.
+The layout figures are those of run 61, the working folder's layout of
+commit 3ce8822, signed off with `--record`. `make signoff` from a clean
+checkout of release 1.6's commit (run 67) rebuilt both layouts byte for
+byte and gave the same figures, with every recorded figure within its
+bound. Run records are in `runs/`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
