@@ -137,7 +137,9 @@ Closed:
   and the read-back are weaker than the checks: the latency fault changes
   the bench log that the table reads, not the bench's measurement, the arc
   fault changes the view and not the sink lists, and the read-back fault
-  runs one of its twelve cases.
+  runs one of its twelve cases. The clock insertion table and the scan
+  chain table are reports that fail only on a missing input, and have no
+  planted fault.
 - Power at TT, SS and FF at both levels, the top with each partition at
   its own figure of the corner, in `make signoff`, the power reports and
   the hand-off (record 66).
@@ -188,7 +190,8 @@ Open:
   cause was not analysed.
 - The new group gates of release 1.5 do not open on `CTRL.gate_en` = 0,
   which changes no result.
-- CI takes about 30 minutes against the 20-minute aim.
+- CI takes 38 minutes on four cores (record 67) against the 20-minute aim;
+  the mutants of both levels take most of it.
 
 ## RTL freeze
 
