@@ -8,12 +8,9 @@ Cause
 -----
 
 The clock tree and global route stages ran clean, but detailed routing
-stopped before its first iteration:
-
-::
-
-   [ERROR DRT-0073] No access point for u_bank.g_memory\[0\].u_sram.u_ram/rd_out[0] (fakeram_256x64).
-   556 pins have none (fakeram_256x64/addr_in[0] FN: 4, ... fakeram_256x64/we_in FN: 4)
+stopped before its first iteration. The router found no access point for 556 memory pins, the first
+``u_bank.g_memory[0].u_sram.u_ram/rd_out[0]`` (its lines are among the log
+excerpts of the tools notes).
 
 Every signal pin of the memory is a 24 nm square on M4 whose centre lies
 0.060 um plus a multiple of 0.288 um above the macro's lower edge. The
@@ -30,7 +27,7 @@ The floorplan now reads the M4 track pattern and the master's first M4 pin,
 and raises the memories by the least amount that puts their pins on tracks,
 here 0.024 um. Its own check accepts a memory less than one M4 pitch above
 the core edge. The second attempt then stopped in the fill step
-(``DPL-0050``, no filler for the LVT implant), because the fill list held RVT
+(no filler for the LVT implant), because the fill list held RVT
 fillers only. It now names the plain and half-width fillers of all three
 threshold flavours, so that each gap takes its neighbours' implant.
 

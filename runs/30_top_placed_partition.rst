@@ -15,10 +15,10 @@ each partition was a 464 fF sink with no insertion delay:
 ::
 
    pin("clk") { capacitance : 464.6973; ... timing_type : max_clock_tree_path; values("0.00000"); }
-   [WARNING CTS-0917] 8 clock net(s) may pass the limit on slew
-   [INFO CTS-0901]  Latency 408.6 - 419.0 ps, skew 10.4 ps, largest slew at a register 551.6 ps
 
-The leaf nets of the eight partition pins could not reach the slew limit, the
+The tree step warned that 8 clock nets may pass the slew limit and gave a
+largest slew at a register of 551.6 ps (its lines are among the log
+excerpts of the tools notes). The leaf nets of the eight partition pins could not reach the slew limit, the
 partition pins were clocked late (1,007 ps at the fast corner on global routes,
 against 270 ps at the spine's registers), and hold repair at the fast corner then filled the
 job and request buses into the partitions with delay cells, some on paths

@@ -5,12 +5,9 @@ The top was laid out again from its floorplan on the routed partition's
 abstract and slow view, with the partition's clock tree, global route and
 finish stages. The views give the partition's clock pin 2.5 fF and an
 insertion delay of 173 to 207 ps at the slow corner, so the tree clocked the
-eight partition pins early by that much:
-
-::
-
-   [INFO CTS-0901]  Latency 154.6 - 384.3 ps, skew 229.7 ps, largest slew at a register 32.0 ps, wire 13900 um
-   [WARNING CTS-0912] The tree of clk has a skew of 15.3 ps, and routing may add 27.9 ps. That passes -max_skew.
+eight partition pins early by that much. The tree step reported a latency of 154.6 to 384.3 ps and a skew of 229.7
+ps over all sinks, and 15.3 ps over the tree of ``clk`` that its skew bound
+covers (its lines are among the log excerpts of the tools notes).
 
 The tree of ``clk`` runs as one trunk from the port's root buffer at the top
 end of the spine (y = 327 um) to its first branch buffer at mid-spine

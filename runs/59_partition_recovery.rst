@@ -35,9 +35,9 @@ channels. The floorplan check passes at 56.0%.
 Pins on the new outline
 -----------------------
 
-The second layout stopped in detailed routing::
-
-   [ERROR DRT-0073] No access point for PIN/bank_rd_addr[0]. 30 pins have none.
+The second layout stopped in detailed routing: the router found no access
+point for 30 block pins, the first ``bank_rd_addr[0]`` (its line is among
+the log excerpts of the tools notes).
 
 All 30 were M6 pins over an M6 supply strap pair or in the 0.096 um gap
 between its two nets, which run to the edge as the block's supply pins. On
@@ -52,9 +52,11 @@ Third layout and whole run
 ::
 
    recover: worst slack max 35.4, min 9.7 before; 12.6 and 8.0 after
-   [INFO RSZ-0051] Resized 1409 instances: 56 up, 0 up match, 662 down, 691 VT
    planned vt: 39 registers, 39 put back on their planned threshold
    SIGNOFF PASS zpr_group: 28 passed
+
+The recovery resized 1,409 instances, 691 of them to another threshold
+(its line is among the log excerpts of the tools notes).
 
 .. list-table::
    :header-rows: 1

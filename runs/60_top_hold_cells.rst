@@ -44,10 +44,9 @@ extraction and sign-off's and the up to 3 ps between the levels' mean
 arrivals.
 
 Result: 1,579 cells. The repair on global routes still inserted most of
-them, and its log gives the reason::
-
-   [INFO RSZ-9495] 36 endpoints meet hold too narrowly for coupling and variation.
-   They are padded for up to 0.6 % of the area (3 % under skew on purpose)
+them. Its log gives the reason (quoted among the log excerpts of the tools
+notes): endpoints that meet hold by less than its own allowance for
+coupling and variation are padded too, up to a share of the area.
 
 Attempt 3: no padding of ends that meet the margin
 --------------------------------------------------
