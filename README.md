@@ -186,8 +186,9 @@ Open:
 - The bench's test that keeps an access clear of the clock edges
   (`near_clk_edge` and the check of both clocks after it) reads `$realtime`
   inside an expression, which the simulator that the sign-off command uses
-  rounds to whole nanoseconds there (seen in a four-line test: 1.234 ns read
-  as 1.000 ns, and as 1.234 ns once stored in a variable). The races of
+  rounds to whole nanoseconds there (seen in a short probe that is not
+  kept: 1.234 ns read as 1.000 ns, and as 1.234 ns once stored in a
+  variable). The races of
   `test=cfg_lock_timing` can therefore start within 20 ps of an edge. They
   pass at seeds 1 to 3; the bench was left as release 1.6 signed it off.
 - After the trim, single partitions lie some ps from the aim, since trim
