@@ -183,6 +183,15 @@ coefficient write, ``coef_active`` held at 1 and the outputs taken only at
 the job's 600 s (9 minutes each on two threads), and the checker again
 found no relation between the registers.
 
+A context of the lane for the partition's survivor 0, not kept, gave no
+proof either. It holds ``coef_active`` at 1 from the first coefficient
+write, keeps two writes from coming in consecutive cycles (the generator
+rotates for several cycles per coefficient), and keeps samples from the
+lane until eight cycles after its own first write. Without the last two
+rules the mutant is different (the lane activated one cycle late after
+back-to-back writes); with them the job ended undecided after its 600 s
+(8 minutes on four threads).
+
 Scores
 ------
 
