@@ -188,8 +188,8 @@ proof either. It holds ``coef_active`` at 1 from the first coefficient
 write, keeps two writes from coming in consecutive cycles (the generator
 rotates for several cycles per coefficient), and keeps samples from the
 lane until eight cycles after its own first write. Without the last two
-rules the mutant is different (the lane activated one cycle late after
-back-to-back writes); with them the job ended undecided after its 600 s
+rules, with samples three cycles after the first write, the checker found
+a difference at ``down_coef``, which was not traced; with them the job ended undecided after its 600 s
 (8 minutes on four threads).
 
 Scores
