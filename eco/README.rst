@@ -4,18 +4,21 @@ Engineering changes
 A metal-only change of a routed level is a gate-level fragment attached to
 named nets of that level's final netlist and mapped onto its free spare
 cells. This folder holds such fragments and any RTL and testbench patch
-that goes with them. It holds none at present: release 1.4's change is part
-of the RTL since release 1.5.
+that goes with them. No current layout uses one: release 1.4's change is
+part of the RTL since release 1.5.
 
 Release 1.4
 -----------
 
 Release 1.4 was the register lock and the ``ID`` revision as an ECO on
-release 1.3's routed top. Its patch, fragment, sign-off configuration and
-the make targets of its patched copy are kept at tag ``v1.4``. To build it,
-check out that tag in a folder beside a checkout of this one and run ``make
-signoff`` there. That run rebuilds release 1.3's base, applies the patch to
-a copy, lays out the ECO and gives the three whole sign-off runs.
+release 1.3's routed top. Its fragment, RTL and testbench patch and
+sign-off configuration are kept in ``release_1_4/`` as they ran. Nothing
+in the build or in CI reads them. They run at commit 0ef8710c4812 (tag
+``v1.4``), where they stand at ``eco/`` and ``signoff/`` beside the make
+targets of the patched copy. To build that release, check out the commit
+in a folder beside a checkout of this one and run ``make signoff`` there.
+That run rebuilds release 1.3's base, applies the patch to a copy, lays
+out the ECO and gives the three whole sign-off runs.
 
 The ECO stage
 -------------
