@@ -92,7 +92,6 @@ module zpr
   logic                              notify_buffer;
   logic [PIXEL_W-1:0]                notify_pixel;
   logic [2:0]                        notify_jobs;
-  logic [CHANNELS-1:0]               notify_full;
   logic                              accept_valid;
   logic [2:0]                        accept_group;
   logic [2:0]                        accept_bank;
@@ -193,7 +192,6 @@ module zpr
     .notify_buffer  (notify_buffer),
     .notify_pixel   (notify_pixel),
     .notify_jobs    (notify_jobs),
-    .notify_full    (notify_full),
     .accept_valid   (accept_valid),
     .accept_group   (accept_group),
     .groups_running (groups_running),
@@ -237,7 +235,6 @@ module zpr
     .notify_buffer      (notify_buffer),
     .notify_pixel       (notify_pixel),
     .notify_jobs        (notify_jobs),
-    .notify_full        (notify_full),
     .pts_data           (pts_data),
     .pts_valid          (pts_valid),
     .pts_ready          (pts_ready),

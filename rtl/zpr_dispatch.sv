@@ -36,7 +36,6 @@ module zpr_dispatch
   output logic                             notify_buffer,
   output logic [PIXEL_W-1:0]               notify_pixel,
   output logic [2:0]                       notify_jobs,
-  input  logic [CHANNELS-1:0]              notify_full,
   input  logic                             accept_valid,
   input  logic [2:0]                       accept_group,
 
@@ -505,9 +504,7 @@ module zpr_dispatch
     if (!rst_n) begin
       info_valid <= 1'b0;
     end else begin
-      info_valid <= head_valid
-                  && |head_free
-                  && !(head_job == 2'd0 && notify_full[head_channel]);
+      info_valid <= head_valid && |head_free;
     end
   end
 

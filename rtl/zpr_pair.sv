@@ -21,7 +21,6 @@ module zpr_pair
   input  logic                            notify_buffer,
   input  logic [PIXEL_W-1:0]              notify_pixel,
   input  logic [2:0]                      notify_jobs,
-  output logic [CHANNELS-1:0]             notify_full,
 
   // point port
   output logic [WORD_W-1:0]               pts_data,
@@ -92,10 +91,28 @@ module zpr_pair
     endcase
   endfunction
 
-  // pixels waiting per channel, head first
-  logic [CHANNELS-1:0][1:0][ENTRY_W-1:0] pending;
-  logic [CHANNELS-1:0][1:0]              pending_count;
-  logic [CHANNELS-1:0]                   current;
+  // Every dispatched pixel that is not a channel's head has a job at a group,
+  // and a group holds at most two jobs (one queued or running, one in its fit
+  // or result), so sixteen later entries hold every pixel that can wait.
+  localparam int LATER = 2 * GROUPS;
+
+  // each channel's head pixel
+  logic [CHANNELS-1:0]                   head_valid;
+  logic [CHANNELS-1:0][ENTRY_W-1:0]      head_entry;
+
+  // later pixels of every channel, in dispatch order
+  logic [LATER-1:0]                      later_valid;
+  logic [LATER-1:0][2:0]                 later_channel;
+  logic [LATER-1:0][ENTRY_W-1:0]         later_entry;
+  logic [LATER-1:0]                      promote;
+  logic [LATER-1:0]                      shift;
+  logic [LATER-1:0]                      kept_valid;
+  logic [LATER-1:0]                      append_at;
+  logic                                  promoted;
+  logic [ENTRY_W-1:0]                    promoted_entry;
+  logic [ENTRY_W-1:0]                    notify_entry;
+  logic                                  notify_to_head;
+  logic                                  append;
   logic [CHANNELS-1:0]                   full;
   logic [CHANNELS-1:0]                   full_q;
   logic [CHANNELS-1:0][PEAKS-1:0]        filled;
@@ -203,49 +220,133 @@ module zpr_pair
   logic                                  skid_valid;
   logic                                  port_load;
 
-  // Keep each channel's dispatched pixels in order
+  // Find the next pixel of the channel that leaves the engine
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    for (int i = 0; i < LATER; i++) begin
+      promote[i] = finish_q && later_valid[i] && later_channel[i] == engine_channel && !seen;
+      seen = seen | promote[i];
+    end
+    promoted = seen;
+  end
+
+  always_comb begin
+    promoted_entry = '0;
+    for (int i = 0; i < LATER; i++) begin
+      promoted_entry = promoted_entry | ({ENTRY_W{promote[i]}} & later_entry[i]);
+    end
+  end
+
+  // Close the gap behind the promoted entry
+  always_comb begin
+    logic removed;
+    removed = 1'b0;
+    for (int i = 0; i < LATER; i++) begin
+      removed = removed | promote[i];
+      shift[i] = removed;
+    end
+    for (int i = 0; i < LATER - 1; i++) begin
+      kept_valid[i] = shift[i] ? later_valid[i + 1] : later_valid[i];
+    end
+    kept_valid[LATER-1] = !shift[LATER-1] && later_valid[LATER-1];
+  end
+
+  // A new pixel becomes its channel's head, or joins the later entries
+  assign notify_entry = {notify_buffer, notify_pixel, notify_jobs};
+  assign notify_to_head = !head_valid[notify_channel]
+                        || (finish_q && engine_channel == notify_channel && !promoted);
+  assign append = notify_valid && !notify_to_head;
+
+  always_comb begin
+    append_at[0] = append && !kept_valid[0];
+    for (int i = 1; i < LATER; i++) begin
+      append_at[i] = append && !kept_valid[i] && kept_valid[i - 1];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending_count <= '0;
+      head_valid <= '0;
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
-        logic push;
-        logic pop;
-        logic [ENTRY_W-1:0] entry;
-        push = notify_valid && notify_channel == 3'(c);
-        pop = finish_q && engine_channel == 3'(c);
-        entry = {notify_buffer, notify_pixel, notify_jobs};
-        if (push && pop) begin
-          if (pending_count[c] == 2'd2) begin
-            pending[c][0] <= pending[c][1];
-            pending[c][1] <= entry;
-          end else begin
-            pending[c][0] <= entry;
-          end
-        end else if (push) begin
-          if (pending_count[c] == 2'd0) begin
-            pending[c][0] <= entry;
-          end else begin
-            pending[c][1] <= entry;
-          end
-          pending_count[c] <= pending_count[c] + 2'd1;
-        end else if (pop) begin
-          pending[c][0] <= pending[c][1];
-          pending_count[c] <= pending_count[c] - 2'd1;
+        if (notify_valid && notify_channel == 3'(c) && notify_to_head) begin
+          head_valid[c] <= 1'b1;
+        end else if (finish_q && engine_channel == 3'(c) && !promoted) begin
+          head_valid[c] <= 1'b0;
         end
       end
     end
   end
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int c = 0; c < CHANNELS; c++) begin
-      current[c] = pending_count[c] != 2'd0;
-      notify_full[c] = pending_count[c] == 2'd2;
-      full[c] = current[c] && filled[c] == job_mask(pending[c][0][2:0]);
+      if (finish_q && engine_channel == 3'(c) && promoted) begin
+        head_entry[c] <= promoted_entry;
+      end else if (notify_valid && notify_channel == 3'(c) && notify_to_head) begin
+        head_entry[c] <= notify_entry;
+      end
     end
   end
 
-  assign channels_held = current;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      later_valid <= '0;
+    end else begin
+      later_valid <= kept_valid | append_at;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LATER - 1; i++) begin
+      if (append_at[i]) begin
+        later_channel[i] <= notify_channel;
+        later_entry[i] <= notify_entry;
+      end else if (shift[i]) begin
+        later_channel[i] <= later_channel[i + 1];
+        later_entry[i] <= later_entry[i + 1];
+      end
+    end
+    if (append_at[LATER-1]) begin
+      later_channel[LATER-1] <= notify_channel;
+      later_entry[LATER-1] <= notify_entry;
+    end
+  end
+
+  // Simulation only: the check below starts after a reset of at least eight
+  // edges, which a random start state of the reset chain cannot mimic.
+`ifndef SYNTHESIS
+  logic checks_on;
+  logic [3:0] reset_edges;
+
+  initial begin
+    checks_on = 1'b0;
+    reset_edges = '0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b0) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 4'd8) begin
+      reset_edges <= reset_edges + 4'd1;
+    end
+    if (reset_edges == 4'd8) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  // A new later pixel always finds a free entry
+  a_later_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
+                                  append |-> !kept_valid[LATER-1]);
+`endif
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      full[c] = head_valid[c] && filled[c] == job_mask(head_entry[c][2:0]);
+    end
+  end
+
+  assign channels_held = head_valid;
 
   // Register each group's valid and result tag at the spine
   always_ff @(posedge clk) begin
@@ -282,11 +383,11 @@ module zpr_pair
       logic [ENTRY_W-1:0] head;
       logic [PEAKS-1:0] expected;
       channel = result_channel[g];
-      head = pending[channel][0];
+      head = head_entry[channel];
       expected = job_mask(head[2:0]);
       eligible[g] = result_seen[g]
                   && block[g] == 3'd0
-                  && current[channel]
+                  && head_valid[channel]
                   && head[ENTRY_W-1] == result_buffer[g]
                   && head[3 +: PIXEL_W] == result_pixel[g]
                   && expected[result_index[g]]
@@ -482,7 +583,7 @@ module zpr_pair
   always_ff @(posedge gated_clk) begin
     if (start) begin
       engine_channel <= start_channel;
-      engine_pixel <= pending[start_channel][0][3 +: PIXEL_W];
+      engine_pixel <= head_entry[start_channel][3 +: PIXEL_W];
     end
     if (busy && phase == PHASE_LOAD) begin
       for (int i = 0; i < PEAKS; i++) begin
