@@ -34,7 +34,7 @@ cases:
 
 # bench, coverage and mutants, each level in its own report folder
 bench-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(THREADS) --out build/signoff-bench/$*
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage -j $(THREADS) --out build/signoff-bench/$*
 
 mutants-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff-mutants/$*
