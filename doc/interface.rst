@@ -43,7 +43,8 @@ the reset input low. Then:
 * after the reset input rises, counting as edge 1 the first edge that samples
   it high, the domain runs again from edge 4 (partitions from edge 5), and
   the handshake outputs can rise after edge 3, so the first transfer
-  completes at edge 4 at the earliest.
+  completes at edge 4 at the earliest. ``cpk_ready`` rises after edge 3, so
+  a descriptor is taken from edge 4.
 
 A transfer that completed at edge 3 or earlier was accepted, and is then lost
 with the rest of the domain's state.
@@ -72,15 +73,20 @@ What each reset alone does:
   Sample memory content is lost, since buffer ownership is cleared. An APB
   access pending in the core is ended by the ``pclk`` side with PSLVERR and no
   effect, and any access that starts while the ``pclk`` side sees the core in
-  reset also ends at once with PSLVERR and no effect.
+  reset also ends after two wait states with PSLVERR and no effect. The
+  ``pclk`` side sees the core in reset from the second ``pclk`` edge that
+  samples ``rst_n`` low, and out of reset from the second edge that samples
+  it high. It judges an access at the end of the access's first cycle with
+  PENABLE high.
 * ``presetn`` alone clears the APB slave. An access in progress is abandoned.
   The core finishes a request that it had started, and its effect stands, but
   no response is given. The core keeps processing samples throughout.
 
 After ``rst_n`` the ingest ignores each channel's samples until the next pixel
-start (a gap of at least 16 cycles), and the dispatcher discards descriptors
-until their pixel numbers match a pixel that the ingest announced after the
-reset.
+start (a gap of at least 16 cycles, in which edge 3 of the release counts as a
+cycle with ``smp_valid`` low whatever the pin holds, and earlier cycles do not
+count), and the dispatcher discards descriptors until their pixel numbers
+match a pixel that the ingest announced after the reset.
 
 Modes
 -----
@@ -100,8 +106,10 @@ Modes
      - 1
      - 0
      - as ``func``, but with both reset synchronizers bypassed, so each
-       domain's reset follows its reset input directly; used by the tester
-       between shifts, and not a mode of the timing constraints
+       domain's reset follows its reset input directly, and its registers
+       clear at the first edge of its clock that samples the reset input low
+       (the partitions one edge later); used by the tester between shifts,
+       and not a mode of the timing constraints
    * - ``shift``
      - 1
      - 1
