@@ -205,14 +205,16 @@ up to 15 cycles inside a pixel are allowed. After the 2,048th sample, further
 samples are ignored until the next pixel start.
 
 At a pixel start the ingest takes the pixel number from ``smp_pixel`` and
-claims a free buffer of the channel's bank. It announces the pixel number to
-the dispatcher at once, so that descriptors can arrive while the pixel is still
-being written. If both buffers are in use, the pixel is dropped: its samples
-are not stored and ``PIXELS_DROPPED`` counts it. A pixel start that interrupts
-a pixel with fewer than 2,048 samples aborts that pixel. Its buffer is freed,
-any descriptors already taken for it are discarded, and ``PIXELS_DROPPED``
-counts it too, unless it was dropped already. A pixel is complete when its
-2,048th sample is written, and ``PIXELS_DONE`` counts it.
+claims buffer 0 of the channel's bank if it is free, else buffer 1. It
+announces the pixel number to the dispatcher at once, so that descriptors can
+arrive while the pixel is still being written. If both buffers are in use, the
+pixel is dropped: its samples are not stored and ``PIXELS_DROPPED`` counts it.
+A pixel start that interrupts a pixel with fewer than 2,048 samples aborts
+that pixel. Its buffer is freed, any descriptors already taken for it are
+discarded without a count, and ``PIXELS_DROPPED`` counts it too, unless it
+was dropped already. The start that aborts a pixel can claim the buffer that
+the abort frees. A pixel is complete when its 2,048th sample is written, and
+``PIXELS_DONE`` counts it.
 
 Samples are packed four to a 64-bit word, sample 4i+k in bits 16k+15 to 16k of
 word i. Up-chirp words go to the buffer's up-chirp memory and down-chirp words
