@@ -296,11 +296,13 @@ and its buffer is freed as soon as it is complete.
 A pixel becomes ready when it is both closed and complete. Ready pixels are
 served strictly in the order in which they became ready, and a pixel's jobs
 in index order. Pixels that become ready in the same cycle are ordered by
-2 x channel + buffer, lowest first. The dispatcher gives the head job to a group that raises
-``job_ready``, choosing round-robin from the group after the one that received
-the previous job, provided that the job's bank has a free slot pair. The job
-takes the bank's lowest free slot pair. Dispatching is enabled by
-``CTRL.enable``.
+2 x channel + buffer, lowest first. A pixel becomes ready a fixed number of
+cycles after the later of the edge that takes its last descriptor and the
+edge that samples its 2,048th sample, the same for both. The dispatcher gives
+the head job to a group that raises ``job_ready``, choosing round-robin from
+the group after the one that received the previous job, provided that the
+job's bank has a free slot pair. The job takes the bank's lowest free slot
+pair. Dispatching is enabled by ``CTRL.enable``.
 
 A buffer is released when its pixel is closed and complete, every job has been
 dispatched, and the last read of every job has been issued. Its pixel can then
@@ -492,10 +494,10 @@ waits.
 Take a pixel P, and a pixel Q whose last result was taken by cycle F of P.
 Note that Q is then on another channel, because a channel's next pixel has its
 results taken only after the previous one is sent. If ``pts_ready`` stays high
-from the last record of P to the first record of Q, the two records transfer
-58 - s + k cycles apart, where s is the emit step of P's last record and k that
-of Q's first record. For example, a pixel with four pairs followed by a pixel
-with an up peak gives 55 cycles.
+from the cycle in which P's last record is issued to the transfer of Q's first
+record, the two records transfer 58 - s + k cycles apart, where s is the emit
+step of P's last record and k that of Q's first record. For example, a pixel
+with four pairs followed by a pixel with an up peak gives 55 cycles.
 
 Registers
 ---------
