@@ -505,7 +505,8 @@ Registers
 The registers are reached over APB (APB3 with PREADY and PSLVERR) in the
 ``pclk`` domain. The slave passes each access to the ``clk`` domain with a
 four-phase request and acknowledge handshake, where the registers live. Every
-access takes wait states. An access ends with PSLVERR, no effect and read data
+access takes five wait states at the rated clocks, two when the ``pclk`` side
+sees the core in reset. An access ends with PSLVERR, no effect and read data
 0 when its address is not in the table, when it writes a read-only register,
 while the core is in reset, or, from release 1.4, when it changes the
 configuration while jobs run (below).
@@ -540,8 +541,8 @@ configuration while jobs run (below).
      - RO
      - 0
      - bit g (7:0): group g holds a dispatched job whose result is not yet
-       accepted; bit 8 + c: channel c has a dispatched pixel not yet fully
-       sent; bit 16: equals ``pts_valid``
+       accepted; bit 8 + c: channel c has a dispatched pixel that has not
+       yet finished in the pairing unit; bit 16: equals ``pts_valid``
    * - 0x010
      - ``PIXELS_DONE``
      - RW
@@ -585,11 +586,18 @@ configuration while jobs run (below).
        down-chirp read latency, bits 10:8 bank, bit 11 set once a result
        arrived, bits 31:16 results counted from group g
 
-Counters are 32 bits wide and wrap. A write to a counter clears it, whatever
-the data, and wins over an increment in the same cycle. Each counter adds in
-two 16-bit halves, and a carry out of the lower half moves up in the next
-cycle. A counter cleared by a write therefore has its first carry moving in
-the cycle after the one in which it counts its 65,536th event.
+Bits of ``CTRL``, ``CFG``, ``STATUS`` and ``LATENCY[g]`` that no field names
+read 0, and writes to them are ignored.
+
+Counters are 32 bits wide and wrap. ``PIXELS_DONE``, ``PIXELS_DROPPED``,
+``DESC_DISCARDED`` and ``PEAKS_DISCARDED`` count an event three ``clk`` edges
+after the edge that samples the sample or descriptor that causes it, and
+``POINTS_SENT`` one edge after the record's transfer. A write to a counter
+clears it, whatever the data, and wins over an increment in the same cycle.
+Each counter adds in two 16-bit halves, and a carry out of the lower half
+moves up in the next cycle. A counter cleared by a write therefore has its
+first carry moving in the cycle after the one in which it counts its
+65,536th event.
 
 ``gate_en`` controls only the unit clock gates, which close the lanes, the
 fit unit, the coefficient generator, an ingest channel or the pairing unit
