@@ -298,11 +298,11 @@ more to spare:
      - 611 ps
 
 In ``shift`` the same shares apply to the 10 ns period. The top gives its own
-scan ports 30% of the period, so that the partition's scan ports also cover
-the top's scan wiring. The minimum delay of every input is 0, except the
-scan inputs, which may change 10 ps before the mean arrival. The minimum
-delays of the outputs say how long past the mean arrival each output is
-held:
+scan ports 40% of the period (4 ns in shift), so that the partition's scan
+ports also cover the top's scan wiring. The minimum delay of every input is 0,
+except the scan inputs, which may change 10 ps before the mean arrival. The
+minimum delays of the outputs say how long past the mean arrival each output
+is held:
 
 .. list-table::
    :header-rows: 1
