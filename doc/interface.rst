@@ -43,7 +43,8 @@ the reset input low. Then:
 * after the reset input rises, counting as edge 1 the first edge that samples
   it high, the domain runs again from edge 4 (partitions from edge 5), and
   the handshake outputs can rise after edge 3, so the first transfer
-  completes at edge 4 at the earliest.
+  completes at edge 4 at the earliest. ``cpk_ready`` rises after edge 3, so
+  a descriptor is taken from edge 4.
 
 A transfer that completed at edge 3 or earlier was accepted, and is then lost
 with the rest of the domain's state.
@@ -72,15 +73,20 @@ What each reset alone does:
   Sample memory content is lost, since buffer ownership is cleared. An APB
   access pending in the core is ended by the ``pclk`` side with PSLVERR and no
   effect, and any access that starts while the ``pclk`` side sees the core in
-  reset also ends at once with PSLVERR and no effect.
+  reset also ends after two wait states with PSLVERR and no effect. The
+  ``pclk`` side sees the core in reset from the second ``pclk`` edge that
+  samples ``rst_n`` low, and out of reset from the second edge that samples
+  it high. It judges an access at the end of the access's first cycle with
+  PENABLE high.
 * ``presetn`` alone clears the APB slave. An access in progress is abandoned.
   The core finishes a request that it had started, and its effect stands, but
   no response is given. The core keeps processing samples throughout.
 
 After ``rst_n`` the ingest ignores each channel's samples until the next pixel
-start (a gap of at least 16 cycles), and the dispatcher discards descriptors
-until their pixel numbers match a pixel that the ingest announced after the
-reset.
+start (a gap of at least 16 cycles, in which edge 3 of the release counts as a
+cycle with ``smp_valid`` low whatever the pin holds, and earlier cycles do not
+count), and the dispatcher discards descriptors until their pixel numbers
+match a pixel that the ingest announced after the reset.
 
 Modes
 -----
@@ -100,8 +106,10 @@ Modes
      - 1
      - 0
      - as ``func``, but with both reset synchronizers bypassed, so each
-       domain's reset follows its reset input directly; used by the tester
-       between shifts, and not a mode of the timing constraints
+       domain's reset follows its reset input directly, and its registers
+       clear at the first edge of its clock that samples the reset input low
+       (the partitions one edge later); used by the tester between shifts,
+       and not a mode of the timing constraints
    * - ``shift``
      - 1
      - 1
@@ -197,14 +205,16 @@ up to 15 cycles inside a pixel are allowed. After the 2,048th sample, further
 samples are ignored until the next pixel start.
 
 At a pixel start the ingest takes the pixel number from ``smp_pixel`` and
-claims a free buffer of the channel's bank. It announces the pixel number to
-the dispatcher at once, so that descriptors can arrive while the pixel is still
-being written. If both buffers are in use, the pixel is dropped: its samples
-are not stored and ``PIXELS_DROPPED`` counts it. A pixel start that interrupts
-a pixel with fewer than 2,048 samples aborts that pixel. Its buffer is freed,
-any descriptors already taken for it are discarded, and ``PIXELS_DROPPED``
-counts it too, unless it was dropped already. A pixel is complete when its
-2,048th sample is written, and ``PIXELS_DONE`` counts it.
+claims buffer 0 of the channel's bank if it is free, else buffer 1. It
+announces the pixel number to the dispatcher at once, so that descriptors can
+arrive while the pixel is still being written. If both buffers are in use, the
+pixel is dropped: its samples are not stored and ``PIXELS_DROPPED`` counts it.
+A pixel start that interrupts a pixel with fewer than 2,048 samples aborts
+that pixel. Its buffer is freed, any descriptors already taken for it are
+discarded without a count, and ``PIXELS_DROPPED`` counts it too, unless it
+was dropped already. The start that aborts a pixel can claim the buffer that
+the abort frees. A pixel is complete when its 2,048th sample is written, and
+``PIXELS_DONE`` counts it.
 
 Samples are packed four to a 64-bit word, sample 4i+k in bits 16k+15 to 16k of
 word i. Up-chirp words go to the buffer's up-chirp memory and down-chirp words
@@ -286,11 +296,13 @@ and its buffer is freed as soon as it is complete.
 A pixel becomes ready when it is both closed and complete. Ready pixels are
 served strictly in the order in which they became ready, and a pixel's jobs
 in index order. Pixels that become ready in the same cycle are ordered by
-2 x channel + buffer, lowest first. The dispatcher gives the head job to a group that raises
-``job_ready``, choosing round-robin from the group after the one that received
-the previous job, provided that the job's bank has a free slot pair. The job
-takes the bank's lowest free slot pair. Dispatching is enabled by
-``CTRL.enable``.
+2 x channel + buffer, lowest first. A pixel becomes ready a fixed number of
+cycles after the later of the edge that takes its last descriptor and the
+edge that samples its 2,048th sample, the same for both. The dispatcher gives
+the head job to a group that raises ``job_ready``, choosing round-robin from
+the group after the one that received the previous job, provided that the
+job's bank has a free slot pair. The job takes the bank's lowest free slot
+pair. Dispatching is enabled by ``CTRL.enable``.
 
 A buffer is released when its pixel is closed and complete, every job has been
 dispatched, and the last read of every job has been issued. Its pixel can then
@@ -482,10 +494,10 @@ waits.
 Take a pixel P, and a pixel Q whose last result was taken by cycle F of P.
 Note that Q is then on another channel, because a channel's next pixel has its
 results taken only after the previous one is sent. If ``pts_ready`` stays high
-from the last record of P to the first record of Q, the two records transfer
-58 - s + k cycles apart, where s is the emit step of P's last record and k that
-of Q's first record. For example, a pixel with four pairs followed by a pixel
-with an up peak gives 55 cycles.
+from the cycle in which P's last record is issued to the transfer of Q's first
+record, the two records transfer 58 - s + k cycles apart, where s is the emit
+step of P's last record and k that of Q's first record. For example, a pixel
+with four pairs followed by a pixel with an up peak gives 55 cycles.
 
 Registers
 ---------
@@ -493,7 +505,8 @@ Registers
 The registers are reached over APB (APB3 with PREADY and PSLVERR) in the
 ``pclk`` domain. The slave passes each access to the ``clk`` domain with a
 four-phase request and acknowledge handshake, where the registers live. Every
-access takes wait states. An access ends with PSLVERR, no effect and read data
+access takes five wait states at the rated clocks, two when the ``pclk`` side
+sees the core in reset. An access ends with PSLVERR, no effect and read data
 0 when its address is not in the table, when it writes a read-only register,
 while the core is in reset, or, from release 1.4, when it changes the
 configuration while jobs run (below).
@@ -528,8 +541,8 @@ configuration while jobs run (below).
      - RO
      - 0
      - bit g (7:0): group g holds a dispatched job whose result is not yet
-       accepted; bit 8 + c: channel c has a dispatched pixel not yet fully
-       sent; bit 16: equals ``pts_valid``
+       accepted; bit 8 + c: channel c has a dispatched pixel that has not
+       yet finished in the pairing unit; bit 16: equals ``pts_valid``
    * - 0x010
      - ``PIXELS_DONE``
      - RW
@@ -573,11 +586,18 @@ configuration while jobs run (below).
        down-chirp read latency, bits 10:8 bank, bit 11 set once a result
        arrived, bits 31:16 results counted from group g
 
-Counters are 32 bits wide and wrap. A write to a counter clears it, whatever
-the data, and wins over an increment in the same cycle. Each counter adds in
-two 16-bit halves, and a carry out of the lower half moves up in the next
-cycle. A counter cleared by a write therefore has its first carry moving in
-the cycle after the one in which it counts its 65,536th event.
+Bits of ``CTRL``, ``CFG``, ``STATUS`` and ``LATENCY[g]`` that no field names
+read 0, and writes to them are ignored.
+
+Counters are 32 bits wide and wrap. ``PIXELS_DONE``, ``PIXELS_DROPPED``,
+``DESC_DISCARDED`` and ``PEAKS_DISCARDED`` count an event three ``clk`` edges
+after the edge that samples the sample or descriptor that causes it, and
+``POINTS_SENT`` one edge after the record's transfer. A write to a counter
+clears it, whatever the data, and wins over an increment in the same cycle.
+Each counter adds in two 16-bit halves, and a carry out of the lower half
+moves up in the next cycle. A counter cleared by a write therefore has its
+first carry moving in the cycle after the one in which it counts its
+65,536th event.
 
 ``gate_en`` controls only the unit clock gates, which close the lanes, the
 fit unit, the coefficient generator, an ingest channel or the pairing unit
