@@ -2052,6 +2052,79 @@ def group_ready(waves):
     return run
 
 
+# A channel's third pixel behind two unsent ones
+
+# Three pixels of four pairs on one channel, 5,000 idle cycles apart, with
+# pts_ready low. The first pixel's results reach the pairing unit and two of
+# its records wait at pts, the second pixel's results wait in their groups,
+# and the third pixel must still go to the four idle groups. STATUS is read
+# about 1,650 cycles after the third pixel is ready, while its jobs run.
+THIRD_CHANNEL = 6
+THIRD_PIXELS = ((24, 1), (25, 2), (26, 3))
+THIRD_IDLE = 5000
+THIRD_START = 200
+THIRD_DESCRIPTOR_LEAD = 12
+THIRD_STATUS_WAIT = 1650
+STATUS_GROUPS = 0xFF
+STATUS_DEFINED = 0x1FFFF
+
+
+def third_pixel(waves):
+    run = Run("third_pixel", waves)
+    model = m.Dispatcher()
+    ch = THIRD_CHANNEL
+    run.control(OP_WATCHDOG, b=40000)
+    run.control(OP_PTS_READY, 0)
+    run.label("third pixel")
+    for number, _ in THIRD_PIXELS:
+        run.pixel_label(ch, number, "third pixel")
+
+    # start from a core reset of the minimum length
+    started = run.token()
+    run.control(OP_CORE_RESET, 0, CORE_RESET_PS, CFG_RESET)
+    run.control(OP_SET_TOKEN, started)
+    run.read(CTRL, CTRL_RESET, 0x3)
+    run.read(CFG, CFG_RESET, 0xFF)
+    run.read(STATUS, 0, STATUS_DEFINED)
+
+    # three pixels, each closed a few cycles before its last sample
+    run.channel(ch, OP_WAIT_TOKEN, started)
+    run.channel(ch, OP_WAIT_CYCLES, b=THIRD_START)
+    for k, (number, w) in enumerate(THIRD_PIXELS):
+        if k > 0:
+            run.channel(ch, OP_WAIT_CYCLES, b=THIRD_IDLE)
+        run.pixel(ch, number, w)
+        wave = waves[w]
+        words = descriptors_for(ch, number, wave.up_bins, wave.down_bins)
+        run.peaks(ch, OP_WAIT_SAMPLES, ch, (k + 1) * m.PIXEL_SAMPLES - THIRD_DESCRIPTOR_LEAD)
+        for word in words:
+            run.descriptor(ch, word)
+        pixel = model_pixel(model, ch, number, wave, wave.up_bins, wave.down_bins)
+        assert pixel.jobs == 4
+        run.expect_pixel(pixel, segment=1)
+        model.release(pixel)
+
+    # Groups that hold the second pixel's results raise no job_ready, so the
+    # third pixel's jobs can only be in the other four groups.
+    status = STATUS_GROUPS | 1 << (8 + ch) | PTS_WAITING
+    run.control(OP_WAIT_SAMPLES, ch, len(THIRD_PIXELS) * m.PIXEL_SAMPLES)
+    run.control(OP_WAIT_CYCLES, b=THIRD_STATUS_WAIT)
+    run.label("third ready")
+    run.read(STATUS, status, STATUS_DEFINED)
+    run.read(JOBS_DONE, 4)
+    run.read(POINTS_SENT, 0)
+
+    # every record in pixel order once pts_ready rises
+    run.label("records")
+    run.control(OP_PTS_READY, 1)
+    run.control(OP_WAIT_EXPECT, ch, run.expected_count(ch))
+    run.control(OP_WAIT_CYCLES, b=100)
+    run.read_counters(model.counters, run.total_expected(), run.jobs)
+    run.read(STATUS, 0, STATUS_DEFINED)
+    run.end_threads()
+    return run
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Write the testbench's stimulus and expected points.")
@@ -2080,6 +2153,7 @@ def main():
         lambda: carry_case(waves, CFG),
         lambda: carry_case(waves, CTRL),
         lambda: group_ready(waves),
+        lambda: third_pixel(waves),
     )
     for build in builders:
         run = build()
