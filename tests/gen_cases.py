@@ -2066,7 +2066,6 @@ THIRD_START = 200
 THIRD_DESCRIPTOR_LEAD = 12
 THIRD_STATUS_WAIT = 1650
 STATUS_GROUPS = 0xFF
-STATUS_DEFINED = 0x1FFFF
 
 
 def third_pixel(waves):
@@ -2085,7 +2084,7 @@ def third_pixel(waves):
     run.control(OP_SET_TOKEN, started)
     run.read(CTRL, CTRL_RESET, 0x3)
     run.read(CFG, CFG_RESET, 0xFF)
-    run.read(STATUS, 0, STATUS_DEFINED)
+    run.read(STATUS, 0)
 
     # three pixels, each closed a few cycles before its last sample
     run.channel(ch, OP_WAIT_TOKEN, started)
@@ -2110,7 +2109,7 @@ def third_pixel(waves):
     run.control(OP_WAIT_SAMPLES, ch, len(THIRD_PIXELS) * m.PIXEL_SAMPLES)
     run.control(OP_WAIT_CYCLES, b=THIRD_STATUS_WAIT)
     run.label("third ready")
-    run.read(STATUS, status, STATUS_DEFINED)
+    run.read(STATUS, status)
     run.read(JOBS_DONE, 4)
     run.read(POINTS_SENT, 0)
 
@@ -2120,7 +2119,7 @@ def third_pixel(waves):
     run.control(OP_WAIT_EXPECT, ch, run.expected_count(ch))
     run.control(OP_WAIT_CYCLES, b=100)
     run.read_counters(model.counters, run.total_expected(), run.jobs)
-    run.read(STATUS, 0, STATUS_DEFINED)
+    run.read(STATUS, 0)
     run.end_threads()
     return run
 
