@@ -45,6 +45,12 @@ fails = "bench:run/test=cfg_lock"
 patch = "tests/faults/refused_ctrl_enable.patch"
 fails = "bench:run/test=cfg_lock"
 
+# The pairing unit's two-pixel list and the dispatcher's hold on it, which
+# only the case that follows the turnaround run catches
+[[fault]]
+patch = "tests/faults/third_pixel_withheld.patch"
+fails = "bench:run/test=turnaround"
+
 # Faults planted in the top's files, each caught by an own check of make
 # signoff. CHECK_ONLY=1 runs a check on the files already built.
 [[fault]]
