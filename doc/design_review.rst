@@ -461,3 +461,39 @@ or run that covers it.
        writes the hashes that a rebuild is compared with.
      - run 67: the layouts' hashes equal run 61's list in
        ``runs/excerpts/layout_md5_1_5.txt``
+   * - R28
+     - With ``pts_ready`` low, the pairing unit holds a channel's first
+       pixel at ``pts`` and its second at the groups, and the dispatcher
+       withheld the channel's third ready pixel with four groups idle and
+       the bank's slot pairs free. Every later ready pixel waited behind
+       it, so the channel dropped pixels sooner than the dispatch rule of
+       the interface specification allows.
+     - serious
+     - The pairing unit keeps each channel's head pixel and sixteen later
+       entries shared by all channels in dispatch order, which hold every
+       pixel that can be dispatched and not yet sent, and the dispatcher's
+       hold is gone. A simulation assertion checks that a new later entry
+       always finds room.
+     - the case after ``test=turnaround`` (three pixels on channel 6,
+       ``STATUS`` read after the third is ready, every record checked
+       after the stall) fails on release 1.6's RTL; the planted fault
+       ``third_pixel_withheld`` brings that RTL back in every whole run of
+       the top (run 68)
+   * - R29
+     - CI ran the bench and mutants checks but not the coverage check, so
+       a change that dropped stimulus or added RTL that no run reaches
+       would pass CI with coverage under 90%.
+     - moderate
+     - The bench targets of ``make ci`` run the sign-off command's
+       coverage check at both levels.
+     - ``make ci`` (run 68's CI run)
+   * - R30
+     - Fifteen sentences of the interface specification, the integration
+       notes and the plan were false of the design, or left a question that
+       a reader of the ports cannot settle: reset edges and wait states,
+       buffer choice and abort order, ready latency, the turnaround after a
+       stall, ``STATUS`` channel bits, counter latency, unnamed bits, and
+       the top's scan port budget.
+     - minor
+     - Each sentence states what the design does, read from the RTL.
+     - none: documents only; the plan's port-budget figures are run 68's

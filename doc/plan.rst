@@ -249,9 +249,10 @@ with no share for the tree.
 The partition's ports are budgeted once for all eight placed contexts and
 both orientations. Every partition port is registered at the boundary, so
 the partition's side needs only a register, its hold delay and a short wire,
-and the spine's side gets most of the period. The shares come from the
-spine's side as flat timing read it in every context at SS, with 60 ps or
-more to spare:
+and the spine's side gets most of the period. The table gives the spine's
+side of each group as flat timing reads it in the worst context at SS in
+``func`` (``make flat-timing port-budgets``, the group's worst setup figure,
+run 68). Each share covers it with 50 ps or more to spare:
 
 .. list-table::
    :header-rows: 1
@@ -263,37 +264,37 @@ more to spare:
      - Budget in ``func``
    * - ``job_ready``
      - out
-     - 838 ps
+     - 719 ps
      - 82%
      - 911 ps
    * - ``job_valid``, ``job_data``
      - in
-     - 792 ps
+     - 714 ps
      - 77%
      - 855 ps
    * - ``bank_rd_valid``, ``bank_rd_sel``, ``bank_rd_addr``
      - in
-     - 758 ps
+     - 710 ps
      - 75%
      - 833 ps
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 831 ps, with the top's scan ports at 40%
+     - 781 ps, with the top's scan ports at 40%
      - 75%
      - 833 ps
    * - ``bank_rd_data``, ``res_valid``, ``res_data``
      - out
-     - 713 ps
+     - 633 ps
      - 70%
      - 778 ps
    * - ``grp_rd_*``, ``grp_word*``, ``cfg_*``, ``rst_n``
      - out, in
-     - 626 ps
+     - 637 ps
      - 70%
      - 778 ps
    * - ``bank_wr_*``, ``res_ready``
      - in
-     - 518 ps
+     - 481 ps
      - 55%
      - 611 ps
 
