@@ -2124,6 +2124,112 @@ def third_pixel(waves):
     return run
 
 
+# Sixteen pixels behind their channels' heads
+
+# Four pixels of one pair on every channel with pts_ready low. The first two
+# follow each other at once. The third starts when every first result is
+# accepted, and the fourth when the two channels whose first pixels went to
+# the pts and skid registers have their second results accepted. Every group
+# then ends with two jobs of pixels behind their channel's head, whose results
+# cannot be taken, and the pairing unit holds sixteen later pixels, the most
+# that can wait.
+UNSENT_PIXELS = 4
+UNSENT_NUMBER = 0xA0
+UNSENT_START = 200
+UNSENT_DESCRIPTOR_LEAD = 8
+UNSENT_RELEASE_MARGIN = 400
+UNSENT_STALL_WAIT = 5000
+UNSENT_FINISHED = 2
+UNSENT_POLL_TIMEOUT = 20000
+STATUS_CHANNELS = 0xFF << 8
+
+
+def unsent_pixels(waves):
+    run = Run("unsent_pixels", waves)
+    model = m.Dispatcher()
+    run.control(OP_WATCHDOG, b=45000)
+    run.control(OP_PTS_READY, 0)
+    run.label("unsent")
+
+    # start from a core reset of the minimum length
+    started = run.token()
+    run.control(OP_CORE_RESET, 0, CORE_RESET_PS, CFG_RESET)
+    run.control(OP_SET_TOKEN, started)
+    run.read(CTRL, CTRL_RESET, 0x3)
+    run.read(CFG, CFG_RESET, 0xFF)
+    run.read(STATUS, 0)
+
+    scripts = [ChannelScript(run, model, ch) for ch in range(m.CHANNELS)]
+    for ch in range(m.CHANNELS):
+        run.channel(ch, OP_WAIT_TOKEN, started)
+        scripts[ch].idle(UNSENT_START)
+
+    def round_of_pixels(k, token=0):
+        pixels = []
+        for ch in range(m.CHANNELS):
+            s = scripts[ch]
+            if token:
+                run.channel(ch, OP_WAIT_TOKEN, token)
+            number = UNSENT_NUMBER + UNSENT_PIXELS * ch + k
+            w = (ch + 3 * k) % TONE_WAVES
+            wave = waves[w]
+            first = s.pixel(number, w)
+            s.after(first + UNSENT_DESCRIPTOR_LEAD)
+            ups = wave.up_bins[k:k + 1]
+            downs = wave.down_bins[k:k + 1]
+            for word in descriptors_for(ch, number, ups, downs):
+                s.send(word)
+            pixel = model_pixel(model, ch, number, wave, ups, downs)
+            assert pixel is not None and pixel.jobs == 1
+            run.expect_pixel(pixel, segment=1)
+            pixels.append(pixel)
+        return pixels
+
+    # two pixels on every channel, one in each buffer
+    first = round_of_pixels(0)
+    second = round_of_pixels(1)
+
+    # third pixels once every first result is accepted and its buffer is free
+    freed = run.token()
+    run.control(OP_APB_POLL, JOBS_DONE, m.CHANNELS, UNSENT_POLL_TIMEOUT)
+    run.control(OP_SET_TOKEN, freed)
+    for pixel in first:
+        model.release(pixel)
+    round_of_pixels(2, freed)
+
+    # Two channels' second results are accepted, because their first pixels
+    # left for pts. Every second job started within a few cycles of the others
+    # and runs as long, so the margin covers the last reads of all of them.
+    freed = run.token()
+    run.control(OP_APB_POLL, JOBS_DONE, m.CHANNELS + UNSENT_FINISHED,
+                UNSENT_POLL_TIMEOUT)
+    run.control(OP_WAIT_CYCLES, b=UNSENT_RELEASE_MARGIN)
+    run.control(OP_SET_TOKEN, freed)
+    for pixel in second:
+        model.release(pixel)
+    round_of_pixels(3, freed)
+
+    # read the stall with two jobs in every group
+    run.control(OP_WAIT_CYCLES, b=UNSENT_STALL_WAIT)
+    run.label("stalled")
+    run.read(STATUS, STATUS_GROUPS | STATUS_CHANNELS | PTS_WAITING)
+    run.read(JOBS_DONE, m.CHANNELS + UNSENT_FINISHED)
+    run.read(POINTS_SENT, 0)
+    run.read(PIXELS_DONE, UNSENT_PIXELS * m.CHANNELS)
+    run.read(PIXELS_DROPPED, 0)
+
+    # every record in each channel's pixel order once pts_ready rises
+    run.label("records")
+    run.control(OP_PTS_READY, 1)
+    for ch in range(m.CHANNELS):
+        run.control(OP_WAIT_EXPECT, ch, run.expected_count(ch))
+    run.control(OP_WAIT_CYCLES, b=100)
+    run.read_counters(model.counters, run.total_expected(), run.jobs)
+    run.read(STATUS, 0)
+    run.end_threads()
+    return run
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Write the testbench's stimulus and expected points.")
@@ -2153,6 +2259,7 @@ def main():
         lambda: carry_case(waves, CTRL),
         lambda: group_ready(waves),
         lambda: third_pixel(waves),
+        lambda: unsent_pixels(waves),
     )
     for build in builders:
         run = build()
