@@ -478,7 +478,9 @@ or run that covers it.
        ``STATUS`` read after the third is ready, every record checked
        after the stall) fails on release 1.6's RTL; the planted fault
        ``third_pixel_withheld`` brings that RTL back in every whole run of
-       the top (run 68)
+       the top; the case after ``test=reset_apb`` (four one-pair pixels on
+       every channel with ``pts_ready`` low) fills the later entries and
+       kills the mutant of their shift (run 68)
    * - R29
      - CI ran the bench and mutants checks but not the coverage check, so
        a change that dropped stimulus or added RTL that no run reaches
