@@ -464,7 +464,7 @@ plain flip-flops with a scan twin, and the layout flow swaps them after the
 floorplan and stitches the chains by location after a first global
 placement. A partition has six chains. The top brings every partition chain
 out on its own scan ports and adds ten chains for the spine's ``clk`` domain
-and one for its ``pclk`` domain. The spine's 8,350 ``clk`` flip-flops need at
+and one for its ``pclk`` domain. The spine's 8,505 ``clk`` flip-flops (run 68) need at
 least nine chains of 1,000, and ten leave room for growth. No chain is longer than 1,000 flip-flops and
 no chain ends on a synchronizer's first stage.
 
@@ -580,7 +580,7 @@ that for the cluster's own extent and the legalizer.
      - 2 x 15 points at 24.0 x 21.8 um, reach 16.2 um; doubled from 95 um
        to the top end
      - 50: 30 on the grid, 20 second clusters
-     - 700 and 50 tie cells, 2.1% of the top's final cells
+     - 700 and 50 tie cells, 2.0% of the top's final cells
 
 In the partition each of the three channels between the SRAMs gets a
 cluster 16 um above the SRAMs' lower edge, since the hold buffers at the
