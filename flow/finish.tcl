@@ -36,6 +36,15 @@ tee -file $recover_report -append report_design_area
 repair_timing -recover_power $recover_power -match_cell_footprint -setup_margin $recover_setup_margin
 restore_spare_flops
 restore_planned_vt
+
+# Repair slew below the limit by the settings' margin where they give one,
+# with scan_mode free. The mode's constant on scan_mode hides the slews of
+# its tree from timing, while sign-off's electrical check reads every net.
+if {[info exists recover_slew_margin]} {
+  unset_case_analysis [get_ports scan_mode]
+  repair_design -slew_margin $recover_slew_margin
+  read_constraints_after_tree
+}
 tee -file $recover_report -append {report_worst_slack -max -digits 1}
 tee -file $recover_report -append {report_worst_slack -min -digits 1}
 tee -file $recover_report -append report_design_area

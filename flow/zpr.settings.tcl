@@ -135,6 +135,9 @@ set hold_buffer_percent 30
 # on every path that has it, keeping each cell's footprint.
 set recover_power 100
 set recover_setup_margin 15
+# Keep every pin 5% under the slew limit after recovery, the scan_mode tree
+# included.
+set recover_slew_margin 5
 
 # routing
 set signal_layers M2-M7
