@@ -1,11 +1,11 @@
-# Deliberate test bug: 500 buffers of the top's final netlist named as the
-# hold repair names its delay cells, which takes the count past 760
+# Deliberate test bug: 800 buffers of the top's final netlist named as the
+# hold repair names its delay cells, which alone take the count past 760
 
 import re
 
 from plant import rewrite
 
-counter = iter(range(900000, 900500))
+counter = iter(range(900000, 900800))
 
 
 def rename(match):
