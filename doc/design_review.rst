@@ -480,7 +480,7 @@ or run that covers it.
        ``third_pixel_withheld`` brings that RTL back in every whole run of
        the top; the case after ``test=reset_apb`` (four one-pair pixels on
        every channel with ``pts_ready`` low) fills the later entries and
-       kills the mutant of their shift (run 68)
+       kills the mutant of their shift (runs 68 and 69)
    * - R29
      - CI ran the bench and mutants checks but not the coverage check, so
        a change that dropped stimulus or added RTL that no run reaches
@@ -488,7 +488,7 @@ or run that covers it.
      - moderate
      - The bench targets of ``make ci`` run the sign-off command's
        coverage check at both levels.
-     - ``make ci`` (run 68's CI run)
+     - ``make ci`` on the commit of run 69 (record 69)
    * - R30
      - Fifteen sentences of the interface specification, the integration
        notes and the plan were false of the design, or left a question that
@@ -498,4 +498,4 @@ or run that covers it.
        the top's scan port budget.
      - minor
      - Each sentence states what the design does, read from the RTL.
-     - none: documents only; the plan's port-budget figures are run 68's
+     - none: documents only; the plan's port-budget figures are run 69's

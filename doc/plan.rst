@@ -253,7 +253,7 @@ the partition's side needs only a register, its hold delay and a short wire,
 and the spine's side gets most of the period. The table gives the spine's
 side of each group as flat timing reads it in the worst context at SS in
 ``func`` (``make flat-timing port-budgets``, the group's worst setup figure,
-run 68). Each share covers it with 50 ps or more to spare:
+run 69). Each share covers it with 50 ps or more to spare:
 
 .. list-table::
    :header-rows: 1
@@ -280,7 +280,7 @@ run 68). Each share covers it with 50 ps or more to spare:
      - 833 ps
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 781 ps, with the top's scan ports at 40%
+     - 780 ps, with the top's scan ports at 40%
      - 75%
      - 833 ps
    * - ``bank_rd_data``, ``res_valid``, ``res_data``
