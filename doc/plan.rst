@@ -253,7 +253,7 @@ the partition's side needs only a register, its hold delay and a short wire,
 and the spine's side gets most of the period. The table gives the spine's
 side of each group as flat timing reads it in the worst context at SS in
 ``func`` (``make flat-timing port-budgets``, the group's worst setup figure,
-run 68). Each share covers it with 50 ps or more to spare:
+run 69). Each share covers it with 50 ps or more to spare:
 
 .. list-table::
    :header-rows: 1
@@ -280,7 +280,7 @@ run 68). Each share covers it with 50 ps or more to spare:
      - 833 ps
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 781 ps, with the top's scan ports at 40%
+     - 780 ps, with the top's scan ports at 40%
      - 75%
      - 833 ps
    * - ``bank_rd_data``, ``res_valid``, ``res_data``
@@ -465,7 +465,7 @@ plain flip-flops with a scan twin, and the layout flow swaps them after the
 floorplan and stitches the chains by location after a first global
 placement. A partition has six chains. The top brings every partition chain
 out on its own scan ports and adds ten chains for the spine's ``clk`` domain
-and one for its ``pclk`` domain. The spine's 8,505 ``clk`` flip-flops (run 68) need at
+and one for its ``pclk`` domain. The spine's 8,505 ``clk`` flip-flops (run 69) need at
 least nine chains of 1,000, and ten leave room for growth. No chain is longer than 1,000 flip-flops and
 no chain ends on a synchronizer's first stage.
 
