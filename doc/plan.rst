@@ -465,7 +465,7 @@ plain flip-flops with a scan twin, and the layout flow swaps them after the
 floorplan and stitches the chains by location after a first global
 placement. A partition has six chains. The top brings every partition chain
 out on its own scan ports and adds ten chains for the spine's ``clk`` domain
-and one for its ``pclk`` domain. The spine's 8,505 ``clk`` flip-flops (run 68) need at
+and one for its ``pclk`` domain. The spine's 8,505 ``clk`` flip-flops (run 69) need at
 least nine chains of 1,000, and ten leave room for growth. No chain is longer than 1,000 flip-flops and
 no chain ends on a synchronizer's first stage.
 
