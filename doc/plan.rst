@@ -484,7 +484,7 @@ Hold repair uses a margin for each mode. Functional paths keep 15 ps in the
 partition, because flat timing reads hold inside a partition about 5 ps worse
 than the partition alone. The top keeps 15 ps too: on the release 1.0 layout
 its worst functional hold fell by 12 ps from global route to sign-off at FF,
-and the balanced tree leaves up to 3 ps between the mean arrival of both
+and the balanced tree leaves about 3 ps between the mean arrival of both
 levels' registers, from which flat timing counts the top's port budgets, and
 the spine's own. The shift paths into the scan inputs get 8 ps at both
 levels (in the partition the same 5 ps and 3 ps for routing, at the top the
