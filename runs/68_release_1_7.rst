@@ -1,5 +1,5 @@
 Run 68: release 1.7, a channel's third pixel dispatched, and make signoff from a clean checkout
-==============================================================================================
+===============================================================================================
 
 Release 1.6 withheld the dispatch of a channel's third ready pixel while two
 earlier pixels of that channel were dispatched and not yet sent. The

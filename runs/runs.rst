@@ -690,3 +690,23 @@ this table.
      - 0
      - 3,915.3 partition cells, 5,726.3 top cells
      - 67
+   * - release 1.7 change, make signoff from a clean checkout of a77a9e2
+     - zpr_group, zpr
+     - SIGNOFF PASS (zpr_group); SIGNOFF FAIL (zpr): one slew pin 321 ps against 320 ps on the scan_mode tree, and the hold-cells fault not caught
+     - +22.4 (partition), +53.2 (top), +12.5 (flat)
+     - 0
+     - +7.9, +4.7, +6.6 (flat)
+     - 0 (partition), 3 tracks on 3 edges (top)
+     - 0
+     - 3,915.3 partition cells, 5,877.4 top cells
+     - 68
+   * - release 1.7, make signoff from a clean checkout of ff55780
+     - zpr_group, zpr
+     - SIGNOFF PASS (zpr_group, zpr); every own step passed; faults 8 of 8 and 16 of 16; partition equal to run 67's; CI passed
+     - +22.4 (partition), +53.2 (top), +12.5 (flat)
+     - 0
+     - +7.9, +4.7, +6.6 (flat)
+     - 0 (partition), 3 tracks on 3 edges (top)
+     - 0
+     - 3,915.3 partition cells, 5,877.5 top cells
+     - 69

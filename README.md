@@ -15,46 +15,44 @@ registers.
 
 The picture shows the routed top level without its power grid, with the
 eight partitions drawn as their abstracts and the spine's cells and wiring
-between the columns (run 61; release 1.6 has the same layout). The routed
-partition is in `doc/images/zpr_group.png`.
+between the columns (run 69, release 1.7's layout). The routed partition is
+in `doc/images/zpr_group.png`.
 
-**Release 1.6. Status: SIGNOFF PASS at both levels in `make signoff` from
-a clean checkout of the release commit dc3e5ca (tag `v1.6`), every own
-step passing and every planted fault caught (run 67). CI passes on that
-commit from a fresh clone with an empty HOME (record 67).** Both layouts
-are release 1.5's, rebuilt byte for byte (`make layout-md5` against run
-61's list), so every figure of release 1.5 stands. Release 1.6 adds to the bench, the
-checks and the reports:
+**Release 1.7. Status: SIGNOFF PASS at both levels in `make signoff` from
+a clean checkout of commit ff55780, every own step passing and every
+planted fault caught (run 69). The release commit (tag `v1.7`)
+differs from it in documents, records and the recorded figures of
+`runs/signoff.csv` only. CI passes on ff55780 from a fresh clone with an
+empty HOME (record 69).** The partition's layout is release 1.5's, rebuilt
+byte for byte; the top is laid out again. Release 1.7 mends two faults and
+corrects the specification:
 
-- Bench cases from the specification's Registers section: the procedure
-  to change `CFG` or `gate_en` taking its retry (a write refused after
-  `STATUS` read 0, then taken after a second read), and writes of `CFG`
-  and `CTRL` aimed at the cycle in which a counter carry delays the
-  registers, taken and refused. The model decides each outcome. Each case
-  fails on a planted fault of the registers, and the three faults are
-  planted again in every whole run of the top (record 63). The top's bench
-  already has the twelve runs that the sign-off command allows, so the
-  cases follow the cases of `test=cfg_lock` and `test=cfg_lock_timing`.
-- Every mutant survivor of release 1.5 analysed (record 64, table below):
-  a new partition run `test=group_ready` kills control survivor 108, and
-  the top's survivor 14 is proved equivalent in the APB slave's context.
-- A planted fault for every own check of `make signoff`, in the
-  configuration of its level, so that each whole run shows every own check
-  failing on a bad input with the words it prints (record 65). With
-  `CHECK_ONLY=1` an own check's target judges the files already built and
-  remakes nothing. No fault needs a layout database.
-- Power at FF, the corner of the highest power: 288.263 mW for the whole
-  block (35.074 mW a partition), against 261.948 mW at TT and 245.396 mW
-  at SS, each partition counted at its own run of the corner (record 66).
-  The integration notes give the split by kind and the share of the
-  workload in which each unit is active.
-- Claims: every figure of the README, the notes and the records rests on
-  a committed script and a run record, or is marked as not kept; a table
-  of releases names each commit beside its tag.
+- Dispatch follows the rule of the interface specification (Jobs and
+  dispatch): a channel's third ready pixel is no longer withheld while two
+  earlier pixels of that channel are dispatched and unsent. The pairing
+  unit keeps every dispatched pixel that is not yet sent, in order (a head
+  entry per channel and sixteen later entries shared by all channels), and
+  the dispatcher's hold is gone (record 68). The bench case after
+  `test=turnaround` fails on release 1.6's RTL, which every whole run of
+  the top plants again as a fault, and the case after `test=reset_apb`
+  fills the later entries. The sustained rate stays at 513 cycles a pair
+  and the read latency at 8 cycles for all 64 pairs.
+- CI runs the sign-off command's coverage check at both levels (`make ci`,
+  in the bench targets).
+- Fifteen sentences of the interface specification, the integration notes
+  and the plan now state what the design does: reset edges and wait
+  states, buffer choice and abort order, when a pixel becomes ready, the
+  turnaround after a stall, the `STATUS` channel bits, counter latency,
+  unnamed register bits and the top's scan port budget.
+- The top's finish stage repairs slew after power recovery with the
+  `scan_mode` tree free, which the first clean run of the change failed
+  on by 1 ps (record 68).
+- Release 1.4's ECO fragment, patch and sign-off configuration are kept
+  in `eco/release_1_4/`, outside the build and CI; they run at commit
+  0ef8710c4812 (tag `v1.4`).
 
-`tb/` and `tests/` only gain lines against release 1.5: `git diff --stat
-6d76f8ba0639 -- tb tests` gives 36 files changed, 1,935 insertions and no
-deletions. The RTL is release 1.5's.
+The RTL changes in the pairing unit and the dispatcher only (`git diff
+--stat dc3e5ca63ca1 -- rtl`: 3 files, 139 insertions, 44 deletions).
 
 ## Releases
 
@@ -73,100 +71,110 @@ commit and run `make signoff` there, for example
 | 1.4 | 0ef8710c4812 | `v1.4` | 57 |
 | 1.5 | 6d76f8ba0639 | `v1.5` | 62 (of 16524b6, which differs in the order of `make signoff`'s steps only) |
 | 1.6 | dc3e5ca63ca1 | `v1.6` | 67 |
+| 1.7 | the commit tagged `v1.7` | `v1.7` | 69 (of ff55780, whose tree differs from the release commit in documents, records and `runs/signoff.csv` only) |
 
 ## Targets and results
 
-The layout figures are those of run 61, the working folder's layout of
-commit 3ce8822, signed off with `--record`. `make signoff` from a clean
-checkout of release 1.6's commit (run 67) rebuilt both layouts byte for
-byte and gave the same figures, with every recorded figure within its
-bound. Run records are in `runs/`.
+The figures are those of run 69, `make signoff` from a clean checkout of
+commit ff55780, whose whole runs recorded them in `runs/signoff.csv`. The
+partition's layout is release 1.5's byte for byte, so its figures are run
+61's. Run records are in `runs/`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, partition | 1.111 ns | setup +22.4 ps, hold +7.9 ps (FF), extracted, 5% OCV | 61 | met |
-| Core clock, top | 1.111 ns | setup +52.8 ps, hold +7.3 ps (FF) | 61 | met |
-| Flat timing across both levels | closed at 900 MHz | func setup +12.5 ps (SS), hold +8.0 ps (FF); read pipeline of all 64 pairs +128.6 ps (SS) and +49.0 ps (FF), no exception | 61, `make flat-timing` | met |
-| Partition port budgets, all eight placed contexts | set once, held in every context and orientation | 768 figures (8 contexts, 12 port groups, setup and hold at SS and at FF, both modes), none over budget; least margin 29.4 ps (hold at SS), 16.6 ps (hold at FF, `bank_wr` into `u_group5`), 90.0 ps (setup at SS) | 61, `make port-budgets` | met |
-| APB clock, asynchronous | 10 ns | met in both whole runs; crossings bounded by maximum delays | 61 | met |
-| Scan shift | 10 ns | shift setup +221.0 ps (top), +1.67 ns (partition); all 59 chains flushed in simulation; 30 clock gates in the partition and 229 in the spine checked on `scan_en`; the spare flip-flops (27 in the partition, 50 at the top) tied off and on no chain | 61, `make scan-sim` | met |
-| Setup / hold uncertainty | 30 / 8 ps | in the constraints of both modes; sdc check passes | 61 | met |
-| Port budgets (smp 400, cpk 500, pts 610, APB 4 ns) | specification | sdc and clocks checks pass; every input port buffered (electrical check) | 61 | met |
-| Hand-off constraints | self-contained, timing as the flow's | 12 files (2 levels, 2 modes, 3 corners); each alone gives the flow's slack within 1 ps at every endpoint and input port | 61, `make sdc-readback` | met |
-| Configuration lock and revision | specification, Registers section | bench runs `test=cfg_lock` and `test=cfg_lock_timing` with the retry and counter-carry cases, and the `ID` check, pass; every bench run of both levels passes at seeds 1 to 3 | 63, `make bench-seeds` | met |
-| Bank read latency, every bank and group | at most 11 cycles, all equal | 8 cycles for all 64 pairs and both chirps | 61 (bench `test=latency`), `make latency-table` | met |
-| Sustained rate | at most 530 cycles a pair | 513 | 61 (bench `test=workload`) | met |
-| 100 MS/s channels, descriptors at the 1,400-cycle bound | no pixel dropped | none dropped, a pair every 576 cycles (the samples' pace) | 61 (bench `test=rate`) | met |
-| Pairing unit turnaround | as the specification's Pairing section states | each gap from the reference model's turnaround; the bench fails a gap that differs (channel pairs 1 to 0, 3 to 2, 5 to 4 and 7 to 6) | 61 (bench `test=turnaround`) | met |
-| SLVT share | at most 32% of cells | 3.0% partition, 4.2% top, final netlists | 61 (`make slvt-zpr_group`, `slvt-zpr`) | met |
-| Static IR drop, partition | 1% | 0.47% | 61 | met |
-| Static IR drop, top | 2% | 0.91% | 61 | met |
-| DRC, LVS | clean | both levels clean (LVS traces metal and vias to the cells' pins; ASAP7 has no device-level deck) | 61 | met |
-| Coverage | 90% of lines and branches | 98.9% / 97.7% (top), 99.2% / 97.6% (partition) | 61 | met |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top 27 of 30 and 17 of 20, partition 28 of 30 and 20 of 20; each survivor in the table below | 61 (top), 64 (partition) | met |
-| Die area | at most 11,930 um2 (partition) and 118,030 um2 (top) | 11,651.5 and 115,497.9 um2, derived again at 56% and frozen in the layout settings | 61 (goals) | met |
-| Utilization | 56% at the floorplan | 56.0% of the partition core at the floorplan stage (spares come after it); 60.8% at the end (cells and SRAMs), spine cells 27.9% of the area outside the partitions | 61 (`make utilization`) | met |
-| Logic power, TT (release 1.5 goal) | partition at most 11.006 mW, top at most 8.888 mW | 9.788 mW (of 32.000 mW with the SRAMs), 5.948 mW (of 261.948 mW with the partitions); SS in the integration notes | 61 (goals, `make power-report`) | met |
-| Cell area (release 1.5 goal) | at most 4,122.2 um2 (partition), 6,200.7 um2 (top) | 3,915.3 and 5,726.3 um2 | 61 (goals) | met |
-| Top hold delay cells (release 1.5 goal) | at most 760 | 352 (9 on scan paths); 717 in the partition | 60, 61 (`make hold-cells`) | met |
-| Partition setup (release 1.5 goal) | at least +10 ps | +22.4 ps | 61 (goals) | met |
-| Power for the chip's budget | TT, SS and FF reported | whole block 261.948 mW (TT), 245.396 mW (SS), 288.263 mW (FF, the highest), each partition counted at its own figure of the corner; partition 32.000, 30.049 and 35.074 mW | 66 (`make power-runs-zpr_group`, `power-runs-zpr`) | - |
-| Own checks caught by planted faults | every own check of `make signoff` | 20 faults of the own checks (8 in the partition's configuration, 12 in the top's) and 3 of the registers, each caught | 65 (faults check) | met |
-| Clock insertion delay | reported | `clk` at SS: partition registers 188.6 to 214.3 ps from its clock pin; spine registers 385.9 to 408.0 ps from the top's clock pin, partition registers 393.0 to 429.8 ps flat, with the 27.4 ps port driver; `pclk` 115.3 to 116.8 ps. SS, TT and FF in the integration notes | 61, `make clock-insertion` | - |
-| Clock balance between the levels | partitions' and spine's flip-flops within 10 ps at SS and FF | +0.5 ps (SS) and -0.4 ps (FF) at the clock tree stage, judged by `make tree-balance`; on the final layout the insertion table's means of the partitions' and the spine's registers differ by 6.5 ps (SS), 5.1 ps (TT) and 4.0 ps (FF), which no check judges | 61, `make tree-balance`, `make clock-insertion` | met at the tree stage |
-| Views' clock-tree arcs | each explained against the insertion table within 2 ps | 18 arcs, largest residual 0.1 ps; the top's settings figures 170.0 and 104.3 ps against 170.2 and 104.4 ps measured | 61, `make view-arcs` | met |
-| Spare cells | every placed cell within 20 um of a free spare of each kind | partition 27 clusters, 378 spares, farthest 17.0 um (BUF), the flip-flop included from every cell; top 50 clusters, 700 spares, farthest 16.8 um (AO22) | 61, `make spare-table` | met |
-| Size | about 214,000 cells, 32 SRAMs | 207,544 logic cells over all levels (the sign-off command's count, buffers and ties aside), 32 SRAMs; placed, 25,018 cells in each partition and 35,630 at the top, of which 405 and 750 are spares | 61 (size check, `make spare-table`) | - |
+| Core clock, SS 0.63 V 100 C, partition | 1.111 ns | setup +22.4 ps, hold +7.9 ps (FF), extracted, 5% OCV | 69 | met |
+| Core clock, top | 1.111 ns | setup +53.2 ps, hold +4.7 ps (FF) | 69 | met |
+| Flat timing across both levels | closed at 900 MHz | func setup +12.5 ps (SS), hold +6.6 ps (FF); read pipeline of all 64 pairs +109.3 ps (SS) and +44.1 ps (FF), no exception | 69, `make flat-timing` | met |
+| Partition port budgets, all eight placed contexts | set once, held in every context and orientation | 768 figures (8 contexts, 12 port groups, setup and hold at SS and at FF, both modes), none over budget; least margin 30.5 ps (hold at SS), 16.3 ps (hold at FF), both `scan_in` into `u_group3`, 52.9 ps (setup at SS, `scan_in` into `u_group4`) | 69, `make port-budgets` | met |
+| APB clock, asynchronous | 10 ns | met in both whole runs; crossings bounded by maximum delays | 69 | met |
+| Scan shift | 10 ns | shift setup +181.8 ps (top), +1.67 ns (partition); all 59 chains flushed in simulation; 30 clock gates in the partition and 229 in the spine checked on `scan_en`; the spare flip-flops (27 in the partition, 50 at the top) tied off and on no chain | 69, `make scan-sim` | met |
+| Setup / hold uncertainty | 30 / 8 ps | in the constraints of both modes; sdc check passes | 69 | met |
+| Port budgets (smp 400, cpk 500, pts 610, APB 4 ns, scan 4 ns in shift) | specification | sdc and clocks checks pass; every input port buffered (electrical check) | 69 | met |
+| Hand-off constraints | self-contained, timing as the flow's | 12 files (2 levels, 2 modes, 3 corners); each alone gives the flow's slack within 1 ps at every endpoint and input port | 69, `make sdc-readback` | met |
+| Dispatch while records wait | specification, Jobs and dispatch | a channel's third ready pixel goes to idle groups while two earlier pixels are unsent (case after `test=turnaround`); every group and channel busy with four one-pair pixels on each channel held (case after `test=reset_apb`); every record checked after the stall | 69 (bench), record 68 | met |
+| Configuration lock and revision | specification, Registers section | bench runs `test=cfg_lock` and `test=cfg_lock_timing` with the retry and counter-carry cases, and the `ID` check, pass; every bench run of both levels passes at seeds 1 to 3 | 69, `make bench-seeds` | met |
+| Bank read latency, every bank and group | at most 11 cycles, all equal | 8 cycles for all 64 pairs and both chirps | 69 (bench `test=latency`), `make latency-table` | met |
+| Sustained rate | at most 530 cycles a pair | 513 | 69 (bench `test=workload`) | met |
+| 100 MS/s channels, descriptors at the 1,400-cycle bound | no pixel dropped | none dropped, a pair every 576 cycles (the samples' pace) | 69 (bench `test=rate`) | met |
+| Pairing unit turnaround | as the specification's Pairing section states | each gap from the reference model's turnaround; the bench fails a gap that differs (channel pairs 1 to 0, 3 to 2, 5 to 4 and 7 to 6) | 69 (bench `test=turnaround`) | met |
+| SLVT share | at most 32% of cells | 3.0% partition, 3.9% top, final netlists | 69 (`make slvt-zpr_group`, `slvt-zpr`) | met |
+| Static IR drop, partition | 1% | 0.47% | 69 | met |
+| Static IR drop, top | 2% | 0.91% | 69 | met |
+| DRC, LVS | clean | both levels clean (LVS traces metal and vias to the cells' pins; ASAP7 has no device-level deck) | 69 | met |
+| Coverage | 90% of lines and branches | 99.3% / 98.3% (top), 99.2% / 97.6% (partition); also in CI | 69 | met |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top 27 of 30 and 17 of 20, partition 28 of 30 and 20 of 20; each survivor in the table below | 69 | met |
+| Die area | at most 11,930 um2 (partition) and 118,030 um2 (top) | 11,651.5 and 115,497.9 um2, derived again at 56% and frozen in the layout settings | 69 (goals) | met |
+| Utilization | 56% at the floorplan | 56.0% of the partition core at the floorplan stage (spares come after it); 60.8% at the end (cells and SRAMs), spine cells 28.6% of the area outside the partitions | 69 (`make utilization`) | met |
+| Logic power, TT (release 1.5 goal) | partition at most 11.006 mW, top at most 8.888 mW | 9.788 mW (of 32.000 mW with the SRAMs), 6.338 mW (of 262.337 mW with the partitions); SS in the integration notes | 69 (goals, `make power-report`) | met |
+| Cell area (release 1.5 goal) | at most 4,122.2 um2 (partition), 6,200.7 um2 (top) | 3,915.3 and 5,877.5 um2 | 69 (goals) | met |
+| Top hold delay cells (release 1.5 goal) | at most 760 | 252 (14 on scan paths); 717 in the partition | 69 (`make hold-cells`) | met |
+| Partition setup (release 1.5 goal) | at least +10 ps | +22.4 ps | 69 (goals) | met |
+| Power for the chip's budget | TT, SS and FF reported | whole block 262.337 mW (TT), 245.707 mW (SS), 288.790 mW (FF, the highest), each partition counted at its own figure of the corner; partition 32.000, 30.049 and 35.074 mW | 69 (`make power-runs-zpr_group`, `power-runs-zpr`) | - |
+| Own checks caught by planted faults | every own check of `make signoff` | 20 faults of the own checks (8 in the partition's configuration, 12 in the top's), 3 of the registers and 1 of the dispatch (release 1.6's pairing unit), each caught | 69 (faults check) | met |
+| Clock insertion delay | reported | `clk` at SS: partition registers 188.6 to 214.3 ps from its clock pin; spine registers 369.4 to 389.3 ps from the top's clock pin, partition registers 371.4 to 403.7 ps flat, with the 17.4 ps port driver; `pclk` 114.0 to 115.5 ps. SS, TT and FF in the integration notes | 69, `make clock-insertion` | - |
+| Clock balance between the levels | partitions' and spine's flip-flops within 10 ps at SS and FF | +0.5 ps (SS) and +1.9 ps (FF) at the clock tree stage, judged by `make tree-balance`; on the final layout the insertion table's means of the partitions' and the spine's registers differ by 2.7 ps (SS), 2.8 ps (TT) and 3.1 ps (FF), which no check judges | 69, `make tree-balance`, `make clock-insertion` | met at the tree stage |
+| Views' clock-tree arcs | each explained against the insertion table within 2 ps | 18 arcs, largest residual 0.1 ps; the top's settings figures 170.0 and 104.3 ps against 170.7 and 104.6 ps measured | 69, `make view-arcs` | met |
+| Spare cells | every placed cell within 20 um of a free spare of each kind | partition 27 clusters, 378 spares, farthest 17.0 um (BUF), the flip-flop included from every cell; top 50 clusters, 700 spares, farthest 17.0 um (AO22) | 69, `make spare-table` | met |
+| Size | about 214,000 cells, 32 SRAMs | 208,585 logic cells over all levels (the sign-off command's count, buffers and ties aside), 32 SRAMs; placed, 25,018 cells in each partition and 36,799 at the top, of which 405 and 750 are spares | 69 (size check, `make spare-table`) | - |
 
 The SRAM timing view is typical only, so the figures of paths through it are
 estimates, derated by 10%, and the SRAMs' power is the same estimate at
 every corner. The constraints set no slew limit on clock paths, so no own
 measurement of clock-pin slew is made; the sign-off command reports the
-worst clock slew (26.7 ps at the top, 57.8 ps in the partition, against its
+worst clock slew (27.2 ps at the top, 57.8 ps in the partition, against its
 60 ps at the typical corner).
 
 ## What is closed and what is open
 
 Closed:
 
+- A channel's pixels are dispatched as the specification's rule states,
+  whatever `pts_ready` does: the pairing unit holds every dispatched,
+  unsent pixel, the bench cases after `test=turnaround` and
+  `test=reset_apb` check it, and the planted fault `third_pixel_withheld`
+  (release 1.6's RTL) fails the first in every whole run (records 68 and
+  69).
+- CI runs the coverage check at both levels (record 69).
 - The register procedure's retry and the writes aimed at a counter carry,
   in the model and the bench, each case failing on a planted fault of the
   registers (record 63).
 - A planted fault for every own check of `make signoff`, caught in each
-  whole run (record 65). The faults of the latency table, the views' arcs
-  and the read-back are weaker than the checks: the latency fault changes
-  the bench log that the table reads, not the bench's measurement, the arc
-  fault changes the view and not the sink lists, and the read-back fault
-  runs one of its twelve cases. The clock insertion table and the scan
-  chain table are reports that fail only on a missing input, and have no
-  planted fault.
+  whole run (records 65 and 69). The faults of the latency table, the
+  views' arcs and the read-back are weaker than the checks: the latency
+  fault changes the bench log that the table reads, not the bench's
+  measurement, the arc fault changes the view and not the sink lists, and
+  the read-back fault runs one of its twelve cases. The clock insertion
+  table and the scan chain table are reports that fail only on a missing
+  input, and have no planted fault.
 - Power at TT, SS and FF at both levels, the top with each partition at
   its own figure of the corner, in `make signoff`, the power reports and
-  the hand-off (record 66).
-- `make signoff` from a clean checkout of the release commit, every step
-  passing (record 67).
+  the hand-off (records 66 and 69).
+- `make signoff` from a clean checkout, every step passing (run 69).
 - The top's equivalence: the project has no equivalence job of its own at
   the top. The sign-off command's rtl check proves the top's synthesized
-  netlist equal to the RTL (100 outputs, 8,436 registers' next states,
+  netlist equal to the RTL (100 outputs, 8,588 registers' next states,
   clocks and resets, 1,648 macro inputs) and its equiv check proves the
   final netlist equal to the synthesized one, both with `scan_en` and
-  `scan_mode` at 0 and the scan outputs left out (run 61). Both compare
+  `scan_mode` at 0 and the scan outputs left out (run 69). Both compare
   against the RTL as it is, clock gates included.
 - Earlier releases' closed items: release 1.5's power and area recovery
   (records 58 to 62), the balanced trees, the views' arcs, the port budgets
   in all eight contexts, flat timing and the hand-off (records 47 to 57).
 
-The mutant survivors of release 1.5's draws, which release 1.6's draws
-repeat, and their answers (record 64):
+The mutant survivors of release 1.7's draws and their answers (records 64
+and 68). The partition's draws are release 1.5's; the top's control draw
+gained survivor 91 in the pairing unit's new entries and renumbered the
+others:
 
 | Level | Draw | Survivor | Place | Answer |
 |---|---|---|---|---|
 | zpr | full | 5 | `rtl/zpr_group_ctrl.sv` line 110 | equivalent after reset, `make mutant-proofs` |
 | zpr | full | 14 | `rtl/zpr_apb.sv` line 116 | equivalent after reset in the APB slave's context, `make mutant-proofs` |
-| zpr | full | 32 | `rtl/zpr_lane.sv` line 133 | open, no legal stimulus shows it and no proof was found |
-| zpr | control | 96 | `rtl/zpr_bank.sv` line 80 | open, no legal stimulus shows it and no proof was found |
-| zpr | control | 105 | `rtl/zpr_lane.sv` line 133 | open, no legal stimulus shows it and no proof was found |
-| zpr | control | 106 | `rtl/zpr_group_ctrl.sv` line 327 | open, no legal stimulus shows it and no proof was found |
+| zpr | full | 31 | `rtl/zpr_lane.sv` line 133 | open, no legal stimulus shows it and no proof was found |
+| zpr | control | 91 | `rtl/zpr_pair.sv` line 305 | killed by the bench case after `test=reset_apb` |
+| zpr | control | 97 | `rtl/zpr_bank.sv` line 80 | open, no legal stimulus shows it and no proof was found |
+| zpr | control | 106 | `rtl/zpr_lane.sv` line 133 | open, no legal stimulus shows it and no proof was found |
+| zpr | control | 107 | `rtl/zpr_group_ctrl.sv` line 327 | open, no legal stimulus shows it and no proof was found |
 | zpr_group | full | 0 | `rtl/zpr_lane.sv` line 87 | open, no legal stimulus shows it and no proof was found |
 | zpr_group | full | 30 | `rtl/zpr_coef.sv` line 180 | open, no legal stimulus shows it and no proof was found |
 | zpr_group | control | 108 | `rtl/zpr_group_ctrl.sv` line 242 | killed by the partition's bench run `test=group_ready` |
@@ -182,7 +190,22 @@ Open:
   the core side takes an access within the `pclk` cycle in which the
   request rose.
 - The top's bench has the twelve runs that the sign-off command allows,
-  and its runs take about 60 s of simulation together (record 63).
+  and its runs take about 60 s of simulation together against the 40 s
+  that the command asks for (run 69's bench check).
+- The case after `test=turnaround` judges the withheld dispatch by one
+  `STATUS` read: on release 1.6's RTL its records come about 1,860 cycles
+  later with the same values, which the case does not time. The case
+  after `test=reset_apb` fills all sixteen later entries (seen in a probe
+  that is not kept), but the ports cannot show how many are in use.
+- The pairing unit matches a result to its channel's head by buffer,
+  pixel number and job index. The specification does not ask the pixel
+  numbers of a channel to differ, so two dispatched pixels of one channel
+  with the same number in the same buffer could have their results taken
+  in the wrong order; with up to seventeen such pixels in flight this is
+  more likely than with two, and no case tries it.
+- The later entries' registers run on the ungated clock, which adds to
+  the spine's logic power (6.338 mW at TT in run 69 against 5.948 mW in
+  release 1.6, within the goal of 8.888 mW).
 - The bench's test that keeps an access clear of the clock edges
   (`near_clk_edge` and the check of both clocks after it) reads `$realtime`
   inside an expression, which the simulator that the sign-off command uses
@@ -198,15 +221,18 @@ Open:
   cause was not analysed.
 - The new group gates of release 1.5 do not open on `CTRL.gate_en` = 0,
   which changes no result.
-- CI takes 38 minutes on four cores (record 67) against the 20-minute aim;
-  the mutants of both levels take most of it.
+- CI takes 37 minutes on four cores (record 69) against the 20-minute
+  aim; the mutants of both levels take most of it, and the coverage check
+  adds about three minutes.
 
 ## RTL freeze
 
 The RTL is frozen at commit 8350cdf, the fold-in of release 1.4's change.
 Later RTL changes name their reason from the power report and keep the
 bench passing at seeds 1 to 3, equivalence with the RTL and the mutant
-scores: the partition's and the spine's clock gating (records 58 and 59).
+scores: the partition's and the spine's clock gating (records 58 and 59),
+and the pairing unit's order of dispatched pixels with the dispatcher's
+hold removed (record 68).
 
 ## Using the repository
 
@@ -218,7 +244,7 @@ project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, four-state check, latency table, bench and mutants at both levels, every bench run at seeds 1 to 3, the mutant equivalence proofs, the partition's flow through placement with its floorplan check and equivalence, and the early sign-off run of both levels |
+| `make ci` | the test command: model tests, four-state check, latency table, bench with coverage and mutants at both levels, every bench run at seeds 1 to 3, the mutant equivalence proofs, the partition's flow through placement with its floorplan check and equivalence, and the early sign-off run of both levels |
 | `make signoff` | every level from a clean checkout to GDS and views; the own checks (tree balance, flat timing with the budget report, clock insertion table, clock-tree arc report, scan chain table, scan shift simulation, spare table, SLVT share, hold delay cells, hand-off constraints and their read-back, utilization and floorplan checks, bench at seeds 1 to 3, latency table, mutant proofs); the power runs of the partition at TT, SS and FF; the partition's whole sign-off run; the top's power runs and the unit activity; the hand-off; the top's whole sign-off run. Each whole run plants the faults of its level's configuration and runs the own checks on them |
 | `make eco-flat-timing`, `make eco-tree-balance`, `make eco-clock-insertion`, `make eco-view-arcs`, `make eco-views`, `make eco-spare-table`, `make eco-handoff-sdc`, `make eco-sdc-readback`, `make eco-picture` | the own checks and reports on an ECO's database, in `build/eco/LEVEL` |
 | `make eco ECO_FRAGMENT=FILE [ECO_LEVEL=zpr] [ECO_DIR=...]` | a metal-only ECO on a level's routed database: the fragment mapped onto free spares, only its nets routed, the comparison with the base and the GDS, in a build folder of its own |
