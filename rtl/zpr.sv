@@ -89,7 +89,6 @@ module zpr
   // dispatcher to pairing unit
   logic                              notify_valid;
   logic [2:0]                        notify_channel;
-  logic                              notify_buffer;
   logic [PIXEL_W-1:0]                notify_pixel;
   logic [2:0]                        notify_jobs;
   logic                              accept_valid;
@@ -189,7 +188,6 @@ module zpr
     .last_valid     (last_valid),
     .notify_valid   (notify_valid),
     .notify_channel (notify_channel),
-    .notify_buffer  (notify_buffer),
     .notify_pixel   (notify_pixel),
     .notify_jobs    (notify_jobs),
     .accept_valid   (accept_valid),
@@ -232,9 +230,9 @@ module zpr
     .res_ready          (res_ready),
     .notify_valid       (notify_valid),
     .notify_channel     (notify_channel),
-    .notify_buffer      (notify_buffer),
     .notify_pixel       (notify_pixel),
     .notify_jobs        (notify_jobs),
+    .job_valid          (job_valid),
     .pts_data           (pts_data),
     .pts_valid          (pts_valid),
     .pts_ready          (pts_ready),

@@ -33,7 +33,6 @@ module zpr_dispatch
   // pixels to the pairing unit
   output logic                             notify_valid,
   output logic [2:0]                       notify_channel,
-  output logic                             notify_buffer,
   output logic [PIXEL_W-1:0]               notify_pixel,
   output logic [2:0]                       notify_jobs,
   input  logic                             accept_valid,
@@ -611,7 +610,6 @@ module zpr_dispatch
 
   always_ff @(posedge job_clk) begin
     notify_channel <= info_buffer[3:1];
-    notify_buffer <= info_buffer[0];
     notify_pixel <= info_job[JOB_PIXEL_LSB +: PIXEL_W];
     notify_jobs <= info_jobs;
   end

@@ -18,9 +18,9 @@ module zpr_pair
   // dispatched pixels
   input  logic                            notify_valid,
   input  logic [2:0]                      notify_channel,
-  input  logic                            notify_buffer,
   input  logic [PIXEL_W-1:0]              notify_pixel,
   input  logic [2:0]                      notify_jobs,
+  input  logic [GROUPS-1:0]               job_valid,
 
   // point port
   output logic [WORD_W-1:0]               pts_data,
@@ -42,7 +42,7 @@ module zpr_pair
   localparam int TERM_W = 20;
   localparam int DOPPLER_W = 17;
   localparam int PTS_MAG_W = 12;
-  localparam int ENTRY_W = 1 + PIXEL_W + 3;
+  localparam int ENTRY_W = PIXEL_W + 3;
   localparam int PERMUTATIONS = 24;
   localparam logic [1:0] PHASE_COST = 2'd0;
   localparam logic [1:0] PHASE_SEARCH = 2'd1;
@@ -96,6 +96,10 @@ module zpr_pair
   // or result), so sixteen later entries hold every pixel that can wait.
   localparam int LATER = 2 * GROUPS;
 
+  // A channel has at most its head and the sixteen later pixels unsent, so a
+  // count of its pixels modulo 32 tells all of them apart.
+  localparam int SERIAL_W = $clog2(LATER + 1);
+
   // each channel's head pixel
   logic [CHANNELS-1:0]                   head_valid;
   logic [CHANNELS-1:0][ENTRY_W-1:0]      head_entry;
@@ -117,11 +121,19 @@ module zpr_pair
   logic [CHANNELS-1:0]                   full_q;
   logic [CHANNELS-1:0][PEAKS-1:0]        filled;
 
+  // each channel's pixel count at dispatch and at leaving, and the counts of
+  // the pixels whose jobs each group holds, oldest first
+  logic [CHANNELS-1:0][SERIAL_W-1:0]     sent_count;
+  logic [CHANNELS-1:0][SERIAL_W-1:0]     left_count;
+  logic [SERIAL_W-1:0]                   sending_serial;
+  logic [SERIAL_W-1:0]                   job_serial_in;
+  logic [GROUPS-1:0]                     job_taken;
+  logic [GROUPS-1:0][1:0]                job_count;
+  logic [GROUPS-1:0][1:0][SERIAL_W-1:0]  job_serial;
+
   // result acceptance
   logic [GROUPS-1:0]                     result_seen;
   logic [GROUPS-1:0][2:0]                result_channel;
-  logic [GROUPS-1:0][PIXEL_W-1:0]        result_pixel;
-  logic [GROUPS-1:0]                     result_buffer;
   logic [GROUPS-1:0][1:0]                result_index;
   logic [GROUPS-1:0][2:0]                block;
   logic [GROUPS-1:0]                     eligible;
@@ -253,7 +265,7 @@ module zpr_pair
   end
 
   // A new pixel becomes its channel's head, or joins the later entries
-  assign notify_entry = {notify_buffer, notify_pixel, notify_jobs};
+  assign notify_entry = {notify_pixel, notify_jobs};
   assign notify_to_head = !head_valid[notify_channel]
                         || (finish_q && engine_channel == notify_channel && !promoted);
   assign append = notify_valid && !notify_to_head;
@@ -338,7 +350,87 @@ module zpr_pair
   // A new later pixel always finds a free entry
   a_later_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
                                   append |-> !kept_valid[LATER-1]);
+
+  // A taken result is of its channel's head pixel
+  a_result_pixel : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
+                                    accept_valid |-> head_valid[accept_channel]
+                                    && head_entry[accept_channel][3 +: PIXEL_W]
+                                       == accept_word[RES_PIXEL_LSB +: PIXEL_W]);
+
+  for (genvar g = 0; g < GROUPS; g++) begin : gen_job_checks
+    // A group is sent a job only while it holds fewer than two
+    a_job_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
+                                  job_valid[g] |-> job_count[g] != 2'd2 || job_taken[g]);
+    // A group's result is of a job that it was sent
+    a_job_held : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
+                                  job_taken[g] |-> job_count[g] != 2'd0);
+  end
 `endif
+
+  // Count each channel's dispatched pixels, and those that have left; a
+  // channel's pixels leave in dispatch order, so its head's count is the
+  // number that have left
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_count <= '0;
+      left_count <= '0;
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (notify_valid && notify_channel == 3'(c)) begin
+          sent_count[c] <= sent_count[c] + SERIAL_W'(1);
+        end
+        if (finish_q && engine_channel == 3'(c)) begin
+          left_count[c] <= left_count[c] + SERIAL_W'(1);
+        end
+      end
+    end
+  end
+
+  // A pixel's first job comes with its notice, and the dispatcher sends all
+  // of a pixel's jobs before the next pixel's first
+  assign job_serial_in = notify_valid ? sent_count[notify_channel] : sending_serial;
+
+  always_ff @(posedge clk) begin
+    if (notify_valid) begin
+      sending_serial <= sent_count[notify_channel];
+    end
+  end
+
+  // Keep the count of each job's pixel at its group until the group's
+  // result is taken; a group runs its jobs and returns their results in the
+  // order that it was sent them
+  assign job_taken = {GROUPS{accept_valid}} & (GROUPS'(1) << accept_group);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_count <= '0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        if (job_valid[g] && !job_taken[g]) begin
+          job_count[g] <= job_count[g] + 2'd1;
+        end else if (job_taken[g] && !job_valid[g]) begin
+          job_count[g] <= job_count[g] - 2'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      if (job_taken[g]) begin
+        job_serial[g][0] <= job_valid[g] && job_count[g] == 2'd1 ? job_serial_in : job_serial[g][1];
+        if (job_valid[g]) begin
+          job_serial[g][1] <= job_serial_in;
+        end
+      end else if (job_valid[g]) begin
+        if (job_count[g] == 2'd0) begin
+          job_serial[g][0] <= job_serial_in;
+        end else begin
+          job_serial[g][1] <= job_serial_in;
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
@@ -370,26 +462,22 @@ module zpr_pair
 
     always_ff @(posedge result_clk) begin
       result_channel[g] <= res_data[g][RES_CHANNEL_LSB +: 3];
-      result_pixel[g] <= res_data[g][RES_PIXEL_LSB +: PIXEL_W];
-      result_buffer[g] <= res_data[g][RES_BUFFER];
       result_index[g] <= res_data[g][RES_INDEX_LSB +: 2];
     end
   end
 
-  // Find the results of each channel's current pixel a cycle ahead
+  // Find the results of each channel's head pixel a cycle ahead: a group's
+  // result is of its oldest job, whose pixel's count must be the head's
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       logic [2:0] channel;
-      logic [ENTRY_W-1:0] head;
       logic [PEAKS-1:0] expected;
       channel = result_channel[g];
-      head = head_entry[channel];
-      expected = job_mask(head[2:0]);
+      expected = job_mask(head_entry[channel][2:0]);
       eligible[g] = result_seen[g]
                   && block[g] == 3'd0
                   && head_valid[channel]
-                  && head[ENTRY_W-1] == result_buffer[g]
-                  && head[3 +: PIXEL_W] == result_pixel[g]
+                  && job_serial[g][0] == left_count[channel]
                   && expected[result_index[g]]
                   && !filled[channel][result_index[g]];
     end
