@@ -2230,6 +2230,83 @@ def unsent_pixels(waves):
     return run
 
 
+# One pixel number on two pixels of a channel
+
+# Three pixels of four pairs on one channel, 5,000 idle cycles apart, with
+# pts_ready low. Each pixel finds buffer 0 free, and the second and third
+# have one pixel number, so their results hold the same channel, buffer
+# and pixel number. The second pixel's results wait in groups 4 to 7 behind
+# the first pixel, and the third's in groups 0 to 3. STATUS is read about
+# 6,100 cycles after the third pixel is ready, when every group holds a
+# result.
+REPEATED_CHANNEL = 4
+REPEATED_PIXELS = ((17, 5), (18, 6), (18, 7))
+REPEATED_IDLE = 5000
+REPEATED_START = 200
+REPEATED_DESCRIPTOR_LEAD = 12
+REPEATED_STATUS_WAIT = 6100
+
+
+def repeated_number(waves):
+    run = Run("repeated_number", waves)
+    model = m.Dispatcher()
+    ch = REPEATED_CHANNEL
+    run.control(OP_WATCHDOG, b=45000)
+    run.control(OP_PTS_READY, 0)
+    run.label("same number")
+    run.pixel_label(ch, REPEATED_PIXELS[0][0], "head pixel")
+    run.pixel_label(ch, REPEATED_PIXELS[1][0], "same number")
+
+    # start from a core reset of the minimum length
+    started = run.token()
+    run.control(OP_CORE_RESET, 0, CORE_RESET_PS, CFG_RESET)
+    run.control(OP_SET_TOKEN, started)
+    run.read(CTRL, CTRL_RESET, 0x3)
+    run.read(CFG, CFG_RESET, 0xFF)
+    run.read(STATUS, 0)
+
+    # three pixels in buffer 0, each closed a few cycles before its last sample
+    run.channel(ch, OP_WAIT_TOKEN, started)
+    run.channel(ch, OP_WAIT_CYCLES, b=REPEATED_START)
+    records = []
+    for k, (number, w) in enumerate(REPEATED_PIXELS):
+        if k > 0:
+            run.channel(ch, OP_WAIT_CYCLES, b=REPEATED_IDLE)
+        run.pixel(ch, number, w)
+        wave = waves[w]
+        words = descriptors_for(ch, number, wave.up_bins, wave.down_bins)
+        run.peaks(ch, OP_WAIT_SAMPLES, ch, (k + 1) * m.PIXEL_SAMPLES - REPEATED_DESCRIPTOR_LEAD)
+        for word in words:
+            run.descriptor(ch, word)
+        pixel = model_pixel(model, ch, number, wave, wave.up_bins, wave.down_bins)
+        assert pixel.buffer == 0 and pixel.jobs == 4
+        run.expect_pixel(pixel, segment=1)
+        records.append(m.pixel_results(pixel))
+        model.release(pixel)
+
+    # check that a swap of the two pixels' results changes every record
+    assert all(second != third for second, third in zip(records[1], records[2]))
+
+    # The first pixel's third record waits, so every group holds a result
+    status = STATUS_GROUPS | 1 << (8 + ch) | PTS_WAITING
+    run.control(OP_WAIT_SAMPLES, ch, len(REPEATED_PIXELS) * m.PIXEL_SAMPLES)
+    run.control(OP_WAIT_CYCLES, b=REPEATED_STATUS_WAIT)
+    run.label("stalled")
+    run.read(STATUS, status)
+    run.read(JOBS_DONE, 4)
+    run.read(POINTS_SENT, 0)
+
+    # every record in pixel order once pts_ready rises
+    run.label("records")
+    run.control(OP_PTS_READY, 1)
+    run.control(OP_WAIT_EXPECT, ch, run.expected_count(ch))
+    run.control(OP_WAIT_CYCLES, b=100)
+    run.read_counters(model.counters, run.total_expected(), run.jobs)
+    run.read(STATUS, 0)
+    run.end_threads()
+    return run
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Write the testbench's stimulus and expected points.")
@@ -2260,6 +2337,7 @@ def main():
         lambda: group_ready(waves),
         lambda: third_pixel(waves),
         lambda: unsent_pixels(waves),
+        lambda: repeated_number(waves),
     )
     for build in builders:
         run = build()
