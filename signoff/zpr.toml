@@ -51,6 +51,11 @@ fails = "bench:run/test=cfg_lock"
 patch = "tests/faults/third_pixel_withheld.patch"
 fails = "bench:run/test=turnaround"
 
+# Release 1.7's match of a result's buffer and pixel number to the head's
+[[fault]]
+patch = "tests/faults/repeated_number_taken.patch"
+fails = "bench:run/test=reset_cross"
+
 # Faults planted in the top's files, each caught by an own check of make
 # signoff. CHECK_ONLY=1 runs a check on the files already built.
 [[fault]]
