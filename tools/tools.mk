@@ -157,3 +157,14 @@ latency-table:
 	  --max $(LATENCY_MAX_CYCLES)
 
 .PHONY: latency-table
+
+# Every bench run of both levels under the simulator with the RTL's
+# assertions on, which the sign-off command's bench build leaves off
+ASSERTION_DIR ?= build/assertions
+ASSERTION_JOBS ?= 4
+
+bench-assertions:
+	python3 tools/bench_assertions.py --design designs/zpr.json --design designs/zpr_group.json \
+	  --out $(ASSERTION_DIR) --jobs $(ASSERTION_JOBS)
+
+.PHONY: bench-assertions
