@@ -87,7 +87,7 @@ equiv-placed: $(GROUP_LAYOUT)/4_place.odb
 	$(MAKE) equiv-zpr_group EQUIV_NETLIST=$(GROUP_LAYOUT)/4_place.v EQUIV_DIR=build/equiv/zpr_group_placed
 
 # everything that continuous integration runs
-check: model-test xcheck latency-table bench mutants bench-seeds mutant-proofs place-zpr_group check-floorplan-zpr_group \
+check: model-test xcheck latency-table bench-assertions bench mutants bench-seeds mutant-proofs place-zpr_group check-floorplan-zpr_group \
 	equiv-placed early
 
 ci: check
@@ -206,7 +206,7 @@ handoff: $(call check_inputs,gds-zpr_group views-zpr_group gds-zpr views-zpr spe
 # the power reports, which must be newer than the SPEF.
 SIGNOFF_STEPS = "gds-zpr_group views-zpr_group" "gds-zpr views-zpr" \
 	tree-balance flat-timing port-budgets clock-insertion view-arcs scan-table scan-sim spare-table \
-	"slvt-zpr_group slvt-zpr" hold-cells handoff-sdc sdc-readback utilization bench-seeds latency-table \
+	"slvt-zpr_group slvt-zpr" hold-cells handoff-sdc sdc-readback utilization bench-seeds bench-assertions latency-table \
 	mutant-proofs power-runs-zpr_group power-inputs-zpr_group signoff-zpr_group power-runs-zpr power-inputs-zpr power-activity \
 	handoff signoff-zpr
 

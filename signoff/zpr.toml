@@ -56,6 +56,14 @@ fails = "bench:run/test=turnaround"
 patch = "tests/faults/repeated_number_taken.patch"
 fails = "bench:run/test=reset_cross"
 
+# The pairing unit's job counts, which only the simulation assertions that
+# make bench-assertions evaluates catch
+[[fault]]
+name = "job_count_kept"
+patch = "tests/faults/job_count_kept.patch"
+command = "make bench-assertions"
+says = "bench assertions: FAIL"
+
 # Faults planted in the top's files, each caught by an own check of make
 # signoff. CHECK_ONLY=1 runs a check on the files already built.
 [[fault]]
