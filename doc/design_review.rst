@@ -499,3 +499,31 @@ or run that covers it.
      - minor
      - Each sentence states what the design does, read from the RTL.
      - none: documents only; the plan's port-budget figures are run 69's
+   * - R31
+     - With ``pts_ready`` low a channel can have several pixels dispatched
+       and unsent. The pairing unit matched a group's result to its
+       channel's head by buffer, pixel number and job index, so the results
+       of a later pixel with the head's number and buffer were taken for
+       the head, and the head's records carried the later pixel's values.
+     - serious
+     - Each channel counts its dispatched pixels and the pixels that have
+       left, and the pairing unit keeps, for each group, the counts of the
+       pixels of its jobs in the order sent. A result is taken only when
+       its group's oldest count is its channel's head count. Simulation
+       assertions check the job counts and that a taken result carries its
+       head's pixel number.
+     - the case after ``test=reset_cross`` (pixels 17, 18 and 18 of channel
+       4, all in buffer 0, every record checked after the stall) fails on
+       release 1.7's RTL; the planted fault ``repeated_number_taken``
+       brings release 1.7's match back in every whole run of the top
+       (run 70)
+   * - R32
+     - The sign-off command builds the bench without concurrent assertions,
+       so the RTL's simulation assertions (the pairing unit's and the group
+       controller's) were evaluated in the latency table's run only.
+     - moderate
+     - ``make bench-assertions`` runs every bench run of both levels under
+       the simulator with assertions evaluated, in ``make check`` and
+       ``make signoff``.
+     - the planted fault ``job_count_kept`` fails 12 of the 13 runs in
+       every whole run of the top; 13 of 13 pass on the release (run 70)

@@ -456,7 +456,10 @@ Results of two pixels of one channel can finish out of order, because their
 jobs run in different groups with different slot pairs. A result of a
 channel's later pixel, in dispatch order, is held at its group (no
 ``res_ready`` to that group) until the earlier pixel of that channel has been
-sent, without blocking results from other groups.
+sent, without blocking results from other groups. The unit takes each result
+for the pixel whose job produced it. Pixels of one channel can carry the same
+number and use the same buffer, and their records are still computed from
+their own results.
 
 The unit works on one pixel at a time. It starts a pixel in cycle S, the second
 cycle after the later of two cycles: the cycle of the ``res_ready`` pulse that
