@@ -9,9 +9,10 @@ record for each pair or unpaired peak. This document specifies what you see at
 the ports and registers of the top level ``zpr`` and of the lane-group
 partition ``zpr_group``, fully enough to verify against. The reference model
 in ``model/`` computes the same results bit for bit. It describes release
-1.5, whose RTL is frozen at commit 8350cdf. Release 1.1 added the pairing
-unit's schedule to the Pairing section, and release 1.4 the configuration
-lock and the ``ID`` revision to the Registers section.
+1.8. Release 1.1 added the pairing unit's schedule to the Pairing section,
+release 1.4 the configuration lock and the ``ID`` revision to the Registers
+section, and release 1.8 the rule that a result is taken for the pixel
+whose job produced it to the Pairing section.
 
 Clocks and resets
 -----------------

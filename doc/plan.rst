@@ -10,13 +10,13 @@ spine's crossbar, so the dispatcher can give a peak pair to whichever group is
 free. The behaviour at the ports and registers is specified in the interface
 document (Tremolite-ZPR interface and behaviour). This document covers the
 structure, the floorplan, the clocks, the power grid and test, and derives the
-main sizes and margins. It describes release 1.7. Its RTL was frozen at
-commit 8350cdf, which holds release 1.4's register change. Release 1.5
-takes back power and area (section Power and area recovery) and lays out
-both levels again, and release 1.7 changes how the pairing unit keeps the
-order of dispatched pixels and lays out the top again. Release 1.3 added spare cells to both
-levels, and release 1.4 was a metal-only change of the spine's registers on
-release 1.3's top. Release 1.4 is built from its commit 0ef8710c4812
+main sizes and margins. It describes release 1.8. Release 1.3 added spare
+cells to both levels, and release 1.4 was a metal-only change of the spine's
+registers on release 1.3's top. Release 1.5 takes back power and area
+(section Power and area recovery) and lays out both levels again. Release
+1.7 changes how the pairing unit keeps the order of dispatched pixels, and
+release 1.8 how it tells a channel's dispatched pixels apart. Both lay out
+the top again on release 1.5's partition. Release 1.4 is built from its commit 0ef8710c4812
 (tag ``v1.4``).
 
 The block is built in ASAP7 for 900 MHz (1.111 ns) at SS, 0.63 V, 100 C. The
