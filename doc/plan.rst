@@ -253,7 +253,7 @@ the partition's side needs only a register, its hold delay and a short wire,
 and the spine's side gets most of the period. The table gives the spine's
 side of each group as flat timing reads it in the worst context at SS in
 ``func`` (``make flat-timing port-budgets``, the group's worst setup figure,
-run 69). Each share covers it with 50 ps or more to spare:
+run 70). Each share covers it with 50 ps or more to spare:
 
 .. list-table::
    :header-rows: 1
@@ -265,37 +265,37 @@ run 69). Each share covers it with 50 ps or more to spare:
      - Budget in ``func``
    * - ``job_ready``
      - out
-     - 719 ps
+     - 734 ps
      - 82%
      - 911 ps
    * - ``job_valid``, ``job_data``
      - in
-     - 714 ps
+     - 743 ps
      - 77%
      - 855 ps
    * - ``bank_rd_valid``, ``bank_rd_sel``, ``bank_rd_addr``
      - in
-     - 710 ps
+     - 718 ps
      - 75%
      - 833 ps
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 780 ps, with the top's scan ports at 40%
+     - 750 ps, with the top's scan ports at 40%
      - 75%
      - 833 ps
    * - ``bank_rd_data``, ``res_valid``, ``res_data``
      - out
-     - 633 ps
+     - 675 ps
      - 70%
      - 778 ps
    * - ``grp_rd_*``, ``grp_word*``, ``cfg_*``, ``rst_n``
      - out, in
-     - 637 ps
+     - 656 ps
      - 70%
      - 778 ps
    * - ``bank_wr_*``, ``res_ready``
      - in
-     - 481 ps
+     - 500 ps
      - 55%
      - 611 ps
 
@@ -465,7 +465,7 @@ plain flip-flops with a scan twin, and the layout flow swaps them after the
 floorplan and stitches the chains by location after a first global
 placement. A partition has six chains. The top brings every partition chain
 out on its own scan ports and adds ten chains for the spine's ``clk`` domain
-and one for its ``pclk`` domain. The spine's 8,505 ``clk`` flip-flops (run 69) need at
+and one for its ``pclk`` domain. The spine's 8,589 ``clk`` flip-flops (run 70) need at
 least nine chains of 1,000, and ten leave room for growth. No chain is longer than 1,000 flip-flops and
 no chain ends on a synchronizer's first stage.
 
@@ -484,12 +484,12 @@ Hold repair uses a margin for each mode. Functional paths keep 15 ps in the
 partition, because flat timing reads hold inside a partition about 5 ps worse
 than the partition alone. The top keeps 15 ps too: on the release 1.0 layout
 its worst functional hold fell by 12 ps from global route to sign-off at FF,
-and the balanced tree leaves about 3 ps between the mean arrival of both
+and the balanced tree leaves up to 3 ps between the mean arrival of both
 levels' registers, from which flat timing counts the top's port budgets, and
-the spine's own. The shift paths into the scan inputs get 8 ps at both
-levels (in the partition the same 5 ps and 3 ps for routing, at the top the
-3 ps of balance and 5 ps for routing), since they are short hops that change
-little from the estimate to extraction. In ``shift`` mode every clock
+the spine's own (2.3 ps at SS on run 70's layout). The shift paths into the
+scan inputs get 8 ps at both levels (in the partition the same 5 ps and 3 ps
+for routing, at the top the 3 ps of balance and 5 ps for routing), since they
+are short hops that change little from the estimate to extraction. In ``shift`` mode every clock
 gate is open, because its test enable is ``scan_en``, and both reset
 synchronizers are bypassed. Each bypass select is
 an instantiated AO22 cell of the kit with an inverter on ``scan_mode``, kept
