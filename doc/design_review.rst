@@ -516,7 +516,7 @@ or run that covers it.
        4, all in buffer 0, every record checked after the stall) fails on
        release 1.7's RTL; the planted fault ``repeated_number_taken``
        brings release 1.7's match back in every whole run of the top
-       (run 70)
+       (runs 70 and 71)
    * - R32
      - The sign-off command builds the bench without concurrent assertions,
        so the RTL's simulation assertions (the pairing unit's and the group
@@ -526,4 +526,4 @@ or run that covers it.
        the simulator with assertions evaluated, in ``make check`` and
        ``make signoff``.
      - the planted fault ``job_count_kept`` fails 12 of the 13 runs in
-       every whole run of the top; 13 of 13 pass on the release (run 70)
+       every whole run of the top; 13 of 13 pass on the release (runs 70 and 71)

@@ -253,7 +253,7 @@ the partition's side needs only a register, its hold delay and a short wire,
 and the spine's side gets most of the period. The table gives the spine's
 side of each group as flat timing reads it in the worst context at SS in
 ``func`` (``make flat-timing port-budgets``, the group's worst setup figure,
-run 70). Each share covers it with 50 ps or more to spare:
+run 71). Each share covers it with 50 ps or more to spare:
 
 .. list-table::
    :header-rows: 1
@@ -465,7 +465,7 @@ plain flip-flops with a scan twin, and the layout flow swaps them after the
 floorplan and stitches the chains by location after a first global
 placement. A partition has six chains. The top brings every partition chain
 out on its own scan ports and adds ten chains for the spine's ``clk`` domain
-and one for its ``pclk`` domain. The spine's 8,589 ``clk`` flip-flops (run 70) need at
+and one for its ``pclk`` domain. The spine's 8,589 ``clk`` flip-flops (run 71) need at
 least nine chains of 1,000, and ten leave room for growth. No chain is longer than 1,000 flip-flops and
 no chain ends on a synchronizer's first stage.
 
@@ -486,7 +486,7 @@ than the partition alone. The top keeps 15 ps too: on the release 1.0 layout
 its worst functional hold fell by 12 ps from global route to sign-off at FF,
 and the balanced tree leaves up to 3 ps between the mean arrival of both
 levels' registers, from which flat timing counts the top's port budgets, and
-the spine's own (2.3 ps at SS on run 70's layout). The shift paths into the
+the spine's own (2.3 ps at SS on run 71's layout). The shift paths into the
 scan inputs get 8 ps at both levels (in the partition the same 5 ps and 3 ps
 for routing, at the top the 3 ps of balance and 5 ps for routing), since they
 are short hops that change little from the estimate to extraction. In ``shift`` mode every clock
