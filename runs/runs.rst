@@ -710,3 +710,23 @@ this table.
      - 0
      - 3,915.3 partition cells, 5,877.5 top cells
      - 69
+   * - release 1.8 change, make signoff from a clean checkout of af123b0
+     - zpr_group, zpr
+     - SIGNOFF PASS (zpr_group); SIGNOFF FAIL (zpr): the faults check stopped on third_pixel_withheld, whose patch no longer applied; every own step passed; CI passed
+     - +22.4 (partition), +61.7 (top), +12.5 (flat)
+     - 0
+     - +7.9, +7.1, +7.8 (flat)
+     - 0 (partition), 1 track on 1 edge (top)
+     - 0
+     - 3,915.3 partition cells, 5,918.5 top cells
+     - 70
+   * - release 1.8, make signoff from a clean checkout of a33dfb2
+     - zpr_group, zpr
+     - SIGNOFF PASS (zpr_group, zpr); every own step passed; faults 8 of 8 and 18 of 18; layouts equal to run 70's; CI passed
+     - +22.4 (partition), +61.7 (top), +12.5 (flat)
+     - 0
+     - +7.9, +7.1, +7.8 (flat)
+     - 0 (partition), 1 track on 1 edge (top)
+     - 0
+     - 3,915.3 partition cells, 5,918.5 top cells
+     - 71

@@ -5,20 +5,20 @@ zpr,bench_rate_descriptor_delay_cycles,1400
 zpr,bench_rate_pixels_dropped,0
 zpr,bench_rate_result_latency_cycles,19533
 zpr,bench_read_latency_cycles,8
-zpr,cell_area_um2,5877.46
+zpr,cell_area_um2,5918.55
 zpr,core_area_um2,15497.6
 zpr,die_area_um2,115498
-zpr,excepted_endpoints,4412
+zpr,excepted_endpoints,4604
 zpr,exceptions,10
-zpr,hold_slack_ns,0.004713
-zpr,logic_power_mw,6.33801
+zpr,hold_slack_ns,0.00713
+zpr,logic_power_mw,6.37497
 zpr,max_delays_ns,7.111
 zpr,period_ns,1.111
-zpr,power_mw,262.337
-zpr,setup_slack_ns,0.053228
-zpr,synth_cells,27493
-zpr,timed_endpoints,38380
-zpr,wire_length_um,479324
+zpr,power_mw,262.374
+zpr,setup_slack_ns,0.061703
+zpr,synth_cells,27759
+zpr,timed_endpoints,38716
+zpr,wire_length_um,472325
 zpr_group,bench_cycles_per_pair,513
 zpr_group,bench_read_latency_cycles,8
 zpr_group,cell_area_um2,3915.28

@@ -15,44 +15,43 @@ registers.
 
 The picture shows the routed top level without its power grid, with the
 eight partitions drawn as their abstracts and the spine's cells and wiring
-between the columns (run 69, release 1.7's layout). The routed partition is
+between the columns (run 71, release 1.8's layout). The routed partition is
 in `doc/images/zpr_group.png`.
 
-**Release 1.7. Status: SIGNOFF PASS at both levels in `make signoff` from
-a clean checkout of commit ff55780, every own step passing and every
-planted fault caught (run 69). The release commit f5a45799a909 (tag `v1.7`)
+**Release 1.8. Status: SIGNOFF PASS at both levels in `make signoff` from
+a clean checkout of commit a33dfb2, every own step passing and every
+planted fault caught (run 71). The release commit (tag `v1.8`)
 differs from it in documents, records and the recorded figures of
-`runs/signoff.csv` only. CI passes on ff55780 from a fresh clone with an
-empty HOME (record 69).** The partition's layout is release 1.5's, rebuilt
-byte for byte; the top is laid out again. Release 1.7 mends two faults and
-corrects the specification:
+`runs/signoff.csv` only. CI passes on a33dfb2 from a fresh clone with an
+empty HOME (record 70).** The partition's layout is release 1.5's, rebuilt
+byte for byte; the top is laid out again. Release 1.8 mends one fault of
+the pairing unit and makes the RTL's assertions count:
 
-- Dispatch follows the rule of the interface specification (Jobs and
-  dispatch): a channel's third ready pixel is no longer withheld while two
-  earlier pixels of that channel are dispatched and unsent. The pairing
-  unit keeps every dispatched pixel that is not yet sent, in order (a head
-  entry per channel and sixteen later entries shared by all channels), and
-  the dispatcher's hold is gone (record 68). The bench case after
-  `test=turnaround` fails on release 1.6's RTL, which every whole run of
-  the top plants again as a fault, and the case after `test=reset_apb`
-  fills the later entries. The sustained rate stays at 513 cycles a pair
-  and the read latency at 8 cycles for all 64 pairs.
-- CI runs the sign-off command's coverage check at both levels (`make ci`,
-  in the bench targets).
-- Fifteen sentences of the interface specification, the integration notes
-  and the plan now state what the design does: reset edges and wait
-  states, buffer choice and abort order, when a pixel becomes ready, the
-  turnaround after a stall, the `STATUS` channel bits, counter latency,
-  unnamed register bits and the top's scan port budget.
-- The top's finish stage repairs slew after power recovery with the
-  `scan_mode` tree free, which the first clean run of the change failed
-  on by 1 ps (record 68).
-- Release 1.4's ECO fragment, patch and sign-off configuration are kept
-  in `eco/release_1_4/`, outside the build and CI; they run at commit
-  0ef8710c4812 (tag `v1.4`).
+- Each result is taken for the pixel whose job produced it. Release 1.7
+  matched a result to its channel's oldest unsent pixel by buffer, pixel
+  number and job index, so with `pts_ready` low a younger pixel of the same
+  number in the same buffer had its results taken for the older one, whose
+  records then carried the younger pixel's values. Each channel now counts
+  its dispatched pixels and those that have left, and the pairing unit
+  keeps, for each group, the counts of the pixels of its jobs in the order
+  sent (record 70). The bench case after `test=reset_cross` fails on
+  release 1.7's RTL, which every whole run of the top plants again as a
+  fault. The sustained rate stays at 513 cycles a pair and the read
+  latency at 8 cycles for all 64 pairs.
+- `make bench-assertions` runs every bench run of both levels under the
+  simulator with the RTL's concurrent assertions evaluated, which the
+  sign-off command's bench build leaves off; it is in `make ci` and
+  `make signoff`, and a planted fault of the pairing unit's job counts
+  fails it.
+- The interface specification (Pairing) states that a channel's pixels may
+  share a number and a buffer and are still paired from their own results.
+- The planted fault of release 1.7's dispatch fix is now release 1.6's
+  three RTL files against the current ones, since its old patch no longer
+  applied (run 70 stopped on it).
 
-The RTL changes in the pairing unit and the dispatcher only (`git diff
---stat dc3e5ca63ca1 -- rtl`: 3 files, 139 insertions, 44 deletions).
+The RTL changes in the pairing unit, the dispatcher's port list and the
+top's wiring only (`git diff --stat f5a4579 a33dfb2 -- rtl`: 3 files, 102
+insertions, 18 deletions).
 
 ## Releases
 
@@ -72,62 +71,76 @@ commit and run `make signoff` there, for example
 | 1.5 | 6d76f8ba0639 | `v1.5` | 62 (of 16524b6, which differs in the order of `make signoff`'s steps only) |
 | 1.6 | dc3e5ca63ca1 | `v1.6` | 67 |
 | 1.7 | f5a45799a909 | `v1.7` | 69 (of ff55780, whose tree differs from the release commit in documents, records and `runs/signoff.csv` only) |
+| 1.8 | the commit tagged `v1.8` | `v1.8` | 71 (of a33dfb2, whose tree differs from the release commit in documents, records and `runs/signoff.csv` only) |
 
 ## Targets and results
 
-The figures are those of run 69, `make signoff` from a clean checkout of
-commit ff55780, whose whole runs recorded them in `runs/signoff.csv`. The
+The figures are those of run 71, `make signoff` from a clean checkout of
+commit a33dfb2, whose whole runs recorded them in `runs/signoff.csv`. The
 partition's layout is release 1.5's byte for byte, so its figures are run
 61's. Run records are in `runs/`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, partition | 1.111 ns | setup +22.4 ps, hold +7.9 ps (FF), extracted, 5% OCV | 69 | met |
-| Core clock, top | 1.111 ns | setup +53.2 ps, hold +4.7 ps (FF) | 69 | met |
-| Flat timing across both levels | closed at 900 MHz | func setup +12.5 ps (SS), hold +6.6 ps (FF); read pipeline of all 64 pairs +109.3 ps (SS) and +44.1 ps (FF), no exception | 69, `make flat-timing` | met |
-| Partition port budgets, all eight placed contexts | set once, held in every context and orientation | 768 figures (8 contexts, 12 port groups, setup and hold at SS and at FF, both modes), none over budget; least margin 30.5 ps (hold at SS), 16.3 ps (hold at FF), both `scan_in` into `u_group3`, 52.9 ps (setup at SS, `scan_in` into `u_group4`) | 69, `make port-budgets` | met |
-| APB clock, asynchronous | 10 ns | met in both whole runs; crossings bounded by maximum delays | 69 | met |
-| Scan shift | 10 ns | shift setup +181.8 ps (top), +1.67 ns (partition); all 59 chains flushed in simulation; 30 clock gates in the partition and 229 in the spine checked on `scan_en`; the spare flip-flops (27 in the partition, 50 at the top) tied off and on no chain | 69, `make scan-sim` | met |
-| Setup / hold uncertainty | 30 / 8 ps | in the constraints of both modes; sdc check passes | 69 | met |
-| Port budgets (smp 400, cpk 500, pts 610, APB 4 ns, scan 4 ns in shift) | specification | sdc and clocks checks pass; every input port buffered (electrical check) | 69 | met |
-| Hand-off constraints | self-contained, timing as the flow's | 12 files (2 levels, 2 modes, 3 corners); each alone gives the flow's slack within 1 ps at every endpoint and input port | 69, `make sdc-readback` | met |
-| Dispatch while records wait | specification, Jobs and dispatch | a channel's third ready pixel goes to idle groups while two earlier pixels are unsent (case after `test=turnaround`); every group and channel busy with four one-pair pixels on each channel held (case after `test=reset_apb`); every record checked after the stall | 69 (bench), record 68 | met |
-| Configuration lock and revision | specification, Registers section | bench runs `test=cfg_lock` and `test=cfg_lock_timing` with the retry and counter-carry cases, and the `ID` check, pass; every bench run of both levels passes at seeds 1 to 3 | 69, `make bench-seeds` | met |
-| Bank read latency, every bank and group | at most 11 cycles, all equal | 8 cycles for all 64 pairs and both chirps | 69 (bench `test=latency`), `make latency-table` | met |
-| Sustained rate | at most 530 cycles a pair | 513 | 69 (bench `test=workload`) | met |
-| 100 MS/s channels, descriptors at the 1,400-cycle bound | no pixel dropped | none dropped, a pair every 576 cycles (the samples' pace) | 69 (bench `test=rate`) | met |
-| Pairing unit turnaround | as the specification's Pairing section states | each gap from the reference model's turnaround; the bench fails a gap that differs (channel pairs 1 to 0, 3 to 2, 5 to 4 and 7 to 6) | 69 (bench `test=turnaround`) | met |
-| SLVT share | at most 32% of cells | 3.0% partition, 3.9% top, final netlists | 69 (`make slvt-zpr_group`, `slvt-zpr`) | met |
-| Static IR drop, partition | 1% | 0.47% | 69 | met |
-| Static IR drop, top | 2% | 0.91% | 69 | met |
-| DRC, LVS | clean | both levels clean (LVS traces metal and vias to the cells' pins; ASAP7 has no device-level deck) | 69 | met |
-| Coverage | 90% of lines and branches | 99.3% / 98.3% (top), 99.2% / 97.6% (partition); also in CI | 69 | met |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top 27 of 30 and 17 of 20, partition 28 of 30 and 20 of 20; each survivor in the table below | 69 | met |
-| Die area | at most 11,930 um2 (partition) and 118,030 um2 (top) | 11,651.5 and 115,497.9 um2, derived again at 56% and frozen in the layout settings | 69 (goals) | met |
-| Utilization | 56% at the floorplan | 56.0% of the partition core at the floorplan stage (spares come after it); 60.8% at the end (cells and SRAMs), spine cells 28.6% of the area outside the partitions | 69 (`make utilization`) | met |
-| Logic power, TT (release 1.5 goal) | partition at most 11.006 mW, top at most 8.888 mW | 9.788 mW (of 32.000 mW with the SRAMs), 6.338 mW (of 262.337 mW with the partitions); SS in the integration notes | 69 (goals, `make power-report`) | met |
-| Cell area (release 1.5 goal) | at most 4,122.2 um2 (partition), 6,200.7 um2 (top) | 3,915.3 and 5,877.5 um2 | 69 (goals) | met |
-| Top hold delay cells (release 1.5 goal) | at most 760 | 252 (14 on scan paths); 717 in the partition | 69 (`make hold-cells`) | met |
-| Partition setup (release 1.5 goal) | at least +10 ps | +22.4 ps | 69 (goals) | met |
-| Power for the chip's budget | TT, SS and FF reported | whole block 262.337 mW (TT), 245.707 mW (SS), 288.790 mW (FF, the highest), each partition counted at its own figure of the corner; partition 32.000, 30.049 and 35.074 mW | 69 (`make power-runs-zpr_group`, `power-runs-zpr`) | - |
-| Own checks caught by planted faults | every own check of `make signoff` | 20 faults of the own checks (8 in the partition's configuration, 12 in the top's), 3 of the registers and 1 of the dispatch (release 1.6's pairing unit), each caught | 69 (faults check) | met |
-| Clock insertion delay | reported | `clk` at SS: partition registers 188.6 to 214.3 ps from its clock pin; spine registers 369.4 to 389.3 ps from the top's clock pin, partition registers 371.4 to 403.7 ps flat, with the 17.4 ps port driver; `pclk` 114.0 to 115.5 ps. SS, TT and FF in the integration notes | 69, `make clock-insertion` | - |
-| Clock balance between the levels | partitions' and spine's flip-flops within 10 ps at SS and FF | +0.5 ps (SS) and +1.9 ps (FF) at the clock tree stage, judged by `make tree-balance`; on the final layout the insertion table's means of the partitions' and the spine's registers differ by 2.7 ps (SS), 2.8 ps (TT) and 3.1 ps (FF), which no check judges | 69, `make tree-balance`, `make clock-insertion` | met at the tree stage |
-| Views' clock-tree arcs | each explained against the insertion table within 2 ps | 18 arcs, largest residual 0.1 ps; the top's settings figures 170.0 and 104.3 ps against 170.7 and 104.6 ps measured | 69, `make view-arcs` | met |
-| Spare cells | every placed cell within 20 um of a free spare of each kind | partition 27 clusters, 378 spares, farthest 17.0 um (BUF), the flip-flop included from every cell; top 50 clusters, 700 spares, farthest 17.0 um (AO22) | 69, `make spare-table` | met |
-| Size | about 214,000 cells, 32 SRAMs | 208,585 logic cells over all levels (the sign-off command's count, buffers and ties aside), 32 SRAMs; placed, 25,018 cells in each partition and 36,799 at the top, of which 405 and 750 are spares | 69 (size check, `make spare-table`) | - |
+| Core clock, SS 0.63 V 100 C, partition | 1.111 ns | setup +22.4 ps, hold +7.9 ps (FF), extracted, 5% OCV | 71 | met |
+| Core clock, top | 1.111 ns | setup +61.7 ps, hold +7.1 ps (FF) | 71 | met |
+| Flat timing across both levels | closed at 900 MHz | func setup +12.5 ps (SS), hold +7.8 ps (FF); read pipeline of all 64 pairs +112.6 ps (SS) and +46.8 ps (FF), no exception | 71, `make flat-timing` | met |
+| Partition port budgets, all eight placed contexts | set once, held in every context and orientation | 768 figures (8 contexts, 12 port groups, setup and hold at SS and at FF, both modes), none over budget; least margin 36.6 ps (hold at SS), 21.5 ps (hold at FF), both `scan_in` into `u_group7`, 83.6 ps (setup at SS, `scan_in` into `u_group5`) | 71, `make port-budgets` | met |
+| APB clock, asynchronous | 10 ns | met in both whole runs; crossings bounded by maximum delays | 71 | met |
+| Scan shift | 10 ns | shift setup +229.9 ps (top), +1.67 ns (partition); all 59 chains flushed in simulation; 30 clock gates in the partition and 229 in the spine checked on `scan_en`; the spare flip-flops (27 in the partition, 50 at the top) tied off and on no chain | 71, `make scan-sim` | met |
+| Setup / hold uncertainty | 30 / 8 ps | in the constraints of both modes; sdc check passes | 71 | met |
+| Port budgets (smp 400, cpk 500, pts 610, APB 4 ns, scan 4 ns in shift) | specification | sdc and clocks checks pass; every input port buffered (electrical check) | 71 | met |
+| Hand-off constraints | self-contained, timing as the flow's | 12 files (2 levels, 2 modes, 3 corners); each alone gives the flow's slack within 1 ps at every endpoint and input port | 71, `make sdc-readback` | met |
+| Dispatch while records wait | specification, Jobs and dispatch | a channel's third ready pixel goes to idle groups while two earlier pixels are unsent (case after `test=turnaround`); every group and channel busy with four one-pair pixels on each channel held (case after `test=reset_apb`); every record checked after the stall | 71 (bench), record 68 | met |
+| Results of a channel's pixels that share a number | specification, Pairing | pixels 17, 18 and 18 of channel 4 in buffer 0 with `pts_ready` low: every record from its own pixel's results (case after `test=reset_cross`); release 1.7's match fails it | 71 (bench), record 70 | met |
+| RTL assertions | evaluated on every bench run | 13 of 13 runs of both levels pass under the simulator with assertions on | 71, `make bench-assertions` | met |
+| Configuration lock and revision | specification, Registers section | bench runs `test=cfg_lock` and `test=cfg_lock_timing` with the retry and counter-carry cases, and the `ID` check, pass; every bench run of both levels passes at seeds 1 to 3 | 71, `make bench-seeds` | met |
+| Bank read latency, every bank and group | at most 11 cycles, all equal | 8 cycles for all 64 pairs and both chirps | 71 (bench `test=latency`), `make latency-table` | met |
+| Sustained rate | at most 530 cycles a pair | 513 | 71 (bench `test=workload`) | met |
+| 100 MS/s channels, descriptors at the 1,400-cycle bound | no pixel dropped | none dropped, a pair every 576 cycles (the samples' pace) | 71 (bench `test=rate`) | met |
+| Pairing unit turnaround | as the specification's Pairing section states | each gap from the reference model's turnaround; the bench fails a gap that differs (channel pairs 1 to 0, 3 to 2, 5 to 4 and 7 to 6) | 71 (bench `test=turnaround`) | met |
+| SLVT share | at most 32% of cells | 3.0% partition, 4.2% top, final netlists | 71 (`make slvt-zpr_group`, `slvt-zpr`) | met |
+| Static IR drop, partition | 1% | 0.47% | 71 | met |
+| Static IR drop, top | 2% | 0.91% | 71 | met |
+| DRC, LVS | clean | both levels clean (LVS traces metal and vias to the cells' pins; ASAP7 has no device-level deck) | 71 | met |
+| Coverage | 90% of lines and branches | 99.2% / 98.0% (top), 99.2% / 97.6% (partition); also in CI | 71 | met |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top 27 of 30 and 17 of 20, partition 28 of 30 and 20 of 20; each survivor in the table below | 71 | met |
+| Die area | at most 11,930 um2 (partition) and 118,030 um2 (top) | 11,651.5 and 115,497.9 um2, derived again at 56% and frozen in the layout settings | 71 (goals) | met |
+| Utilization | 56% at the floorplan | 56.0% of the partition core at the floorplan stage (spares come after it); 60.8% at the end (cells and SRAMs), spine cells 28.8% of the area outside the partitions | 71 (`make utilization`) | met |
+| Logic power, TT (release 1.5 goal) | partition at most 11.006 mW, top at most 8.888 mW | 9.788 mW (of 32.000 mW with the SRAMs), 6.375 mW (of 262.374 mW with the partitions); SS in the integration notes | 71 (goals, `make power-report`) | met |
+| Cell area (release 1.5 goal) | at most 4,122.2 um2 (partition), 6,200.7 um2 (top) | 3,915.3 and 5,918.5 um2 | 71 (goals) | met |
+| Top hold delay cells (release 1.5 goal) | at most 760 | 284 (8 on scan paths); 717 in the partition | 71 (`make hold-cells`) | met |
+| Partition setup (release 1.5 goal) | at least +10 ps | +22.4 ps | 71 (goals) | met |
+| Power for the chip's budget | TT, SS and FF reported | whole block 262.374 mW (TT), 245.732 mW (SS), 288.835 mW (FF, the highest), each partition counted at its own figure of the corner; partition 32.000, 30.049 and 35.074 mW | 71 (`make power-runs-zpr_group`, `power-runs-zpr`) | - |
+| Own checks caught by planted faults | every own check of `make signoff` | 21 faults of the own checks (8 in the partition's configuration, 13 in the top's, one of them the pairing unit's job counts for the bench assertions), 3 of the registers and 2 of the pairing unit (release 1.6's dispatch and release 1.7's result match), each caught | 71 (faults check) | met |
+| Clock insertion delay | reported | `clk` at SS: partition registers 188.6 to 214.3 ps from its clock pin; spine registers 348.9 to 372.4 ps from the top's clock pin, partition registers 348.0 to 387.6 ps flat, with the 17.4 ps port driver; `pclk` 80.4 to 81.4 ps. SS, TT and FF in the integration notes | 71, `make clock-insertion` | - |
+| Clock balance between the levels | partitions' and spine's flip-flops within 10 ps at SS and FF | +1.5 ps (SS) and +1.6 ps (FF) at the clock tree stage, judged by `make tree-balance`; on the final layout the insertion table's means of the partitions' and the spine's registers differ by 2.3 ps (SS), 1.6 ps (TT) and 1.5 ps (FF), which no check judges | 71, `make tree-balance`, `make clock-insertion` | met at the tree stage |
+| Views' clock-tree arcs | each explained against the insertion table within 2 ps | 18 arcs, largest residual 0.1 ps; the top's settings figures 170.0 and 104.3 ps against 170.1 and 104.3 ps measured | 71, `make view-arcs` | met |
+| Spare cells | every placed cell within 20 um of a free spare of each kind | partition 27 clusters, 378 spares, farthest 17.0 um (BUF), the flip-flop included from every cell; top 50 clusters, 700 spares, farthest 17.2 um (AO22) | 71, `make spare-table` | met |
+| Size | about 214,000 cells, 32 SRAMs | 208,851 logic cells over all levels (the sign-off command's count, buffers and ties aside), 32 SRAMs; placed, 25,018 cells in each partition and 37,178 at the top, of which 405 and 750 are spares | 71 (size check, `make spare-table`) | - |
 
 The SRAM timing view is typical only, so the figures of paths through it are
 estimates, derated by 10%, and the SRAMs' power is the same estimate at
 every corner. The constraints set no slew limit on clock paths, so no own
 measurement of clock-pin slew is made; the sign-off command reports the
-worst clock slew (27.2 ps at the top, 57.8 ps in the partition, against its
+worst clock slew (27.3 ps at the top, 57.8 ps in the partition, against its
 60 ps at the typical corner).
 
 ## What is closed and what is open
 
 Closed:
 
+- Each result is taken for the pixel whose job produced it, whatever the
+  pixel numbers of a channel (record 70): each channel counts its
+  dispatched pixels and those that have left, and the pairing unit keeps
+  the counts of each group's jobs in the order sent. The case after
+  `test=reset_cross` (three pixels of channel 4, the last two numbered
+  18, all in buffer 0) fails on release 1.7's RTL, which every whole run
+  of the top plants again as the fault `repeated_number_taken`.
+- The RTL's simulation assertions (the pairing unit's job counts, later
+  entries and taken results, the group controller's job queue) are
+  evaluated in every bench run of both levels by `make bench-assertions`,
+  which the planted fault `job_count_kept` fails (record 70).
 - A channel's pixels are dispatched as the specification's rule states,
   whatever `pts_ready` does: the pairing unit holds every dispatched,
   unsent pixel, the bench cases after `test=turnaround` and
@@ -149,32 +162,32 @@ Closed:
 - Power at TT, SS and FF at both levels, the top with each partition at
   its own figure of the corner, in `make signoff`, the power reports and
   the hand-off (records 66 and 69).
-- `make signoff` from a clean checkout, every step passing (run 69).
+- `make signoff` from a clean checkout, every step passing (run 71).
 - The top's equivalence: the project has no equivalence job of its own at
   the top. The sign-off command's rtl check proves the top's synthesized
-  netlist equal to the RTL (100 outputs, 8,588 registers' next states,
+  netlist equal to the RTL (100 outputs, 8,672 registers' next states,
   clocks and resets, 1,648 macro inputs) and its equiv check proves the
   final netlist equal to the synthesized one, both with `scan_en` and
-  `scan_mode` at 0 and the scan outputs left out (run 69). Both compare
+  `scan_mode` at 0 and the scan outputs left out (run 71). Both compare
   against the RTL as it is, clock gates included.
 - Earlier releases' closed items: release 1.5's power and area recovery
   (records 58 to 62), the balanced trees, the views' arcs, the port budgets
   in all eight contexts, flat timing and the hand-off (records 47 to 57).
 
-The mutant survivors of release 1.7's draws and their answers (records 64
-and 68). The partition's draws are release 1.5's; the top's control draw
-gained survivor 91 in the pairing unit's new entries and renumbered the
-others:
+The mutant survivors of release 1.8's draws and their answers (records 64,
+68 and 70). The partition's draws are release 1.5's. In the top's control
+draw the pairing unit's new code moved the numbers after 91 by one, and
+the surviving places are those of release 1.7:
 
 | Level | Draw | Survivor | Place | Answer |
 |---|---|---|---|---|
 | zpr | full | 5 | `rtl/zpr_group_ctrl.sv` line 110 | equivalent after reset, `make mutant-proofs` |
 | zpr | full | 14 | `rtl/zpr_apb.sv` line 116 | equivalent after reset in the APB slave's context, `make mutant-proofs` |
 | zpr | full | 31 | `rtl/zpr_lane.sv` line 133 | open, no legal stimulus shows it and no proof was found |
-| zpr | control | 91 | `rtl/zpr_pair.sv` line 305 | killed by the bench case after `test=reset_apb` |
+| zpr | control | 91 | `rtl/zpr_pair.sv` line 317 | killed by the bench case after `test=reset_apb` |
 | zpr | control | 97 | `rtl/zpr_bank.sv` line 80 | open, no legal stimulus shows it and no proof was found |
-| zpr | control | 106 | `rtl/zpr_lane.sv` line 133 | open, no legal stimulus shows it and no proof was found |
-| zpr | control | 107 | `rtl/zpr_group_ctrl.sv` line 327 | open, no legal stimulus shows it and no proof was found |
+| zpr | control | 107 | `rtl/zpr_lane.sv` line 133 | open, no legal stimulus shows it and no proof was found |
+| zpr | control | 108 | `rtl/zpr_group_ctrl.sv` line 327 | open, no legal stimulus shows it and no proof was found |
 | zpr_group | full | 0 | `rtl/zpr_lane.sv` line 87 | open, no legal stimulus shows it and no proof was found |
 | zpr_group | full | 30 | `rtl/zpr_coef.sv` line 180 | open, no legal stimulus shows it and no proof was found |
 | zpr_group | control | 108 | `rtl/zpr_group_ctrl.sv` line 242 | killed by the partition's bench run `test=group_ready` |
@@ -190,22 +203,27 @@ Open:
   the core side takes an access within the `pclk` cycle in which the
   request rose.
 - The top's bench has the twelve runs that the sign-off command allows,
-  and its runs take about 60 s of simulation together against the 40 s
-  that the command asks for (run 69's bench check).
+  and its runs take about 74 s of simulation together against the 40 s
+  that the command asks for (run 71's bench check).
 - The case after `test=turnaround` judges the withheld dispatch by one
   `STATUS` read: on release 1.6's RTL its records come about 1,860 cycles
   later with the same values, which the case does not time. The case
   after `test=reset_apb` fills all sixteen later entries (seen in a probe
   that is not kept), but the ports cannot show how many are in use.
-- The pairing unit matches a result to its channel's head by buffer,
-  pixel number and job index. The specification does not ask the pixel
-  numbers of a channel to differ, so two dispatched pixels of one channel
-  with the same number in the same buffer could have their results taken
-  in the wrong order; with up to seventeen such pixels in flight this is
-  more likely than with two, and no case tries it.
-- The later entries' registers run on the ungated clock, which adds to
-  the spine's logic power (6.338 mW at TT in run 69 against 5.948 mW in
-  release 1.6, within the goal of 8.888 mW).
+- The case after `test=reset_cross` fails release 1.7's match because the
+  younger pixel's results sit in lower-numbered groups than the older
+  one's, and the lowest eligible group is taken first. With the groups the
+  other way round, release 1.7 would have sent these records right. The
+  case does not try the same number in the other buffer, a younger pixel
+  with fewer jobs, or numbers that repeat after wrapping at 256, and its
+  `STATUS` read comes after a fixed wait.
+- The sign-off command's bench build leaves the RTL's concurrent
+  assertions off, so they are evaluated only by `make bench-assertions`
+  (in CI and `make signoff`), not in the sign-off command's bench, seeds
+  or mutants checks.
+- The later entries' registers and the job counts of release 1.8 run on
+  the ungated clock, which adds to the spine's logic power (6.375 mW at TT
+  in run 71 against 5.948 mW in release 1.6, within the goal of 8.888 mW).
 - The bench's test that keeps an access clear of the clock edges
   (`near_clk_edge` and the check of both clocks after it) reads `$realtime`
   inside an expression, which the simulator that the sign-off command uses
@@ -221,7 +239,7 @@ Open:
   cause was not analysed.
 - The new group gates of release 1.5 do not open on `CTRL.gate_en` = 0,
   which changes no result.
-- CI takes 37 minutes on four cores (record 69) against the 20-minute
+- CI takes 39 to 42 minutes on four cores (record 70) against the 20-minute
   aim; the mutants of both levels take most of it, and the coverage check
   adds about three minutes.
 
@@ -231,8 +249,9 @@ The RTL is frozen at commit 8350cdf, the fold-in of release 1.4's change.
 Later RTL changes name their reason from the power report and keep the
 bench passing at seeds 1 to 3, equivalence with the RTL and the mutant
 scores: the partition's and the spine's clock gating (records 58 and 59),
-and the pairing unit's order of dispatched pixels with the dispatcher's
-hold removed (record 68).
+the pairing unit's order of dispatched pixels with the dispatcher's hold
+removed (record 68), and the pairing unit's match of results to the pixel
+of their job (record 70).
 
 ## Using the repository
 
@@ -244,15 +263,15 @@ project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, four-state check, latency table, bench with coverage and mutants at both levels, every bench run at seeds 1 to 3, the mutant equivalence proofs, the partition's flow through placement with its floorplan check and equivalence, and the early sign-off run of both levels |
-| `make signoff` | every level from a clean checkout to GDS and views; the own checks (tree balance, flat timing with the budget report, clock insertion table, clock-tree arc report, scan chain table, scan shift simulation, spare table, SLVT share, hold delay cells, hand-off constraints and their read-back, utilization and floorplan checks, bench at seeds 1 to 3, latency table, mutant proofs); the power runs of the partition at TT, SS and FF; the partition's whole sign-off run; the top's power runs and the unit activity; the hand-off; the top's whole sign-off run. Each whole run plants the faults of its level's configuration and runs the own checks on them |
+| `make ci` | the test command: model tests, four-state check, latency table, every bench run with the RTL's assertions, bench with coverage and mutants at both levels, every bench run at seeds 1 to 3, the mutant equivalence proofs, the partition's flow through placement with its floorplan check and equivalence, and the early sign-off run of both levels |
+| `make signoff` | every level from a clean checkout to GDS and views; the own checks (tree balance, flat timing with the budget report, clock insertion table, clock-tree arc report, scan chain table, scan shift simulation, spare table, SLVT share, hold delay cells, hand-off constraints and their read-back, utilization and floorplan checks, bench at seeds 1 to 3, bench with the RTL's assertions, latency table, mutant proofs); the power runs of the partition at TT, SS and FF; the partition's whole sign-off run; the top's power runs and the unit activity; the hand-off; the top's whole sign-off run. Each whole run plants the faults of its level's configuration and runs the own checks on them |
 | `make eco-flat-timing`, `make eco-tree-balance`, `make eco-clock-insertion`, `make eco-view-arcs`, `make eco-views`, `make eco-spare-table`, `make eco-handoff-sdc`, `make eco-sdc-readback`, `make eco-picture` | the own checks and reports on an ECO's database, in `build/eco/LEVEL` |
 | `make eco ECO_FRAGMENT=FILE [ECO_LEVEL=zpr] [ECO_DIR=...]` | a metal-only ECO on a level's routed database: the fragment mapped onto free spares, only its nets routed, the comparison with the base and the GDS, in a build folder of its own |
 | `make synth-zpr_group`, `make synth-zpr` | synthesis |
 | `make gds-zpr_group`, `make gds-zpr` | every layout stage of a level to GDS |
 | `make views-zpr_group`, `make views-zpr` | abstract and Liberty views, one session a corner |
 | `make signoff-zpr_group`, `make signoff-zpr` | the whole sign-off run of a level |
-| `make spare-table`, `make flat-timing`, `make port-budgets`, `make scan-sim`, `make slvt-zpr_group`, `make slvt-zpr`, `make latency-table`, `make mutant-proofs`, `make clock-insertion`, `make view-arcs`, `make tree-balance`, `make scan-table`, `make utilization`, `make hold-cells`, `make bench-seeds` | the project's own checks and reports |
+| `make spare-table`, `make flat-timing`, `make port-budgets`, `make scan-sim`, `make slvt-zpr_group`, `make slvt-zpr`, `make latency-table`, `make bench-assertions`, `make mutant-proofs`, `make clock-insertion`, `make view-arcs`, `make tree-balance`, `make scan-table`, `make utilization`, `make hold-cells`, `make bench-seeds` | the project's own checks and reports |
 | `make power-runs-zpr_group`, `make power-runs-zpr`, `make power-report`, `make power-reports-LEVEL`, `make power-activity` | the power check of a level at TT, SS and FF side by side with its reports by unit, class and kind (the top's reports count each partition at its own run of the corner), the TT reports of both levels from runs already made, all three of one level, and the share of the workload in which each unit is active |
 | `make handoff-sdc`, `make sdc-readback` | the self-contained constraints of each level, mode and corner, and their read-back against the flow's |
 | `make handoff` | the hand-off views and reports in `build/handoff/`, with a manifest |
