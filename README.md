@@ -20,7 +20,7 @@ in `doc/images/zpr_group.png`.
 
 **Release 1.8. Status: SIGNOFF PASS at both levels in `make signoff` from
 a clean checkout of commit a33dfb2, every own step passing and every
-planted fault caught (run 71). The release commit (tag `v1.8`)
+planted fault caught (run 71). The release commit 7137905e8ac4 (tag `v1.8`)
 differs from it in documents, records and the recorded figures of
 `runs/signoff.csv` only. CI passes on a33dfb2 from a fresh clone with an
 empty HOME (record 70).** The partition's layout is release 1.5's, rebuilt
@@ -71,7 +71,7 @@ commit and run `make signoff` there, for example
 | 1.5 | 6d76f8ba0639 | `v1.5` | 62 (of 16524b6, which differs in the order of `make signoff`'s steps only) |
 | 1.6 | dc3e5ca63ca1 | `v1.6` | 67 |
 | 1.7 | f5a45799a909 | `v1.7` | 69 (of ff55780, whose tree differs from the release commit in documents, records and `runs/signoff.csv` only) |
-| 1.8 | the commit tagged `v1.8` | `v1.8` | 71 (of a33dfb2, whose tree differs from the release commit in documents, records and `runs/signoff.csv` only) |
+| 1.8 | 7137905e8ac4 | `v1.8` | 71 (of a33dfb2, whose tree differs from the release commit in documents, records and `runs/signoff.csv` only) |
 
 ## Targets and results
 
