@@ -527,3 +527,13 @@ or run that covers it.
        ``make signoff``.
      - the planted fault ``job_count_kept`` fails 12 of the 13 runs in
        every whole run of the top; 13 of 13 pass on the release (runs 70 and 71)
+   * - R33
+     - The interface specification gave every access five wait states, or
+       two with the core in reset, which is false next to a reset: an
+       access whose first cycle with PENABLE high ends before edge 4 of the
+       release of ``presetn`` is judged at edge 4, and an access pending in
+       the core when ``rst_n`` is asserted takes three to five.
+     - minor
+     - The sections Clocks and resets and Registers state both cases, read
+       from the APB slave's RTL.
+     - none: documents only

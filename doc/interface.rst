@@ -73,12 +73,15 @@ What each reset alone does:
   control and configuration registers, the counters and all eight partitions.
   Sample memory content is lost, since buffer ownership is cleared. An APB
   access pending in the core is ended by the ``pclk`` side with PSLVERR and no
-  effect, and any access that starts while the ``pclk`` side sees the core in
-  reset also ends after two wait states with PSLVERR and no effect. The
-  ``pclk`` side sees the core in reset from the second ``pclk`` edge that
-  samples ``rst_n`` low, and out of reset from the second edge that samples
-  it high. It judges an access at the end of the access's first cycle with
-  PENABLE high.
+  effect at the second ``pclk`` edge after the one from which it sees the
+  core in reset, unless it has ended before. Any access that starts while
+  the ``pclk`` side sees the core in reset ends after two wait states with
+  PSLVERR and no effect. The ``pclk`` side sees the core in reset from the
+  second ``pclk`` edge that samples ``rst_n`` low, and out of reset from the
+  second edge that samples it high. It judges an access at the end of the
+  access's first cycle with PENABLE high, or at edge 4 of the release of
+  ``presetn`` if that is later, and each edge of that delay adds a wait
+  state.
 * ``presetn`` alone clears the APB slave. An access in progress is abandoned.
   The core finishes a request that it had started, and its effect stands, but
   no response is given. The core keeps processing samples throughout.
@@ -510,10 +513,11 @@ The registers are reached over APB (APB3 with PREADY and PSLVERR) in the
 ``pclk`` domain. The slave passes each access to the ``clk`` domain with a
 four-phase request and acknowledge handshake, where the registers live. Every
 access takes five wait states at the rated clocks, two when the ``pclk`` side
-sees the core in reset. An access ends with PSLVERR, no effect and read data
-0 when its address is not in the table, when it writes a read-only register,
-while the core is in reset, or, from release 1.4, when it changes the
-configuration while jobs run (below).
+sees the core in reset, unless a reset meets it (section Clocks and resets).
+An access ends with PSLVERR, no effect and read data 0 when its address is
+not in the table, when it writes a read-only register, while the core is in
+reset, or, from release 1.4, when it changes the configuration while jobs
+run (below).
 
 .. list-table::
    :header-rows: 1
