@@ -12,6 +12,13 @@ check_inputs = $(if $(CHECK_ONLY),check-only-force,$(1))
 .PHONY: check-only-force
 check-only-force:
 
+# The ASAP7 platform of OpenROAD-flow-scripts, which the Liberty, LEF and
+# layer files come from. Without it a step would stop much later, on a
+# missing file of its own.
+ifeq ($(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib),)
+$(error FLOW_HOME ("$(FLOW_HOME)") does not hold the ASAP7 platform of OpenROAD-flow-scripts: set FLOW_HOME to that flow folder)
+endif
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/top.mk
