@@ -537,3 +537,16 @@ or run that covers it.
      - The sections Clocks and resets and Registers state both cases, read
        from the APB slave's RTL.
      - none: documents only
+   * - R34
+     - The bench's edge tests scaled ``$realtime`` inside an expression,
+       which the simulator of the sign-off command's bench takes as whole
+       nanoseconds, so accesses and the races of ``test=cfg_lock_timing``
+       that were meant to start at least 20 ps from a clock edge could
+       start within it (5, 4 and 4 of the 32 races at seeds 1, 2 and 3).
+     - moderate
+     - Both edge tests read the time through a real variable. Every run
+       checks once, 237 ps after the first ``clk`` edge, that the edge tests
+       read that time within 1 ps and find it clear of the edges.
+     - the check fails with the old form of the edge tests in every bench
+       run of the partition, and passes in every run of both levels at
+       seeds 1 to 3 in run 72 (record 72)

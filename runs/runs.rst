@@ -730,3 +730,13 @@ this table.
      - 0
      - 3,915.3 partition cells, 5,918.5 top cells
      - 71
+   * - bench's edge tests, make signoff from a clean checkout of dd6a0c5
+     - zpr_group, zpr
+     - SIGNOFF PASS (zpr_group, zpr); every own step passed; faults 8 of 8 and 18 of 18; layouts equal to run 71's; top control mutants 16 of 20; CI passed on fadd4cd
+     - +22.4 (partition), +61.7 (top), +12.5 (flat)
+     - 0
+     - +7.9, +7.1, +7.8 (flat)
+     - 0 (partition), 1 track on 1 edge (top)
+     - 0
+     - 3,915.3 partition cells, 5,918.5 top cells
+     - 72
