@@ -2307,6 +2307,126 @@ def repeated_number(waves):
     return run
 
 
+# Results held in idle groups through a core reset
+
+# Three pixels of four pairs on channel 5 with pts_ready low, 3,500 idle
+# cycles apart, so that each pixel's jobs are dispatched after the previous
+# pixel's have finished. The first pixel's results are accepted and its
+# records wait at pts, the second's stay in four groups and the third's in
+# the four others. About 6,000 cycles after the last sample every group is
+# idle and holds a finished result, and a core reset must discard them all.
+# Then one pair on every channel, the held channel's pixel under the third
+# pixel's number, must give exactly the model's records, one job in each
+# group.
+HELD_CHANNEL = 5
+HELD_PIXELS = ((0x30, 0), (0x31, 1), (0x32, 2))
+HELD_IDLE = 3500
+HELD_START = 200
+HELD_DESCRIPTOR_LEAD = 12
+HELD_STATUS_WAIT = 6000
+HELD_WATCHDOG = 24000
+FRESH_START = 200
+FRESH_NUMBER = 0x40
+FRESH_MARGIN = 300
+FRESH_WATCHDOG = 33000
+READ_LATENCY = 8
+LATENCY_RESULT = 1 << 11
+LATENCY_BANK = 0x7 << 8
+
+
+def held_reset(waves):
+    run = Run("held_reset", waves)
+    model = m.Dispatcher()
+    ch = HELD_CHANNEL
+    run.control(OP_WATCHDOG, b=HELD_WATCHDOG)
+    run.control(OP_PTS_READY, 0)
+    run.label("held start")
+
+    # start from a core reset of the minimum length
+    started = run.token()
+    run.control(OP_CORE_RESET, 0, CORE_RESET_PS, CFG_RESET)
+    run.control(OP_SET_TOKEN, started)
+    run.read(CTRL, CTRL_RESET, 0x3)
+    run.read(CFG, CFG_RESET, 0xFF)
+    run.read(STATUS, 0)
+
+    # three pixels on one channel, each closed a few cycles before its last sample
+    run.channel(ch, OP_WAIT_TOKEN, started)
+    run.channel(ch, OP_WAIT_CYCLES, b=HELD_START)
+    for k, (number, w) in enumerate(HELD_PIXELS):
+        if k > 0:
+            run.channel(ch, OP_WAIT_CYCLES, b=HELD_IDLE)
+        run.pixel(ch, number, w)
+        wave = waves[w]
+        words = descriptors_for(ch, number, wave.up_bins, wave.down_bins)
+        run.peaks(ch, OP_WAIT_SAMPLES, ch, (k + 1) * m.PIXEL_SAMPLES - HELD_DESCRIPTOR_LEAD)
+        for word in words:
+            run.descriptor(ch, word)
+        pixel = model_pixel(model, ch, number, wave, wave.up_bins, wave.down_bins)
+        assert pixel.jobs == 4
+        run.expect_pixel(pixel, may=True, segment=1)
+        model.release(pixel)
+    held_records = m.pixel_results(pixel)
+
+    # every group idle with a result that the pairing unit has not taken
+    run.control(OP_WAIT_SAMPLES, ch, len(HELD_PIXELS) * m.PIXEL_SAMPLES)
+    run.control(OP_WAIT_CYCLES, b=HELD_STATUS_WAIT)
+    run.label("all held")
+    run.read(STATUS, STATUS_GROUPS | 1 << (8 + ch) | PTS_WAITING)
+    run.read(JOBS_DONE, 4)
+    run.read(POINTS_SENT, 0)
+
+    # the held results must go with the reset
+    released = run.token()
+    run.label("held reset")
+    run.control(OP_CORE_RESET, 0, CORE_RESET_PS, CFG_RESET)
+    run.control(OP_SET_TOKEN, released)
+    run.read(STATUS, 0)
+    run.read(JOBS_DONE, 0)
+    run.control(OP_WATCHDOG, b=FRESH_WATCHDOG)
+    run.control(OP_PTS_READY, 1)
+
+    # one pair on every channel, eight jobs for eight idle groups
+    fresh = m.Dispatcher()
+    count = 0
+    for c in range(m.CHANNELS):
+        s = ChannelScript(run, fresh, c)
+        number = HELD_PIXELS[-1][0] if c == ch else FRESH_NUMBER + c
+        w = (c + 3) % TONE_WAVES
+        wave = waves[w]
+        run.pixel_label(c, number, "after reset")
+        run.channel(c, OP_WAIT_TOKEN, released)
+        run.peaks(c, OP_WAIT_TOKEN, released)
+        s.idle(FRESH_START)
+        first = s.pixel(number, w)
+        s.after(first + 8)
+        ups = wave.up_bins[c % 4:c % 4 + 1]
+        downs = wave.down_bins[(c + 1) % 4:(c + 1) % 4 + 1]
+        for word in descriptors_for(c, number, ups, downs):
+            s.send(word)
+        pixel = model_pixel(fresh, c, number, wave, ups, downs)
+        assert pixel.jobs == 1
+        count += run.expect_pixel(pixel, segment=2)
+        if c == ch:
+            assert m.pixel_results(pixel)[0] not in held_records
+
+    # every record of the fresh pixels and no other
+    run.label("fresh pairs")
+    for c in range(m.CHANNELS):
+        run.control(OP_WAIT_EXPECT, c, run.expected_count(c))
+    run.control(OP_WAIT_CYCLES, b=FRESH_MARGIN)
+    run.read_counters(fresh.counters, count, m.CHANNELS)
+    run.read(STATUS, 0)
+
+    # one job in each group, since a group that kept a result would take none
+    for g in range(m.GROUPS):
+        run.label("group %d jobs" % g)
+        run.read(LATENCY + 4 * g, 1 << 16 | LATENCY_RESULT | READ_LATENCY << 4 | READ_LATENCY,
+                 0xFFFFFFFF & ~LATENCY_BANK)
+    run.end_threads()
+    return run
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Write the testbench's stimulus and expected points.")
@@ -2338,6 +2458,7 @@ def main():
         lambda: third_pixel(waves),
         lambda: unsent_pixels(waves),
         lambda: repeated_number(waves),
+        lambda: held_reset(waves),
     )
     for build in builders:
         run = build()
