@@ -57,7 +57,10 @@ test or run yet, and stays listed in the README's open items.
      - bench runs ``test=reset_core`` and ``test=reset_cross`` at the minimum
        length with units idle and holding state; every run starts from an
        unknown state with both resets; the gate-level runs of both levels'
-       sign-off, from three random starts and from all ones (run 43)
+       sign-off, from three random starts and from all ones (run 43); the
+       case after ``test=reset_core``, a core reset while every group's fit
+       unit is idle and holds an untaken result, which catches the fit
+       unit's gate held shut in reset (record 73)
    * - R5
      - A descriptor is accepted in the first edges of a reset and lost.
      - serious

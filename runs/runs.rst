@@ -740,3 +740,13 @@ this table.
      - 0
      - 3,915.3 partition cells, 5,918.5 top cells
      - 72
+   * - bench case after test=reset_core, make signoff of 7783ca1 on run 72's build (bench steps and whole runs)
+     - zpr_group, zpr
+     - SIGNOFF PASS (zpr_group, zpr); every step run passed; faults 8 of 8 and 18 of 18; layouts equal to run 71's; top control mutants 17 of 20 (102 caught by test=reset_core); CI passed
+     - +22.4 (partition), +61.7 (top), +12.5 (flat, run 72)
+     - 0
+     - +7.9, +7.1, +7.8 (flat, run 72)
+     - 0 (partition), 1 track on 1 edge (top)
+     - 0
+     - 3,915.3 partition cells, 5,918.5 top cells
+     - 73
